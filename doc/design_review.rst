@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it,
+working concrete cases through it. A second reading of the plan against the
+requirements added cases S1 to S3. Each row gives the failing case, its
+severity, the change made and the test or run that covers it. Test names are
+runs of the top-level testbench (``+test=NAME``) or unit tests under
+``tests/unit``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 25GE client in ODTU4.20 demaps to its whole ODUflex frame. Its 16
+       overhead bytes in every 3824 shift block alignment by 62 bits a row and
+       send the frame alignment bytes on as data.
+     - high
+     - Each tributary context finds the ODUflex frame alignment, packs words
+       aligned to the frame (239 a row) and drops the overhead word of each
+       row.
+     - every run (the bench maps real ODUflex frames); ``tests/unit/compactor``
+   * - R2
+     - Line 0 goes down with ``cli_ready0`` high. The buffer empties and its
+       gate closes while the output still offers a beat, so the MAC takes the
+       same pair every cycle. A ``word_valid`` held at 1 when the ``port``
+       gate closes rewrites one word.
+     - high
+     - Every enable includes a busy term over every valid bit of its region,
+       the ``buffer`` enable includes the ``port`` enable, and a lone block is
+       sent with ``cli_empty`` so the region can drain.
+     - ``+test=line_drop``
+   * - R3
+     - The core reset sets the registers to defaults, the enables fall, and
+       the regions stop before the reset reaches the partitions. A region
+       closed at power-up gets no edge, so its pointers stay random.
+     - high
+     - Each domain's stretched reset is ORed into its gate enables, and the
+       minimum reset lengths count every stage.
+     - ``+test=powerup`` (four-state in the simulator)
+   * - R4
+     - A line stops for 10 frames, the line gate closes with the framer in
+       frame, and the line returns at a new phase. The framer reads other
+       tributaries' JC bytes and loads a wrong Cm for a multiframe.
+     - medium
+     - The line side is held in reset for its first 8 cycles after every
+       opening of its gate, and the core side treats line loss as a line
+       reset.
+     - ``+test=line_outage``
+   * - R5
+     - A port with its line up and nothing provisioned clocked its whole line
+       side, and its FIFO write pointer wrapped against a stopped reader.
+     - medium
+     - The line enable needs a provisioned tributary, the core side flushes
+       while the line is down, and the ``line`` gate closes before the
+       ``port`` gate.
+     - ``+test=late_provision``; the idle window of ``+test=workload``
+   * - R6
+     - With ``cli_ready0`` low for about 160 cycles the buffer drops words,
+       and each dropped word shifts the block stream by 62 bits under a held
+       block lock.
+     - medium
+     - The buffer marks the first word after a drop, block lock restarts its
+       search there, and nothing of that tributary passes until relock.
+     - ``+test=backpressure``
+   * - R7
+     - Swapping 4,000 flops for scan flops after the floorplan adds 25% to
+       each and takes an outline sized at 52% to 56%.
+     - medium
+     - The outline is sized from the scan-mapped area plus an allowance.
+     - the target check on the placed partition
+   * - R8
+     - The macro's 50 ps hold meets the scan flop's clock-to-output at FF and
+       fails by about 24 ps, and its 218 ps typical read is nearer 300 ps at
+       SS.
+     - low
+     - Room for hold buffers along each pin edge, and the read registered
+       before block lock with 320 ps allowed.
+     - hold at FF and setup at SS to and from the macro pins, at sign-off
+   * - R9
+     - ``TRIBUTARIES`` above 4 adds contexts that no client mix can fill.
+     - medium
+     - The value stays 4 and the planned size follows synthesis.
+     - the model rejects more than 80 slots; the workload provisions every
+       context
+   * - R10
+     - ``reg_rst_n`` 10 ns into a write leaves the register written with no
+       acknowledge, so the plan's outcome was false.
+     - low
+     - The outcome is stated by phase, and the reg side waits for the core
+       acknowledge to fall.
+     - ``+test=reg_reset``
+   * - R11
+     - Output and input delays looked short against 570 ps of insertion.
+     - none
+     - No change: port budgets count from the mean clock arrival at the port
+       registers, so insertion cancels and only their spread remains.
+     - sign-off port checks at SS and FF
+   * - S1
+     - No stage descrambled the 66-bit blocks. Unscrambled idle runs show
+       valid-looking headers at offsets 2, 6 and 65, and scrambled fill
+       could not be recognised.
+     - high
+     - The mapper's payload is scrambled with 1 + x^39 + x^58. A descrambler
+       for each tributary sits between block lock and idle removal and
+       discards its first block after each lock.
+     - every run (the bench mapper scrambles); the model's false-lock test
+   * - S2
+     - Block sync was not told when a tributary's stream restarted after a
+       line reset or relock, so it joined 40 old bits to 26 new ones and
+       passed a false block.
+     - high
+     - ``word_restart`` marks a tributary's first word after finding ODUflex
+       alignment. The buffer stores it as a mark, and block lock discards its
+       held bits and searches again.
+     - ``+test=restart``
+   * - S3
+     - The port clock could stop with an event pulse high, so the free-running
+       status logic counted it every cycle, or stop before the event was
+       raised.
+     - medium
+     - Events cross as toggles, and the ``port`` enable is held 16 cycles
+       after its condition falls while the partition raises busy until its
+       line-down handling is done.
+     - ``+test=line_drop`` (one loss counted once)

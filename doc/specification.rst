@@ -1,0 +1,425 @@
+Specification
+=============
+
+Athenry-ODM demaps four OTU4 lines into Ethernet client streams. Each line
+enters a hardened port partition, ``odm_port``, on its own recovered clock. The
+partition locks frame and multiframe, extracts the tributary-slot overhead,
+crosses into ``core_clk`` through a flop FIFO, decodes GMP for each tributary
+and packs the data bytes of each tributary into 128-bit words aligned to its
+ODUflex frame. The top, ``athenry_odm``, writes those words into a buffer of
+two SRAM macros for each port, finds the 66-bit blocks of each client,
+descrambles them, removes idle blocks and drives one valid/ready stream for
+each port. The ports and registers are specified in the interface page. The
+kit is ASAP7, and every figure is at SS, 0.63 V, 100 C unless stated.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Signal layers
+   * - Port partition
+     - ``odm_port``
+     - ``u_port0`` to ``u_port3``
+     - M1 to M6
+   * - Top
+     - ``athenry_odm``
+     - one, with 8 SRAM macros
+     - M1 to M7
+
+``TRIBUTARIES`` is the number of tributary contexts in each port. It is 4 and is
+never overridden at instantiation. A 25GE client over ODUflex(IMP) takes 20
+tributary slots and a 50GE client 40, so no mix of clients fills more than
+four contexts in 80 slots. The client tag is 3 bits wide whatever the value.
+
+OTU4 frame
+----------
+
+A frame is 4 rows of 4080 bytes. The line carries 16 bytes a word, so a row is
+255 words and a frame 1020. Column ``c`` (1 to 4080) of a row is byte
+``(c-1) mod 16`` of word ``(c-1) div 16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words of a row
+     - Columns
+     - Content
+   * - 0
+     - 1 to 16
+     - overhead
+   * - 1 to 237
+     - 17 to 3808
+     - OPU4 payload
+   * - 238
+     - 3809 to 3824
+     - payload in bytes 0 to 7, fixed stuff in bytes 8 to 15
+   * - 239 to 254
+     - 3825 to 4080
+     - FEC area, ignored
+
+The overhead bytes that the block reads are these. Everything else in the
+overhead word is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Columns
+     - Content
+   * - 1
+     - 1 to 6
+     - frame alignment signal ``F6 F6 F6 28 28 28``
+   * - 1 to 3
+     - 16
+     - JC1, JC2, JC3 of the tributary slot named by this frame's OMFI
+   * - 1 to 3
+     - 15
+     - JC4, JC5, JC6 of that slot
+   * - 4
+     - 15
+     - PSI byte, captured and not used
+   * - 4
+     - 16
+     - OMFI, the frame's number in the 80-frame multiframe, 0 to 79
+
+Framing
+~~~~~~~
+
+The framer counts valid words. Out of frame, a word with ``line_frame`` = 1 and
+the six frame alignment bytes correct starts a candidate frame. If the word
+1020 valid words later also has ``line_frame`` = 1 and a correct alignment
+signal, the framer is in frame from that word on. In frame, the word at each
+expected frame start is checked, and the check fails if ``line_frame`` is 0 or
+any of the six bytes is wrong. Five failures in a row take the framer out of
+frame. ``line_frame`` on any other word is ignored while in frame.
+
+In frame, the multiframe is locked when two frames in a row carry OMFI values
+``n`` and ``(n + 1) mod 80`` with ``n`` < 80. While locked, the expected OMFI
+advances by one each frame, and five frames in a row whose OMFI differs from
+it lose the lock. Loss of frame also loses the multiframe lock. The line side
+forwards the payload and overhead of a frame across the FIFO only while the
+multiframe is locked, starting at the row 1 overhead word of a frame.
+
+Tributary slots
+---------------
+
+The payload of a frame is its 4 x 3800 payload bytes in line order, row 1 first.
+Payload byte ``k`` (0 to 15199) of a frame belongs to tributary slot
+``k mod 80``. A row holds 3800 bytes, which is 47.5 groups of 80, so rows 1 and
+3 start at slot 0 and rows 2 and 4 at slot 40. The first byte of payload word
+``w`` (1 to 237) of row ``r`` (1 to 4) is in slot
+``(3800 (r - 1) + 16 (w - 1)) mod 80``, a multiple of 8, and the 16 bytes of a
+word lie in 16 consecutive slots modulo 80. Word 238 holds 8 payload bytes.
+
+Each slot is owned by at most one tributary (``SLOT_OWNER``). A tributary with
+``ts`` slots (8 to 80) receives ``190 ts`` bytes a frame, in line order. The
+overhead of slot ``s`` is carried in the frame whose OMFI is ``s``, and the JC
+bytes of a tributary are those of its highest slot, ``L``.
+
+GMP
+---
+
+GMP follows ITU-T G.709 for ODTU4.ts. A tributary with ``ts`` slots has a GMP
+word of ``ts`` bytes (m = 8 ts bits). In each multiframe of 80 frames,
+starting with the first payload byte of the frame whose OMFI is 0, its bytes
+form P = 15200 GMP words, numbered ``j`` = 1 to 15200. GMP word ``j`` carries
+data when ``(j Cm) mod P < Cm``, else stuff. A multiframe thus carries exactly
+``Cm ts`` data bytes of the tributary.
+
+JC bytes
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - JC1
+     - Cm bits 13 to 6
+   * - JC2
+     - Cm bits 5 to 0 in bits 7 to 2; bit 1 increment indicator, bit 0
+       decrement indicator, both ignored
+   * - JC3
+     - CRC-8 over JC1 then JC2, polynomial x^8 + x^3 + x^2 + 1, initial value 0,
+       most significant bit first
+   * - JC4
+     - CnD bits 9 to 2
+   * - JC5
+     - CnD bits 1 to 0 in bits 7 to 6, bits 5 to 0 zero
+   * - JC6
+     - CRC-5 over JC4 then JC5 in bits 4 to 0, polynomial x^5 + x + 1, initial
+       value 0; bits 7 to 5 zero
+
+The Cm in the JC bytes of multiframe ``M`` governs multiframe ``M + 1``. The
+decoder takes it when the CRC-8 is correct and Cm is at most P. A tributary
+whose JC bytes fail in a multiframe keeps its Cm for the next one and counts a
+CRC error. CnD is checked and not used, since clock recovery is not this
+block's job.
+
+A tributary has a valid Cm once it has received one since its last restart.
+A restart happens when it is enabled, at loss of multiframe lock, at a line
+reset and when the line goes down. Until its Cm is valid, and in the rest of
+the multiframe in which it became valid, every byte of the tributary is
+treated as stuff. A tributary therefore delivers its first data byte at the
+start of the multiframe after the one that carried its first good JC bytes.
+
+Sigma-delta recursion
+~~~~~~~~~~~~~~~~~~~~~
+
+Each tributary keeps ``a = (j Cm) mod P`` in a 16-bit accumulator that starts
+at 0 at each multiframe. When GMP word ``j`` starts, ``a`` steps by Cm modulo
+P and the word is data when the new ``a`` is below Cm. A 16-byte line word
+holds bytes of at most two GMP words of one tributary when ``ts`` is 16 or
+more, and of at most three when ``ts`` is 8, so the accumulator steps 0, 1 or
+2 times a cycle. ``Cm mod P`` and ``2 Cm mod P`` are computed once per
+multiframe, so that each step is one addition, one comparison and a select,
+and the loop closes in one ``core_clk`` cycle.
+
+ODUflex frame
+-------------
+
+The data bytes of a tributary are its ODUflex frame: 4 rows of 3824 bytes, with
+the frame alignment signal ``F6 F6 F6 28 28 28`` in columns 1 to 6 of row 1,
+overhead in columns 1 to 16 of every row and the OPUflex payload in columns 17
+to 3824. A row is exactly 239 words of 16 bytes, and a frame 956.
+
+Each tributary context searches its byte stream for the frame alignment signal
+at every byte offset. It takes the first one that it finds and packs the
+stream into words from the first byte of that signal on. It then checks the
+signal at each expected frame start, 15296 bytes later each time, and loses
+alignment after 3 failures in a row, or at a restart. It drops word 0 of each
+row and delivers words 1 to 238, so the top sees 3808 payload bytes a row. The
+first word that it delivers after finding alignment carries ``word_restart``.
+The ODUflex overhead is removed without being monitored.
+
+Client blocks
+-------------
+
+The OPUflex payload of a tributary, its rows in order, is a continuous bit
+stream of 66-bit blocks (IMP), taken from each byte most significant bit
+first. Each block is a 2-bit sync header followed by 64 payload bits, as in IEEE
+802.3 clause 49. The payload bits are scrambled by the far-end mapper with the
+self-synchronizing scrambler of IEEE 802.3 clause 49, polynomial
+1 + x^39 + x^58, running over the payload bits alone in transmission order:
+``s(n) = d(n) xor s(n - 39) xor s(n - 58)``. The sync headers are not
+scrambled.
+
+The mapper fills the payload capacity that the client does not use with idle
+control blocks: sync header 10, block type ``0x1E`` and eight idle control
+characters of zero. Fill is inserted only between blocks, so every block of
+the client arrives whole and in order.
+
+Block lock
+~~~~~~~~~~
+
+Each tributary has its own block lock, after IEEE 802.3 clause 49. A candidate
+offset is tested block by block. A sync header of 00 or 11 is invalid. Out of
+lock, an invalid header moves the candidate by one bit and restarts the count,
+and 64 valid headers in a row give lock. In lock, 16 invalid headers among 64
+lose it. A word with a restart or drop mark clears the bits held from earlier
+words and starts the search again at that word. Blocks are passed on only in
+lock.
+
+Descrambling
+~~~~~~~~~~~~
+
+Each tributary has its own 58-bit descrambler, ``d(n) = s(n) xor s(n - 39) xor
+s(n - 58)``, fed only with the blocks of that tributary in lock. The first
+block after each lock only loads the descrambler's state and is discarded.
+
+Idle removal
+~~~~~~~~~~~~
+
+After descrambling, every idle control block (bits ``[1:0]`` = ``2'b01``,
+block type ``0x1E`` in bits ``[9:2]``, bits ``[65:10]`` zero) is removed,
+whether the far-end mapper or the client sent it, because the MAC regenerates
+idles. Each tributary pairs its remaining blocks into beats. A single block is
+held until the next block of its tributary arrives, and it leaves alone, with
+``cli_emptyN`` = 1, once its tributary has nothing in the buffer or in the
+pipeline behind it.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Clock
+     - Job
+   * - P1
+     - ``odm_framer``
+     - rx
+     - frame and multiframe lock, row and column count, overhead capture
+   * - P2
+     - ``odm_cdc_fifo``
+     - rx to core
+     - 8-entry flop FIFO, Gray pointers through ``odm_sync``
+   * - P3
+     - ``odm_gmp_decoder``
+     - core
+     - Cm and CnD per tributary from the JC bytes with their CRCs, slot phase of
+       each word
+   * - P4
+     - ``odm_sigma_delta``
+     - core
+     - owner and data or stuff for each byte of each word
+   * - P5
+     - ``odm_compactor``
+     - core
+     - data bytes of each tributary packed into words aligned to its ODUflex
+       frame, word 0 of each row dropped
+   * - P6
+     - ``odm_word_queue``
+     - core
+     - one packed word a cycle to the top, with its tributary
+   * - T1
+     - ``odm_buffer``
+     - core
+     - tributary regions in the SRAM pair, write and read pointers, overflow
+       count, marks
+   * - T2
+     - ``odm_block_sync``
+     - core
+     - block lock and delineation for each tributary
+   * - T2b
+     - ``odm_descrambler``
+     - core
+     - descrambling for each tributary
+   * - T3
+     - ``odm_fill_remove``
+     - core
+     - idle removal and pairing
+   * - T4
+     - ``odm_client_out``
+     - core
+     - valid/ready stream with a credit FIFO at the north edge
+
+Each port accepts one word every ``rx_clk`` cycle with no backpressure. The
+core side has 1000 / 873.5 = 1.145 core cycles a word, so every core stage
+takes one word a cycle and never stalls.
+
+Crossing FIFO
+~~~~~~~~~~~~~
+
+An entry holds a word, its kind (overhead, payload, or payload with 8 bytes)
+and its row. The line side writes at most one entry a cycle, the overhead word
+and the 238 payload words of each row. Pointers are 4-bit Gray counts, each
+passed through a two-stage ``odm_sync``. A written entry is visible to the
+reader 3 to 4 core cycles later, and the reader takes one entry a cycle. The
+reader runs 14.5% faster than the writer at the worst ppm, so occupancy stays
+at most 5 of the 8 entries; an assertion checks that the FIFO never overflows.
+The pointers of both sides are reset only by the core reset. The line side
+takes it through its own ``odm_sync``, and the ``lineN`` gate is open during a
+core reset, so that both pointers start at 0 together. A line reset alone
+clears the framer and stops writes but keeps the write pointer, so no pointer
+ever jumps by more than one Gray step while the other side samples it. The core
+side flushes the FIFO while the line is down (``conf_line_up`` = 0) and while
+it sees the line reset through its ``odm_sync``: its read pointer then follows
+the synchronized write pointer, so everything written is discarded. The line
+side writes only in frame with the multiframe locked and out of reset, and the
+``lineN`` gate closes at least 16 cycles before the ``portN`` gate, so nothing
+is written while the core side is stopped. The first entry written after a
+flush is always the row 1 overhead word of a frame.
+
+Word queue
+~~~~~~~~~~
+
+Each of the ``T`` tributary contexts emits at most one word a cycle, since it
+receives at most 16 bytes a cycle and holds fewer than 16 between cycles. All
+contexts together receive at most 16 bytes a cycle, so over any ``k`` cycles
+they emit at most ``k + T - 1`` words, and the queue, which sends one word a
+cycle, holds at most ``T - 1`` = 3 words at the end of a cycle and ``T`` before
+its head leaves. It has 8 entries, leaving room for its output register, and an
+assertion checks that it never overflows.
+
+Buffer
+~~~~~~
+
+Each port has a 128-word by 128-bit buffer, two ``fakeregfile_128x64`` macros
+side by side behind ``odm_sram_128x64``, one holding bits ``[127:64]`` and the
+other ``[63:0]``. Each tributary has a region with a base and a size
+(``TRIB_REGION``), by default 32 words at ``32t``. A word that arrives while its
+region is full is dropped, ``OVERFLOW_COUNT`` counts it, and the next word of
+that tributary that is written carries a drop mark. A word with
+``word_restart`` carries a restart mark. Marks are kept in flops beside the
+macros. A word written in one cycle is never read in the same cycle. The read
+is registered before block lock, with 320 ps allowed for it at SS, since the
+macro's typical view gives 218 ps. The read side serves one tributary for as
+long as it has words and the output has credit, then the next, round-robin.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Gated regions
+   * - ``core_clk``
+     - 1.000 ns
+     - core PLL, west edge
+     - ``port0`` to ``port3``, ``buffer0`` to ``buffer3``
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 1.1447 ns (873.5 MHz + 20 ppm)
+     - line receiver, south edge below its partition
+     - ``line0`` to ``line3``
+   * - ``reg_clk``
+     - 10 ns
+     - control plane, west edge
+     - none
+
+The six clocks are asynchronous to each other. In the shift mode every clock
+runs at 100 MHz, ``scan_en`` is 1 and every clock gate is open through its test
+enable.
+
+Line monitor
+~~~~~~~~~~~~
+
+A small monitor on the free ``rx_clkN`` at the top declares the line active
+when it has seen a word with ``line_validN`` and ``line_frameN`` both 1, and
+inactive after 4096 cycles without one, about four frames.
+
+Gate enables
+~~~~~~~~~~~~
+
+Each enable comes from its own flop placed beside its gate. The flop launches
+near full insertion and the gate captures within 150 ps of the root, so that
+path has about 1000 - 595 + 150 = 555 ps before setup and uncertainty.
+
+Busy covers every valid bit of a region. In the partition it is the crossing
+FIFO, the pipeline, the word queue, ``word_valid`` and an unfinished line-down.
+At the top it is the SRAM occupancy, the read pipeline, the held blocks and the
+client FIFO. A region therefore stops only once it has drained, and its output
+valid is 0 while it is stopped.
+
+When the condition of the ``portN`` gate (port enabled, some tributary
+provisioned and line active) falls, for any of its reasons, the enable is held
+for 16 more cycles. That is long enough for ``conf_line_up`` to reach the
+partition and for the partition to raise busy, which it then holds until it has
+flushed the FIFO, restarted its tributaries and toggled its loss event. It is
+also longer than the synchronization of the same condition into ``rx_clkN``,
+so the ``lineN`` gate has closed before the ``portN`` gate does. Event toggles
+change only when the region is clocked, so an event is reported exactly once.
+
+The partition's view of frame and multiframe lock is the synchronized line
+side lock, forced to 0 while ``conf_line_up`` is 0 or the line side is in
+reset. Each fall of that view, including the one at line down, toggles
+``stat_lock_loss_toggle`` once and restarts every tributary of the port.
+
+Scan
+----
+
+Scan flops are swapped in after the floorplan and stitched by location after
+the first global placement. A chain holds one clock domain and at most 500
+flops, and never ends on the first stage of a synchronizer. The partition has
+16 chains and the top 20 of its own. The scan ports stand in the RTL with
+outputs tied to 0.
