@@ -173,10 +173,11 @@ Sigma-delta recursion
 
 Each tributary keeps ``a = (j Cm) mod P`` in a 16-bit accumulator that starts
 at 0 at each multiframe. When GMP word ``j`` starts, ``a`` steps by Cm modulo
-P and the word is data when the new ``a`` is below Cm. A 16-byte line word
-holds bytes of at most two GMP words of one tributary when ``ts`` is 16 or
-more, and of at most three when ``ts`` is 8, so the accumulator steps 0, 1 or
-2 times a cycle. ``Cm mod P`` and ``2 Cm mod P`` are computed once per
+P and the word is data when the new ``a`` is below Cm. The 16 bytes of a line
+word lie in 16 different slots, so a tributary has at most ``ts`` of them and at
+most one of its GMP words starts in a line word, whatever ``ts`` is. The
+accumulator therefore steps 0 or 1 times a cycle, and a line word touches at
+most two GMP words of a tributary. ``Cm mod P`` is computed once per
 multiframe, so that each step is one addition, one comparison and a select,
 and the loop closes in one ``core_clk`` cycle.
 

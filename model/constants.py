@@ -1,0 +1,33 @@
+WORD_BYTES = 16
+ROWS = 4
+ROW_WORDS = 255
+FRAME_WORDS = ROWS * ROW_WORDS
+LAST_PAYLOAD_WORD = 238
+FEC_WORDS = ROW_WORDS - LAST_PAYLOAD_WORD - 1
+ROW_PAYLOAD = 3800
+FRAME_PAYLOAD = ROWS * ROW_PAYLOAD
+
+SLOTS = 80
+MULTIFRAME = 80
+GMP_P = 15200
+TRIBUTARIES = 4
+MIN_SLOTS = 8
+
+FAS = bytes([0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x28])
+
+ODUFLEX_ROW = 3824
+ODUFLEX_ROW_WORDS = ODUFLEX_ROW // WORD_BYTES
+ODUFLEX_FRAME = ROWS * ODUFLEX_ROW
+ODUFLEX_OVERHEAD = 16
+ODUFLEX_ROW_PAYLOAD = ODUFLEX_ROW - ODUFLEX_OVERHEAD
+
+BLOCK_BITS = 66
+
+
+def payload_slot(row, word):
+    """Slot of byte 0 of payload word `word` (1 to 238) of row `row` (1 to 4)."""
+    return (ROW_PAYLOAD * (row - 1) + WORD_BYTES * (word - 1)) % SLOTS
+
+
+def payload_phase(row, word):
+    return payload_slot(row, word) // 8
