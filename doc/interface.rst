@@ -332,7 +332,7 @@ tributary contexts, ``TRIBUTARIES`` = 4. Its scan width is 16.
      - out
      - ``T``
      - ``core_clk``
-     - changes once for each JC CRC-8 error of the tributary
+     - changes once for each JC CRC-8 or CRC-5 error of the tributary
    * - ``stat_align_loss_toggle``
      - out
      - ``T``
@@ -426,7 +426,7 @@ write that was acknowledged before the read was requested.
      - ``[15:0]``
      - counter
      - 0
-     - JC CRC-8 errors
+     - JC CRC-8 or CRC-5 errors
    * - ``0x1050 + 0x400P + 0x20t``
      - ``ALIGN_LOSS_COUNT``
      - ``[15:0]``

@@ -158,8 +158,10 @@ JC bytes
 The Cm in the JC bytes of multiframe ``M`` governs multiframe ``M + 1``. The
 decoder takes it when the CRC-8 is correct and Cm is at most P. A tributary
 whose JC bytes fail in a multiframe keeps its Cm for the next one and counts a
-CRC error. CnD is checked and not used, since clock recovery is not this
-block's job.
+CRC error. A Cm above P with a correct CRC-8 is not taken and counts nothing.
+CnD is checked and not used, since clock recovery is not this block's job: a
+CRC-5 failure counts a CRC error and leaves the Cm of the same JC bytes
+valid.
 
 A tributary has a valid Cm once it has received one since its last restart.
 A restart happens when it is enabled, at loss of multiframe lock, at a line

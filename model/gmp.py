@@ -37,9 +37,10 @@ class GmpDecoder:
             if self.provisioning.last_slot[t] != omfi:
                 continue
             cm, cm_ok, cnd, cnd_ok = decode_jc(jc)
-            if crc8(jc[0:2]) != jc[2]:
+            crc8_ok = crc8(jc[0:2]) == jc[2]
+            if not crc8_ok or not cnd_ok:
                 self.crc_errors[t] += 1
-            elif cm_ok:
+            if cm_ok:
                 self.cm[t] = cm
                 self.valid[t] = True
             if cnd_ok:
