@@ -174,14 +174,17 @@ Sigma-delta recursion
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each tributary keeps ``a = (j Cm) mod P`` in a 16-bit accumulator that starts
-at 0 at each multiframe. When GMP word ``j`` starts, ``a`` steps by Cm modulo
-P and the word is data when the new ``a`` is below Cm. The 16 bytes of a line
-word lie in 16 different slots, so a tributary has at most ``ts`` of them and at
-most one of its GMP words starts in a line word, whatever ``ts`` is. The
-accumulator therefore steps 0 or 1 times a cycle, and a line word touches at
-most two GMP words of a tributary. ``Cm mod P`` is computed once per
-multiframe, so that each step is one addition, one comparison and a select,
-and the loop closes in one ``core_clk`` cycle.
+at 0 at each multiframe. A group of 80 payload bytes holds exactly one byte of
+each slot, and a frame holds 190 whole groups, so GMP word ``j`` of a tributary
+is made of its bytes in group ``j - 1`` of the multiframe. A GMP word therefore
+starts at slot 0 of each group, and the 16 bytes of a line word hold bytes of
+at most two GMP words, split where the word holds slot 0 (its first byte in
+slot 0 or slot 72). When a line word holds slot 0, ``a`` steps once by Cm modulo P, and the
+new GMP word is data when the new ``a`` is below Cm. The step is one addition,
+one comparison and a select, and the loop closes in one ``core_clk`` cycle.
+The slot count of a tributary only marks it active. Every payload word of a
+frame must reach the recursion in order, since the group count is taken from
+the words themselves.
 
 ODUflex frame
 -------------
@@ -339,7 +342,7 @@ receives at most 16 bytes a cycle and holds fewer than 16 between cycles. All
 contexts together receive at most 16 bytes a cycle, so over any ``k`` cycles
 they emit at most ``k + T - 1`` words, and the queue, which sends one word a
 cycle, holds at most ``T - 1`` = 3 words at the end of a cycle and ``T`` before
-its head leaves. It has 8 entries, leaving room for its output register, and an
+its head leaves. It has ``T`` = 4 entries and an output register, and an
 assertion checks that it never overflows.
 
 Buffer

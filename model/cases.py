@@ -5,7 +5,7 @@ from pathlib import Path
 from .blocks import random_client_blocks
 from .compactor import Compactor
 from .constants import (FAS, GMP_P, LAST_PAYLOAD_WORD, MULTIFRAME, ODUFLEX_FRAME, ROWS, SLOTS, TRIBUTARIES,
-                        WORD_BYTES, payload_phase, payload_slot)
+                        WORD_BYTES, payload_phase)
 from .gmp import SigmaDelta
 from .mapper import ClientSource, OduflexFramer
 from .provisioning import Provisioning
@@ -92,14 +92,11 @@ class SigmaDeltaCase:
         result = self.model.word(None, half, phase, mf_start)
         self._line(True, half, mf_start, phase, 0, pack(result.owner, 3), pack(result.take, 1))
 
-    def frame(self, omfi, keep=None):
-        """The payload words of one frame; `keep(row, word)` may leave out words without a
-        byte of an enabled tributary, which the unit cannot tell from words never sent."""
+    def frame(self, omfi):
+        """Every payload word of one frame."""
         first = True
         for row in range(1, ROWS + 1):
             for word in range(1, LAST_PAYLOAD_WORD + 1):
-                if keep is not None and not keep(row, word):
-                    continue
                 self.word(row, word, omfi == 0 and first)
                 first = False
             self.gap(1)
@@ -119,20 +116,6 @@ class SigmaDeltaCase:
                   "{gap[3:0], valid, half, mf_start, cm_load, phase[3:0], restart[3:0], cm_valid[3:0], "
                   "owner[47:0], take[15:0]}")
         return len(words)
-
-
-def enabled_slots(provisioning):
-    return {s for s in range(SLOTS) if provisioning.owner[s] is not None and provisioning.enabled[provisioning.owner[s]]}
-
-
-def word_keeper(provisioning):
-    wanted = enabled_slots(provisioning)
-
-    def keep(row, word):
-        first = payload_slot(row, word)
-        lanes = 8 if word == LAST_PAYLOAD_WORD else WORD_BYTES
-        return any((first + b) % SLOTS in wanted for b in range(lanes))
-    return keep
 
 
 def sigma_delta_mix(directory):
@@ -164,23 +147,22 @@ def sigma_delta_mix(directory):
 
 
 def sigma_delta_ts8(directory):
-    """ts 8 tributaries: one contiguous, one split around it, and a disabled one; only the words
-    that hold a slot of an enabled tributary are sent."""
+    """ts 8 tributaries: one contiguous, one split around it, and a disabled one. Every payload
+    word is sent, as the decoder does, because GMP words start at slot 0 of each group of 80."""
     provisioning = Provisioning({0: list(range(36, 44)), 1: [32, 33, 34, 35, 44, 45, 46, 47],
                                  2: list(range(24, 32))}, enabled=[0, 1])
-    keep = word_keeper(provisioning)
     case = SigmaDeltaCase("ts8", provisioning, seed=23)
     case.present([7601, 1, 15200, 0], [True, True, True, False])
-    case.frame(79, keep)
+    case.frame(79)
     for omfi in range(MULTIFRAME):
         if omfi == 20:
             case.present([0, GMP_P, 15200, 0], [True, True, True, False])
             case.event()
-        case.frame(omfi, keep)
+        case.frame(omfi)
     for omfi in range(2):
         if omfi == 1:
             case.restart([1])
-        case.frame(omfi, keep)
+        case.frame(omfi)
     return case.write(directory)
 
 

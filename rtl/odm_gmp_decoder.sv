@@ -16,7 +16,6 @@ module odm_gmp_decoder
   output logic                          pay_mf_start,
   output logic [TRIBUTARIES-1:0]        trib_cm_valid,
   output logic [CM_W*TRIBUTARIES-1:0]   trib_cm,
-  output logic [ACC_W*TRIBUTARIES-1:0]  trib_cm2,
   output logic [TRIBUTARIES-1:0]        trib_restart,
   output logic [TRIBUTARIES-1:0]        crc_error,
   output logic                          busy
@@ -198,15 +197,11 @@ module odm_gmp_decoder
     end
   end
 
-  // cm range and (2 cm) mod p
+  // cm range
   logic             apply_valid;
   logic             apply_take;
   logic             apply_error;
   logic [CM_W-1:0]  apply_cm;
-  logic [ACC_W-1:0] apply_cm2;
-  logic [CM_W:0]    cm_double;
-
-  assign cm_double = {cm_received, 1'b0};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -221,13 +216,6 @@ module odm_gmp_decoder
       apply_take <= crc8_good && cm_received <= CM_W'(GMP_P);
       apply_error <= !crc8_good || !crc5_good;
       apply_cm <= cm_received;
-      if (cm_received == CM_W'(GMP_P)) begin
-        apply_cm2 <= '0;
-      end else if (cm_double >= (CM_W + 1)'(GMP_P)) begin
-        apply_cm2 <= ACC_W'(cm_double - (CM_W + 1)'(GMP_P));
-      end else begin
-        apply_cm2 <= ACC_W'(cm_double);
-      end
     end
   end
 
@@ -277,10 +265,8 @@ module odm_gmp_decoder
     always_ff @(posedge clk) begin
       if (reset) begin
         trib_cm[CM_W*t +: CM_W] <= '0;
-        trib_cm2[ACC_W*t +: ACC_W] <= '0;
       end else if (accept && apply_take) begin
         trib_cm[CM_W*t +: CM_W] <= apply_cm;
-        trib_cm2[ACC_W*t +: ACC_W] <= apply_cm2;
       end
     end
   end

@@ -204,7 +204,6 @@ module odm_port
   logic                          pay_mf_start;
   logic [TRIBUTARIES-1:0]        trib_cm_valid;
   logic [CM_W*TRIBUTARIES-1:0]   trib_cm;
-  logic [ACC_W*TRIBUTARIES-1:0]  trib_cm2;
   logic [TRIBUTARIES-1:0]        trib_restart;
   logic [TRIBUTARIES-1:0]        crc_error;
   logic                          decoder_busy;
@@ -225,7 +224,6 @@ module odm_port
     .pay_mf_start   (pay_mf_start),
     .trib_cm_valid  (trib_cm_valid),
     .trib_cm        (trib_cm),
-    .trib_cm2       (trib_cm2),
     .trib_restart   (trib_restart),
     .crc_error      (crc_error),
     .busy           (decoder_busy)
@@ -248,7 +246,6 @@ module odm_port
     .slot_tributary (conf_slot_tributary_q),
     .trib_cm_valid  (trib_cm_valid),
     .trib_cm        (trib_cm),
-    .trib_cm2       (trib_cm2),
     .trib_restart   (trib_restart),
     .pay_valid      (pay_valid),
     .pay_data       (pay_data),
@@ -289,10 +286,6 @@ module odm_port
   );
 
   // word queue
-  logic              queue_valid;
-  logic [TRIB_W-1:0] queue_tributary;
-  logic              queue_restart;
-  logic [WORD_W-1:0] queue_data;
   logic              queue_busy;
 
   odm_word_queue u_word_queue (
@@ -301,29 +294,12 @@ module odm_port
     .pack_valid     (pack_valid),
     .pack_data      (pack_data),
     .pack_restart   (pack_restart),
-    .word_valid     (queue_valid),
-    .word_tributary (queue_tributary),
-    .word_restart   (queue_restart),
-    .word_data      (queue_data),
+    .word_valid     (word_valid),
+    .word_tributary (word_tributary),
+    .word_restart   (word_restart),
+    .word_data      (word_data),
     .busy           (queue_busy)
   );
-
-  // word outputs
-  always_ff @(posedge core_clk) begin
-    if (reset) begin
-      word_valid <= 1'b0;
-      word_tributary <= '0;
-      word_restart <= 1'b0;
-    end else begin
-      word_valid <= queue_valid;
-      word_tributary <= queue_tributary;
-      word_restart <= queue_restart;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    word_data <= queue_data;
-  end
 
   // tributary status and events
   always_ff @(posedge core_clk) begin

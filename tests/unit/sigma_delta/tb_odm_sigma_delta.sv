@@ -12,7 +12,6 @@ module tb_odm_sigma_delta;
   logic [239:0] slot_tributary;
   logic [3:0]   trib_cm_valid;
   logic [55:0]  trib_cm;
-  logic [63:0]  trib_cm2;
   logic [3:0]   trib_restart;
   logic         pay_valid;
   logic [127:0] pay_data;
@@ -35,7 +34,6 @@ module tb_odm_sigma_delta;
     .slot_tributary (slot_tributary),
     .trib_cm_valid  (trib_cm_valid),
     .trib_cm        (trib_cm),
-    .trib_cm2       (trib_cm2),
     .trib_restart   (trib_restart),
     .pay_valid      (pay_valid),
     .pay_data       (pay_data),
@@ -101,7 +99,6 @@ module tb_odm_sigma_delta;
     slot_tributary = config_memory[5][239:0];
     trib_cm_valid = '0;
     trib_cm = '0;
-    trib_cm2 = '0;
     trib_restart = '0;
     pay_valid = 1'b0;
     pay_data = '0;
@@ -134,7 +131,6 @@ module tb_odm_sigma_delta;
       trib_cm_valid = line[67:64];
       if (line[76]) begin
         trib_cm = cm_memory[cm_index][55:0];
-        trib_cm2 = cm_memory[cm_index][119:56];
         cm_index++;
       end
       if (line[71:68] != '0) begin
