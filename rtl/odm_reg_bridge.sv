@@ -1,0 +1,163 @@
+module odm_reg_bridge (
+  input  logic        reg_clk,
+  input  logic        reg_reset,
+  input  logic        cfg_req,
+  input  logic        cfg_write,
+  input  logic [15:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ack,
+  output logic [31:0] cfg_rdata,
+  input  logic        core_clk,
+  input  logic        core_reset,
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [13:0] access_address,
+  output logic [31:0] access_wdata,
+  input  logic        access_done,
+  input  logic [31:0] access_rdata
+);
+
+  typedef enum logic [1:0] {
+    REG_IDLE,
+    REG_REQUEST,
+    REG_ACKNOWLEDGE
+  } reg_state_t;
+
+  typedef enum logic [1:0] {
+    CORE_IDLE,
+    CORE_ACCESS,
+    CORE_ACKNOWLEDGE
+  } core_state_t;
+
+  logic [1:0] unused_addr;
+
+  assign unused_addr = cfg_addr[1:0];
+
+  // reg side
+  reg_state_t  reg_state;
+  logic        request_level;
+  logic        hold_write;
+  logic [13:0] hold_address;
+  logic [31:0] hold_wdata;
+  logic        core_ack_level;
+  logic        core_ready;
+  logic        core_ack_sync;
+  logic        core_ready_sync;
+
+  odm_sync #(
+    .WIDTH (2)
+  ) u_ack_sync (
+    .clk      (reg_clk),
+    .async_in ({core_ack_level, core_ready}),
+    .sync_out ({core_ack_sync, core_ready_sync})
+  );
+
+  // A new request waits until the core side has dropped its acknowledge,
+  // which also covers the acknowledge of a request cut off by reg_reset.
+  always_ff @(posedge reg_clk) begin
+    if (reg_reset) begin
+      reg_state     <= REG_IDLE;
+      request_level <= 1'b0;
+      cfg_ack       <= 1'b0;
+    end else begin
+      case (reg_state)
+        REG_IDLE: begin
+          if (cfg_req && !core_ack_sync) begin
+            request_level <= 1'b1;
+            reg_state     <= REG_REQUEST;
+          end
+        end
+        REG_REQUEST: begin
+          if (core_ack_sync && core_ready_sync) begin
+            request_level <= 1'b0;
+            cfg_ack       <= 1'b1;
+            reg_state     <= REG_ACKNOWLEDGE;
+          end
+        end
+        REG_ACKNOWLEDGE: begin
+          if (!cfg_req) begin
+            cfg_ack   <= 1'b0;
+            reg_state <= REG_IDLE;
+          end else if (!core_ready_sync) begin
+            cfg_ack <= 1'b0;
+          end
+        end
+        default: begin
+          reg_state <= REG_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_state == REG_IDLE && cfg_req && !core_ack_sync && !reg_reset) begin
+      hold_write   <= cfg_write;
+      hold_address <= cfg_addr[15:2];
+      hold_wdata   <= cfg_wdata;
+    end
+  end
+
+  // read data is stable from before core_ack_level rises until the next access
+  always_ff @(posedge reg_clk) begin
+    if (reg_state == REG_REQUEST && core_ack_sync && core_ready_sync) begin
+      cfg_rdata <= access_rdata;
+    end
+  end
+
+  // core side
+  core_state_t core_state;
+  logic        request_sync;
+
+  odm_sync u_request_sync (
+    .clk      (core_clk),
+    .async_in (request_level),
+    .sync_out (request_sync)
+  );
+
+  always_ff @(posedge core_clk) begin
+    core_ready <= !core_reset;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      core_state     <= CORE_IDLE;
+      access_valid   <= 1'b0;
+      core_ack_level <= 1'b0;
+    end else begin
+      access_valid <= 1'b0;
+      case (core_state)
+        CORE_IDLE: begin
+          if (request_sync) begin
+            access_valid <= 1'b1;
+            core_state   <= CORE_ACCESS;
+          end
+        end
+        CORE_ACCESS: begin
+          if (access_done) begin
+            core_ack_level <= 1'b1;
+            core_state     <= CORE_ACKNOWLEDGE;
+          end
+        end
+        CORE_ACKNOWLEDGE: begin
+          if (!request_sync) begin
+            core_ack_level <= 1'b0;
+            core_state     <= CORE_IDLE;
+          end
+        end
+        default: begin
+          core_state <= CORE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // hold registers are stable while request_level is high
+  always_ff @(posedge core_clk) begin
+    if (core_state == CORE_IDLE && request_sync) begin
+      access_write   <= hold_write;
+      access_address <= hold_address;
+      access_wdata   <= hold_wdata;
+    end
+  end
+
+endmodule
