@@ -1,0 +1,3 @@
+# functional mode
+set sdc_mode func
+source constraints/athenry_odm.sdc

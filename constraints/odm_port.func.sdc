@@ -1,0 +1,3 @@
+# functional mode
+set sdc_mode func
+source constraints/odm_port.sdc

@@ -1,0 +1,3 @@
+# scan shift mode
+set sdc_mode shift
+source constraints/odm_port.sdc

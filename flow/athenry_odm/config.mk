@@ -1,0 +1,35 @@
+# design
+export DESIGN_NAME = athenry_odm
+export VERILOG_FILES = \
+  rtl/odm_pkg.sv \
+  rtl/odm_sync.sv \
+  rtl/odm_clock_gate.sv \
+  rtl/odm_reset_sync.sv \
+  rtl/odm_line_monitor.sv \
+  rtl/odm_reg_bridge.sv \
+  rtl/odm_registers.sv \
+  rtl/odm_clock_control.sv \
+  rtl/odm_sram_128x64.sv \
+  rtl/odm_buffer.sv \
+  rtl/odm_block_sync.sv \
+  rtl/odm_descrambler.sv \
+  rtl/odm_fill_remove.sv \
+  rtl/odm_client_out.sv \
+  rtl/odm_client_path.sv \
+  rtl/odm_port.sv \
+  rtl/athenry_odm.sv
+export SDC_FILE = constraints/athenry_odm.func.sdc
+export CLOCK_PORTS = core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 reg_clk
+export NUM_CORES = 6
+export MACRO_SLOW_LIB_FILES = $(LIB_DIR)/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# synthesis
+# The partitions are hardened on their own and stay instances here.
+export SYNTH_BLACKBOXES = odm_port
+export SYNTH_KEEP_MODULES =
+
+# equivalence
+export EQUIV_REMOVED_PORTS = scan_out
+export EQUIV_CONSTANTS = scan_en=0
+export EQUIV_BUDGET = 1800

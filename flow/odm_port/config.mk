@@ -1,0 +1,77 @@
+# design
+export DESIGN_NAME = odm_port
+export VERILOG_FILES = \
+  rtl/odm_pkg.sv \
+  rtl/odm_sync.sv \
+  rtl/odm_framer.sv \
+  rtl/odm_cdc_fifo.sv \
+  rtl/odm_gmp_decoder.sv \
+  rtl/odm_sigma_delta.sv \
+  rtl/odm_compactor_plan.sv \
+  rtl/odm_compactor_network.sv \
+  rtl/odm_compactor_context.sv \
+  rtl/odm_compactor.sv \
+  rtl/odm_word_queue.sv \
+  rtl/odm_port.sv
+export SDC_FILE = constraints/odm_port.func.sdc
+export CLOCK_PORTS = core_clk rx_clk
+export NUM_CORES = 6
+
+# synthesis
+export SYNTH_BLACKBOXES =
+export SYNTH_KEEP_MODULES =
+
+# floorplan
+# The core holds the scan-mapped cells and taps with what layout adds to them:
+# 4% at placement (port buffers 1.5%, repair 2.5%) and 4% for the clock tree
+# and hold cells (0.05 BUFx4 and 0.3 BUFx2 a flop), so that the placed
+# partition stands at 52%.
+export CORE_UTILIZATION = 52
+export UTILIZATION_TOLERANCE = 1.5
+export PLACE_GROWTH = 4
+export TREE_HOLD_ALLOWANCE = 4
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_HOR_LAYER = M4
+export IO_VER_LAYER = M5
+
+# pins, as port patterns with their stretch of the edge from its west or
+# south end, in shares of its length
+# core_reset comes from the top's flops in the band above, with the
+# provisioning, and rx_reset from the line reset synchronizer in the strip
+# below, beside rx_clk.
+export IO_NORTH = \
+  conf_*@0.01-0.47 core_reset@0.01-0.47 core_clk@0.47-0.48 \
+  word_*@0.48-0.66 stat_*@0.67-0.99
+export IO_SOUTH = \
+  line_*@0.04-0.96 rx_reset@0.47-0.49 rx_clk@0.49-0.51
+# The core_clk chains sit in the north half of the west edge and the rx_clk
+# chains in the south half, nearer the line side.
+export IO_WEST = \
+  scan_in[0:11]@0.54-0.96 scan_out[0:11]@0.54-0.96 scan_en@0.48-0.52 \
+  scan_in[12:15]@0.04-0.46 scan_out[12:15]@0.04-0.46
+export IO_EAST =
+
+# power grid
+export PDN_TCL = flow/odm_port/pdn.tcl
+
+# scan
+export SCAN_CHAINS = core_clk:0:11 rx_clk:12:15
+export SCAN_MAX_LENGTH = 500
+export SCAN_ENABLE = scan_en
+export SYNC_STAGES = stage1:stage2
+
+# equivalence
+# The scan outputs have no counterpart in the RTL, and the proof holds in the
+# functional mode with scan_en at 0.
+export EQUIV_REMOVED_PORTS = scan_out
+export EQUIV_CONSTANTS = scan_en=0
+export EQUIV_BUDGET = 1800
+
+# placement
+export PLACE_DENSITY = 0.62
+export PLACE_WNS_TARGETS = core_clk -50 rx_clk -57
+export MACRO_ORIENTATIONS =
+export MACRO_HALO = 0

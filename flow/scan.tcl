@@ -1,0 +1,241 @@
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        return NULL
+    }
+    return [$iterm getNet]
+}
+
+# swap
+# SDFH has the pins of DFFHQN plus SE and SI, so each flop is made anew under
+# its own name and wired as before; the register names stay those of the RTL.
+set enable_net [port_net $::env(SCAN_ENABLE)]
+set swapped 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    set twin ""
+    foreach pair $::env(SCAN_FLOP_MAP) {
+        lassign [split $pair :] plain scan
+        if {[string first $plain $master_name] == 0} {
+            set twin $scan[string range $master_name [string length $plain] end]
+        }
+    }
+    if {$twin eq ""} {
+        continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+        dict set nets $pin [pin_net $inst $pin]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$flop findITerm $pin] connect $net
+        }
+    }
+    [$flop findITerm SE] connect $enable_net
+    incr swapped
+}
+global_connect
+puts "scan: $swapped flops swapped"
+
+# first placement, for the order of the chains
+global_placement -density $::env(PLACE_DENSITY)
+
+# clock domains
+# The clock pin is followed back through buffers, inverters and clock gates to
+# the port that drives it.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+                continue
+            }
+            foreach pin {CLK A} {
+                set input [$iterm getInst]
+                if {[$input findITerm $pin] ne "NULL"} {
+                    set next [pin_net $input $pin]
+                    break
+                }
+            }
+        }
+        if {$next eq "NULL"} {
+            return ""
+        }
+        set net $next
+    }
+    return ""
+}
+
+proc is_scan_flop {inst} {
+    set master_name [[$inst getMaster] getName]
+    foreach pair $::env(SCAN_FLOP_MAP) {
+        if {[string first [lindex [split $pair :] 1] $master_name] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set domain_flops {}
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+        continue
+    }
+    set clock [clock_port [pin_net $inst CLK]]
+    if {$clock ni $::env(CLOCK_PORTS)} {
+        error "scan: [$inst getName] is clocked by '$clock', which is no clock of the level"
+    }
+    dict lappend domain_flops $clock $inst
+}
+dict for {clock flops} $domain_flops {
+    puts "scan: [llength $flops] flops on $clock"
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# order
+# The flops of a domain are cut into one band a chain, of equal counts by
+# height, and each band is walked in four stripes, west to east and back, so
+# that every chain starts and ends near its pins on the west edge.
+lassign [split $::env(SYNC_STAGES) :] first_stage second_stage
+set chains {}
+foreach entry $::env(SCAN_CHAINS) {
+    lassign [split $entry :] clock first last
+    set count [expr {$last - $first + 1}]
+    if {![dict exists $domain_flops $clock]} {
+        error "scan: no flops on $clock"
+    }
+    set flops [dict get $domain_flops $clock]
+    set placed [lsort -integer -index 2 [lmap inst $flops {list $inst {*}[centre $inst]}]]
+    set size [expr {int(ceil(double([llength $placed]) / $count))}]
+    if {$size > $::env(SCAN_MAX_LENGTH)} {
+        error "scan: $clock has [llength $placed] flops, more than $count chains of $::env(SCAN_MAX_LENGTH)"
+    }
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set band [lrange $placed [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+        set stripe_size [expr {int(ceil([llength $band] / 4.0))}]
+        set order {}
+        for {set stripe 0} {$stripe < 4} {incr stripe} {
+            set part [lrange $band [expr {$stripe * $stripe_size}] [expr {($stripe + 1) * $stripe_size - 1}]]
+            set part [lsort -integer -index 1 $part]
+            if {$stripe % 2} {
+                set part [lreverse $part]
+            }
+            lappend order {*}[lmap item $part {lindex $item 0}]
+        }
+        dict set chains [expr {$first + $chain}] $order
+    }
+}
+
+# A synchronizer's first stage is followed by its own second stage, so that
+# its output reaches no other flop and no chain ends on it.
+set second_of {}
+dict for {index order} $chains {
+    foreach inst $order {
+        set name [$inst getName]
+        if {[regexp "\\.${first_stage}(\\\[|\\\$)" $name]} {
+            set partner [$block findInst [string map [list .$first_stage .$second_stage] $name]]
+            if {$partner eq "NULL"} {
+                error "scan: no second stage for $name"
+            }
+            dict set second_of $inst $partner
+        }
+    }
+}
+set partners [dict values $second_of]
+dict for {index order} $chains {
+    set kept {}
+    foreach inst $order {
+        if {$inst in $partners} {
+            continue
+        }
+        lappend kept $inst
+        if {[dict exists $second_of $inst]} {
+            lappend kept [dict get $second_of $inst]
+        }
+    }
+    dict set chains $index $kept
+}
+
+# stitch
+# SDFH has only QN, so each chain inverts at every flop.
+set unread_outputs {}
+dict for {index order} $chains {
+    if {[llength $order] > $::env(SCAN_MAX_LENGTH)} {
+        error "scan: chain $index has [llength $order] flops"
+    }
+    set from [port_net "scan_in\[$index\]"]
+    foreach inst $order {
+        [$inst findITerm SI] connect $from
+        set from [pin_net $inst QN]
+        if {$from eq "NULL"} {
+            set from [odb::dbNet_create $block "[$inst getName]_scan"]
+            [$inst findITerm QN] connect $from
+        }
+    }
+    set out [$block findBTerm "scan_out\[$index\]"]
+    lappend unread_outputs [$out getNet]
+    $out disconnect
+    $out connect $from
+    puts "scan: chain $index of [llength $order] flops"
+}
+
+# the tie cells and buffers that held the scan outputs at 0
+proc remove_unread_driver {net} {
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+        return
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net eq "NULL" || [$pin_net isSpecial]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            if {$pin_net ne $net} {
+                return
+            }
+        } else {
+            lappend inputs $pin_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_unread_driver $input
+    }
+}
+foreach net $unread_outputs {
+    remove_unread_driver $net
+}
+
+write_checkpoint_files scan

@@ -1,0 +1,111 @@
+include = "signoff/odm_port.limits.toml"
+design = "designs/odm_port.json"
+
+[files]
+synth = "build/odm_port/synth.v"
+def = "build/odm_port/final.def"
+gds = "build/odm_port/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/odm_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/odm_port.shift.sdc"]
+
+# partition budgets: the top keeps all but 150 ps of each period after uncertainty
+[[timing.port]]
+name = "conf_*"
+modes = ["func"]
+input_ns = [0.0, 0.82]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "core_reset"
+modes = ["func"]
+input_ns = [0.0, 0.82]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rx_reset"
+modes = ["func"]
+input_ns = [0.0, 0.9597]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "line_*"
+input_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "word_*"
+modes = ["func"]
+output_ns = [0.0, 0.82]
+load_ff = 3
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 0.82]
+load_ff = 3
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+load_ff = 3
+
+[[timing.port]]
+name = "conf_*"
+modes = ["shift"]
+input_ns = [0.0, 9.82]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "core_reset"
+modes = ["shift"]
+input_ns = [0.0, 9.82]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rx_reset"
+modes = ["shift"]
+input_ns = [0.0, 9.815]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "word_*"
+modes = ["shift"]
+output_ns = [0.0, 9.82]
+load_ff = 3
+
+[[timing.port]]
+name = "stat_*"
+modes = ["shift"]
+output_ns = [0.0, 9.82]
+load_ff = 3
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 3
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
