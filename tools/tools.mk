@@ -47,3 +47,6 @@ equivalence = $(PYTHON) $(EQUIV_SCRIPTS) --folder $(2) --top $(DESIGN_NAME) \
 
 # $(call equivalence_verdict,NAME): the verdict line of a finished check
 equivalence_verdict = grep -h Verdict $(LOG_DIR)/$(1).log
+
+# the four-state simulator, for the unit tests: files, --top and plusargs follow
+export FOUR_STATE_SIM = $(SIM_EXE) sim
