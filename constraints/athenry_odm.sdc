@@ -99,23 +99,23 @@ set_output_delay {*}$reg_arrival -max 4000 $register_outputs
 set_output_delay {*}$reg_arrival -min 0 $register_outputs
 
 # scan
-# Chains 0 to 14 hold the top's core_clk flops, 15 its reg_clk flops and 16
-# to 19 its rx_clk0 to rx_clk3 flops. Partition N has chains 20 + 16N to
-# 35 + 16N, the first 12 on core_clk and the last 4 on rx_clkN. Shift runs at
+# Chains 0 to 34 hold the top's core_clk flops, 35 its reg_clk flops and 36
+# to 39 its rx_clk0 to rx_clk3 flops. Partition N has chains 40 + 16N to
+# 55 + 16N, the first 12 on core_clk and the last 4 on rx_clkN. Shift runs at
 # 100 MHz through buffers only, so the outside gets 4 ns each way, as on the
 # register port. In the functional mode the scan ports carry nothing and are
 # timed only to stay constrained: each partition keeps half a period for its
 # own scan ports and the route across the top takes up to 200 ps, so the
 # outside gets a fifth of the period.
 set scan_clocks {}
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < 35} {incr chain} {
     lappend scan_clocks $chain core_clk
 }
-lappend scan_clocks 15 reg_clk
+lappend scan_clocks 35 reg_clk
 foreach line $lines {
-    lappend scan_clocks [expr {16 + $line}] rx_clk$line
+    lappend scan_clocks [expr {36 + $line}] rx_clk$line
     for {set chain 0} {$chain < 16} {incr chain} {
-        lappend scan_clocks [expr {20 + 16 * $line + $chain}] [expr {$chain < 12 ? "core_clk" : "rx_clk$line"}]
+        lappend scan_clocks [expr {40 + 16 * $line + $chain}] [expr {$chain < 12 ? "core_clk" : "rx_clk$line"}]
     }
 }
 foreach {chain clock} $scan_clocks {

@@ -29,7 +29,7 @@ Top-level ports
 ---------------
 
 ``N`` is the port number, 0 to 3. ``K`` is the number of scan chains at the
-top, 84 (20 of the top's own and 16 for each partition).
+top, 104 (40 of the top's own and 16 for each partition).
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +516,9 @@ the reset must clear receives edges.
        reset the bridge waits for the core side's acknowledge to fall before it
        takes a new request
 
-The minimum length counts the two synchronizer stages, the enable flop, the
+A domain enters reset on the second edge of its own clock after its pin
+falls, and ``cli_validN`` is 0 from the third ``core_clk`` edge of
+``core_rst_n`` on. The minimum length counts the two synchronizer stages, the enable flop, the
 clock gate, the boundary flop and the two-stage reset pipeline inside the
 partition, which is 7 cycles, plus one cycle of margin for the asynchronous
 pin. No port accepts a transfer while the logic behind it is in reset:
@@ -553,7 +555,9 @@ Twelve gates stop the clocks of idle regions. A closed gate keeps state.
      - the SRAM pair and top logic of port ``N``
      - ``portN`` open; or the buffer of port ``N`` busy; or core reset
 
-A gate opens within 4 ``core_clk`` cycles of the write that enables it. After
+A ``portN`` or ``bufferN`` gate opens within 4 ``core_clk`` cycles of the
+write that enables it, and a ``lineN`` gate within 4 ``rx_clkN`` cycles of the
+enable reaching its synchronizer. After
 every opening of a ``lineN`` gate, the line side is held in reset for its first
 8 cycles, and the core side treats the line going down as a line reset.
 ``cli_validN`` is 0 while ``bufferN`` is closed.

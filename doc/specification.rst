@@ -330,8 +330,8 @@ side flushes the FIFO while the line is down (``conf_line_up`` = 0) and while
 it sees the line reset through its ``odm_sync``: its read pointer then follows
 the synchronized write pointer, so everything written is discarded. The line
 side writes only in frame with the multiframe locked and out of reset, and the
-``lineN`` gate closes at least 16 cycles before the ``portN`` gate, so nothing
-is written while the core side is stopped. The first entry written after a
+``lineN`` gate closes at least 12 core cycles before the ``portN`` gate, so
+nothing is written while the core side is stopped. The first entry written after a
 flush is always the row 1 overhead word of a frame.
 
 Word queue
@@ -427,5 +427,7 @@ Scan
 Scan flops are swapped in after the floorplan and stitched by location after
 the first global placement. A chain holds one clock domain and at most 500
 flops, and never ends on the first stage of a synchronizer. The partition has
-16 chains and the top 20 of its own. The scan ports stand in the RTL with
+16 chains (12 on ``core_clk`` and 4 on ``rx_clk``) and the top 40 of its
+own (35 on ``core_clk``, one on ``reg_clk`` and one on each ``rx_clkN``), since
+the top holds about 15,000 flops. The scan ports stand in the RTL with
 outputs tied to 0.

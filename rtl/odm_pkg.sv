@@ -13,7 +13,7 @@ package odm_pkg;
   localparam int BLOCK_W = 66;
 
   localparam int PORT_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS = 20;
+  localparam int TOP_SCAN_CHAINS = 40;
 
   localparam int RESET_STRETCH = 8;
 

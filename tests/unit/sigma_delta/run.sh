@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: tests/unit/sigma_delta/run.sh [poppy|verilator|both] [case ...]
+# usage: tests/unit/sigma_delta/run.sh [four-state|verilator|both] [case ...]
 set -e
 cd "$(dirname "$0")/../../.."
 
@@ -12,9 +12,9 @@ mkdir -p "$build"
 sources="rtl/odm_pkg.sv rtl/odm_sigma_delta.sv tests/unit/sigma_delta/tb_odm_sigma_delta.sv"
 top=tb_odm_sigma_delta
 
-run_poppy() {
+run_four_state() {
   for name in $cases; do
-    poppy sim $sources -y rtl --top $top +case=$name +cases=tests/cases
+    ${FOUR_STATE_SIM:?set by tools/tools.mk} $sources -y rtl --top $top +case=$name +cases=tests/cases
   done
 }
 
@@ -27,8 +27,8 @@ run_verilator() {
 }
 
 case $simulator in
-  poppy) run_poppy ;;
+  four-state) run_four_state ;;
   verilator) run_verilator ;;
-  both) run_poppy; run_verilator ;;
+  both) run_four_state; run_verilator ;;
   *) echo "unknown simulator $simulator" >&2; exit 2 ;;
 esac

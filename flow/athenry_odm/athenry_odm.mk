@@ -1,0 +1,129 @@
+# top level athenry_odm, with the partitions as hardened blocks
+PORT_BUILD_DIR = build/odm_port
+export PORT_VIEW_DIR = $(PORT_BUILD_DIR)/views
+PORT_VIEWS = $(PORT_VIEW_DIR)/odm_port.lef $(PORT_VIEW_DIR)/odm_port_ss.lib $(PORT_VIEW_DIR)/odm_port_ff.lib
+PORT_SDC = constraints/odm_port.views.sdc
+VIEW_FILES = flow/athenry_odm/abstract.tcl $(wildcard constraints/odm_port*.sdc)
+
+# the placed partition, from its own level
+ifneq ($(LEVEL),odm_port)
+# The top's macro views stay out of the partition's run.
+$(PORT_BUILD_DIR)/placed.odb: FORCE
+	$(MAKE) LEVEL=odm_port ADDITIONAL_LEFS= MACRO_SLOW_LIB_FILES= MACRO_FAST_LIB_FILES= place
+endif
+
+# partition views, one corner a session
+$(PORT_VIEW_DIR)/odm_port_ss.lib $(PORT_VIEW_DIR)/odm_port.lef &: $(PORT_BUILD_DIR)/placed.odb $(VIEW_FILES) | $(LOG_DIR)
+	VIEW_CORNER=ss VIEW_INPUT=$< VIEW_SDC=$(PORT_SDC) \
+	  $(call layout,port_views_ss,flow/athenry_odm/abstract.tcl)
+
+$(PORT_VIEW_DIR)/odm_port_ff.lib: $(PORT_BUILD_DIR)/placed.odb $(VIEW_FILES) | $(LOG_DIR)
+	VIEW_CORNER=ff VIEW_INPUT=$< VIEW_SDC=$(PORT_SDC) \
+	  $(call layout,port_views_ff,flow/athenry_odm/abstract.tcl)
+
+.PHONY: port-views
+port-views: $(PORT_VIEWS)
+
+# the top through placement, from any level
+.PHONY: top
+top:
+	$(MAKE) LEVEL=athenry_odm place picture power-grid
+
+ifeq ($(LEVEL),athenry_odm)
+
+# partitions and SRAMs
+# The partitions are seen through the LEF and the SS and FF views written
+# from the placed partition, in synthesis and layout alike.
+export ADDITIONAL_LEFS := $(filter-out $(PORT_VIEW_DIR)/%,$(ADDITIONAL_LEFS)) $(PORT_VIEW_DIR)/odm_port.lef
+export MACRO_SLOW_LIB_FILES := $(filter-out $(PORT_VIEW_DIR)/%,$(MACRO_SLOW_LIB_FILES)) $(PORT_VIEW_DIR)/odm_port_ss.lib
+export MACRO_FAST_LIB_FILES = $(LIB_DIR)/fakeregfile_128x64.lib $(PORT_VIEW_DIR)/odm_port_ff.lib
+
+# A new view means a new netlist.
+$(BUILD_DIR)/synth.stamp: | $(PORT_VIEWS)
+$(BUILD_DIR)/synth.v: $(PORT_VIEWS)
+
+# floorplan
+# The partitions stand in a row along the south edge with channels of at most
+# 12 um, over a strip of top rows for the line input buffers and line gates.
+# The band above them holds each port's SRAM pair, 4.32 um clear of the
+# partition for the word registers and the gated trunks, and at least 6.48 um
+# of rows over the macros for the client outputs. The band grows until the
+# top's cells, scan-mapped and with the allowance for hold buffers and the
+# tree, fill no more than 60% of the rows.
+export FLOORPLAN_TCL = flow/athenry_odm/floorplan.tcl
+export CORE_MARGIN = 2.16
+export BLOCK_HALO = 1.08
+export SOUTH_STRIP = 6.0
+export CHANNEL_TARGET = 9.5
+export CHANNEL_LIMIT = 12.0
+export BAND_BELOW = 4.32
+export BAND_ABOVE = 6.48
+export ROW_USE_LIMIT = 60
+export TREE_HOLD_ALLOWANCE = 10
+# The macros ask 50 ps of hold at every corner, which takes about five
+# buffers on each driven input at FF.
+export HOLD_BUFFERS_PER_INPUT = 5
+export HOLD_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export SRAM_EDGE_DENSITY = 60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_HOR_LAYER = M4
+export IO_VER_LAYER = M5
+# for the target check: the edges by port and the blocks' orientations, the
+# SRAMs upright with their pin edges facing (R0 and MY)
+export MACRO_HALO = $(BLOCK_HALO)
+export MACRO_ORIENTATIONS = odm_port:N fakeregfile_128x64:N,FN
+export IO_NORTH = cli_*
+export IO_SOUTH = line_* rx_clk0 rx_clk1 rx_clk2 rx_clk3
+export IO_WEST = core_clk core_rst_n reg_clk reg_rst_n rx_rst_n* cfg_* scan_*
+export IO_EAST =
+
+# power grid
+# The top's share of the static drop is 2% of 0.7 V. The estimate on the
+# placed top takes 34 mW for each partition, its own placed estimate, and
+# 2.5 mW for each SRAM.
+export PDN_TCL = flow/athenry_odm/pdn.tcl
+export SUPPLY_VOLTAGE = 0.7
+export FEED_PITCH = 21.6
+export PORT_POWER_ESTIMATE = 34
+export SRAM_POWER = 2.5
+
+# scan
+# The top's 20 chains hold one clock each: 15 on core_clk, one on reg_clk and
+# one on each rx_clk. The partitions' chains pass the top on scan_in and
+# scan_out 20 to 83.
+export SCAN_CHAINS = core_clk:0:34 reg_clk:35:35 rx_clk0:36:36 rx_clk1:37:37 rx_clk2:38:38 rx_clk3:39:39
+export SCAN_MAX_LENGTH = 500
+export SCAN_ENABLE = scan_en
+export SYNC_STAGES = stage1:stage2
+
+# placement
+export PLACE_TCL = flow/athenry_odm/place.tcl
+export PLACE_DENSITY = 0.60
+export PLACE_WNS_TARGETS = core_clk -50 rx_clk0 -57 rx_clk1 -57 rx_clk2 -57 rx_clk3 -57
+
+# the top's own stage settings and helpers in the stamps
+LAYOUT_FILES += flow/athenry_odm/geometry.tcl
+FLOORPLAN_SETTINGS += FLOORPLAN_TCL BLOCK_HALO SOUTH_STRIP CHANNEL_TARGET CHANNEL_LIMIT \
+  BAND_BELOW BAND_ABOVE ROW_USE_LIMIT HOLD_BUFFERS_PER_INPUT HOLD_BUFFER_CELL \
+  SRAM_EDGE_DENSITY
+PDN_SETTINGS += BLOCK_HALO
+PLACE_SETTINGS += PLACE_TCL
+
+# picture of the placed top
+$(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.def flow/athenry_odm/picture.tcl | $(LOG_DIR)
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(call picture,placed_picture,flow/athenry_odm/picture.tcl)
+
+.PHONY: picture
+picture: $(BUILD_DIR)/placed.png
+
+# feed points for the sign-off configuration, and the drop that they give on
+# the placed top at the assumed powers
+$(REPORT_DIR)/feed_points.toml: $(BUILD_DIR)/placed.odb flow/athenry_odm/power_grid.tcl | $(LOG_DIR)
+	STAGE_INPUT=$< $(call layout,power_grid,flow/athenry_odm/power_grid.tcl)
+	grep -E 'feed points|Worstcase IR drop|Percentage' $(REPORT_DIR)/power_grid.txt
+
+.PHONY: power-grid
+power-grid: $(REPORT_DIR)/feed_points.toml
+
+endif
