@@ -151,6 +151,25 @@ check-targets-bad: | $(BUILD_DIR)
 	    || { echo "the check passed a broken $$rule target"; exit 1; }; \
 	done
 
+# unit tests of single units, and the reference model's own tests
+.PHONY: unit unit-sigma-delta unit-compactor unit-gate-open unit-cdc-fifo model-tests
+unit-sigma-delta:
+	BUILD_DIR=build/unit tests/unit/sigma_delta/run.sh both
+
+unit-compactor:
+	BUILD_DIR=build/unit tests/unit/compactor/run.sh both
+
+unit-gate-open:
+	BUILD_DIR=build/unit tests/unit/gate_open/run.sh both
+
+unit-cdc-fifo:
+	BUILD_DIR=build/unit tests/unit/cdc_fifo/run.sh both
+
+unit: unit-sigma-delta unit-compactor unit-gate-open unit-cdc-fifo
+
+model-tests:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
 # what CI runs: the partition through placement, held to its constraints,
 # floorplan and scan targets and proved equal to the RTL, then the sign-off
 # checks of every level, early ones on the placed partition and on the
@@ -161,12 +180,8 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench
 ci-flow:
 	$(MAKE) LEVEL=odm_port place flow-checks check-targets check-targets-bad equivalence
 
-ci: ci-flow
-	$(MAKE) LEVEL=athenry_odm synth
-	signoff run signoff/odm_port.toml --only $(SIGNOFF_CI_CHECKS)
-	signoff run signoff/athenry_odm.toml --only $(SIGNOFF_CI_CHECKS)
-	signoff run signoff/odm_port.toml --early build/odm_port/placed.def
-	signoff run signoff/athenry_odm.toml --early build/athenry_odm/synth.v
+ci:
+	tests/ci.sh
 
 all:
 	$(MAKE) LEVEL=odm_port place flow-checks check-targets equivalence

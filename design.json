@@ -110,6 +110,7 @@
       "+test=reset_sweep",
       "+test=line_drop",
       "+test=line_resume",
+      "+test=framing",
       "+test=registers",
       "+test=crc"
     ]

@@ -70,6 +70,7 @@
       "+test=reset_sweep",
       "+test=line_drop",
       "+test=line_resume",
+      "+test=framing",
       "+test=registers",
       "+test=crc"
     ],

@@ -524,7 +524,9 @@ partition, which is 7 cycles, plus one cycle of margin for the asynchronous
 pin. No port accepts a transfer while the logic behind it is in reset:
 ``cli_validN`` is 0 and ``cfg_ack`` is 0 during ``core_rst_n``, words on a line
 in reset are dropped, and an access that starts in the first cycle after a
-reset ends is served normally.
+reset ends is served normally: a register access after ``core_rst_n`` or
+``reg_rst_n`` is answered, and after ``rx_rst_nN`` the line is framed again
+from its next frame alignment signal.
 
 Clock regions
 -------------

@@ -72,8 +72,17 @@ module odm_cdc_fifo
     end
   end
 
+  // the check starts once a reset has been seen, since the state is unknown before
+  logic checking;
+
   always_ff @(posedge write_clk) begin
-    if (!write_reset) begin
+    if (write_reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (!write_reset && checking) begin
       assert (!(write_valid && full));
     end
   end

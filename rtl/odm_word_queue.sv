@@ -87,8 +87,17 @@ module odm_word_queue
     word_data <= head[WORD_W-1:0];
   end
 
+  // the check starts once a reset has been seen, since the state is unknown before
+  logic checking;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checking) begin
       assert (CHECK_W'(level) + CHECK_W'(arriving) - CHECK_W'(leaving) <= CHECK_W'(DEPTH));
     end
   end

@@ -117,6 +117,10 @@ $(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.def flow/athenry_odm/picture.tcl | 
 .PHONY: picture
 picture: $(BUILD_DIR)/placed.png
 
+# the small picture that the README shows
+runs/athenry_odm_placed.png: $(BUILD_DIR)/placed.def flow/athenry_odm/picture.tcl | $(LOG_DIR)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 $(call picture,readme_picture,flow/athenry_odm/picture.tcl)
+
 # feed points for the sign-off configuration, and the drop that they give on
 # the placed top at the assumed powers
 $(REPORT_DIR)/feed_points.toml: $(BUILD_DIR)/placed.odb flow/athenry_odm/power_grid.tcl | $(LOG_DIR)

@@ -1,0 +1,43 @@
+#!/bin/bash
+# every landing check in turn; one failure does not stop the others
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAIL"
+  fi
+}
+
+signoff_checks=${SIGNOFF_CI_CHECKS:-lock,design,bench}
+
+step lock signoff lock
+step model make model-tests
+step unit-sigma-delta make unit-sigma-delta
+step unit-compactor make unit-compactor
+step unit-gate-open make unit-gate-open
+step unit-cdc-fifo make unit-cdc-fifo
+step function-odm_port signoff run signoff/odm_port.toml --only "$signoff_checks" --out build/signoff/odm_port.ci
+step function-athenry_odm signoff run signoff/athenry_odm.toml --only "$signoff_checks" --out build/signoff/athenry_odm.ci
+step flow-odm_port make ci-flow
+step top-synthesis make LEVEL=athenry_odm synth
+step early-odm_port signoff run signoff/odm_port.toml --early build/odm_port/placed.def --out build/signoff/odm_port.early
+step early-athenry_odm signoff run signoff/athenry_odm.toml --early build/athenry_odm/synth.v --out build/signoff/athenry_odm.early
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
