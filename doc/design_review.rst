@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it,
 working concrete cases through it. A second reading of the plan against the
-requirements added cases S1 to S3. Each row gives the failing case, its
+requirements added cases S1 to S3, and the reference model found S4. Each row gives the failing case, its
 severity, the change made and the test or run that covers it. Test names are
 runs of the top-level testbench (``+test=NAME``) or unit tests under
 ``tests/unit``.
@@ -43,7 +43,8 @@ runs of the top-level testbench (``+test=NAME``) or unit tests under
      - high
      - Each domain's stretched reset is ORed into its gate enables, and the
        minimum reset lengths count every stage.
-     - ``+test=powerup`` (four-state in the simulator)
+     - ``+test=reset_all`` (power-up with no reset and lines down, in the
+       four-state simulator too)
    * - R4
      - A line stops for 10 frames, the line gate closes with the framer in
        frame, and the line returns at a new phase. The framer reads other
@@ -52,7 +53,7 @@ runs of the top-level testbench (``+test=NAME``) or unit tests under
      - The line side is held in reset for its first 8 cycles after every
        opening of its gate, and the core side treats line loss as a line
        reset.
-     - ``+test=line_outage``
+     - ``+test=line_resume``
    * - R5
      - A port with its line up and nothing provisioned clocked its whole line
        side, and its FIFO write pointer wrapped against a stopped reader.
@@ -60,7 +61,7 @@ runs of the top-level testbench (``+test=NAME``) or unit tests under
      - The line enable needs a provisioned tributary, the core side flushes
        while the line is down, and the ``line`` gate closes before the
        ``port`` gate.
-     - ``+test=late_provision``; the idle window of ``+test=workload``
+     - ``+test=line_resume``; the idle window of ``+test=workload``
    * - R6
      - With ``cli_ready0`` low for about 160 cycles the buffer drops words,
        and each dropped word shifts the block stream by 62 bits under a held
@@ -68,7 +69,7 @@ runs of the top-level testbench (``+test=NAME``) or unit tests under
      - medium
      - The buffer marks the first word after a drop, block lock restarts its
        search there, and nothing of that tributary passes until relock.
-     - ``+test=backpressure``
+     - ``+test=mix`` (``cli_ready0`` low for 400 cycles)
    * - R7
      - Swapping 4,000 flops for scan flops after the floorplan adds 25% to
        each and takes an outline sized at 52% to 56%.
@@ -95,7 +96,7 @@ runs of the top-level testbench (``+test=NAME``) or unit tests under
      - low
      - The outcome is stated by phase, and the reg side waits for the core
        acknowledge to fall.
-     - ``+test=reg_reset``
+     - ``+test=registers``
    * - R11
      - Output and input delays looked short against 570 ps of insertion.
      - none
@@ -119,7 +120,8 @@ runs of the top-level testbench (``+test=NAME``) or unit tests under
      - ``word_restart`` marks a tributary's first word after finding ODUflex
        alignment. The buffer stores it as a mark, and block lock discards its
        held bits and searches again.
-     - ``+test=restart``
+     - ``+test=reset_alone`` (a line reset in mid-traffic realigns every
+       ODUflex frame); ``tests/unit/compactor``
    * - S3
      - The port clock could stop with an event pulse high, so the free-running
        status logic counted it every cycle, or stop before the event was
@@ -128,4 +130,30 @@ runs of the top-level testbench (``+test=NAME``) or unit tests under
      - Events cross as toggles, and the ``port`` enable is held 16 cycles
        after its condition falls while the partition raises busy until its
        line-down handling is done.
-     - ``+test=line_drop`` (one loss counted once)
+     - ``+test=workload`` (one line loss counted once in
+       ``LOCK_LOSS_COUNT`` and ``LINE_DOWN_COUNT``)
+   * - S4
+     - The plan had each tributary's accumulator step 0, 1 or 2 times a
+       cycle, with 2 Cm mod P computed for the double step. The 16 bytes of
+       a line word lie in 16 different slots, so a tributary's GMP word, one
+       byte of each of its slots, starts only at slot 0 of each group of 80,
+       and the double step can never happen.
+     - low
+     - The accumulator steps once at each group start, with no byte count per
+       tributary and no 2 Cm term (3,400 cells fewer).
+     - ``tests/unit/sigma_delta`` against the model, ts 8 to 40
+
+Known weaknesses
+----------------
+
+These cases were found by reasoning or by the testbench and are not fixed.
+
+- A tributary whose ODUflex frame slips without a restart keeps its old
+  alignment for three failed checks. Words packed at the old alignment can
+  reach block lock, which keeps its lock for up to 16 invalid headers in 64,
+  so a few misaligned blocks can reach the MAC before lock is lost. The
+  testbench realigns frames only across restarts.
+- A line that goes on sending valid words after losing its frame alignment
+  is forwarded for up to five frames before the framer leaves frame, with the
+  same effect.
+- A port disabled before its line goes down does not count that lock loss.

@@ -179,7 +179,10 @@ different tributaries are interleaved in any order. While ``cli_emptyN`` is 1,
 
 If the buffer region of a tributary overflows, words of that tributary are
 dropped, and its blocks stop until block lock is found again after the drop.
-No block that was not mapped, and no block out of order, is ever delivered.
+No block that was not mapped, and no block out of order, is delivered while
+the line and each ODUflex frame stay aligned. An ODUflex frame that slips
+without a restart can let a few misaligned blocks through before block lock
+is lost (Design review, section Known weaknesses).
 
 Register port
 ~~~~~~~~~~~~~

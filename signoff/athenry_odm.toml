@@ -22,7 +22,7 @@ model = ["models/fakeregfile_128x64.v"]
 name = "odm_port"
 lef = "build/odm_port/views/odm_port.lef"
 gds = "build/odm_port/final.gds"
-lib = { slow = "build/odm_port/views/odm_port_ss.lib", fast = "build/odm_port/views/odm_port_ff.lib" }
+lib = { slow = "build/odm_port/views/odm_port_ss.lib", typical = "build/odm_port/views/odm_port_tt.lib", fast = "build/odm_port/views/odm_port_ff.lib" }
 
 # the MAC's ready, timed like the client outputs
 [[timing.port]]
@@ -71,3 +71,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# drivers and loads of the chip around the block
+[[timing.port]]
+name = "line_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cli_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = "cfg_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = "*_rst_n*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_clk*"
+driver = "BUFx8_ASAP7_75t_R"

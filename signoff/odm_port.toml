@@ -6,6 +6,11 @@ synth = "build/odm_port/synth.v"
 def = "build/odm_port/final.def"
 gds = "build/odm_port/final.gds"
 
+# the top's SRAMs, for the testbench that tests the partition where it stands
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/odm_port.func.sdc"]
@@ -109,3 +114,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# the top's trunk buffers drive the partition's clock pins
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rx_clk"
+driver = "BUFx8_ASAP7_75t_R"

@@ -2,7 +2,7 @@
 # With several corners loaded, every view would take the slow corner's clock
 # to output, which hides hold misses at the top.
 set corner $::env(VIEW_CORNER)
-set libraries [dict get {ss SLOW_LIB_FILES ff FAST_LIB_FILES} $corner]
+set libraries [dict get {ss SLOW_LIB_FILES tt TYPICAL_LIB_FILES ff FAST_LIB_FILES} $corner]
 foreach lib $::env($libraries) {
     read_liberty $lib
 }

@@ -1,7 +1,8 @@
 # top level athenry_odm, with the partitions as hardened blocks
 PORT_BUILD_DIR = build/odm_port
 export PORT_VIEW_DIR = $(PORT_BUILD_DIR)/views
-PORT_VIEWS = $(PORT_VIEW_DIR)/odm_port.lef $(PORT_VIEW_DIR)/odm_port_ss.lib $(PORT_VIEW_DIR)/odm_port_ff.lib
+PORT_VIEWS = $(PORT_VIEW_DIR)/odm_port.lef $(PORT_VIEW_DIR)/odm_port_ss.lib $(PORT_VIEW_DIR)/odm_port_tt.lib \
+  $(PORT_VIEW_DIR)/odm_port_ff.lib
 PORT_SDC = constraints/odm_port.views.sdc
 VIEW_FILES = flow/athenry_odm/abstract.tcl $(wildcard constraints/odm_port*.sdc)
 
@@ -16,6 +17,10 @@ endif
 $(PORT_VIEW_DIR)/odm_port_ss.lib $(PORT_VIEW_DIR)/odm_port.lef &: $(PORT_BUILD_DIR)/placed.odb $(VIEW_FILES) | $(LOG_DIR)
 	VIEW_CORNER=ss VIEW_INPUT=$< VIEW_SDC=$(PORT_SDC) \
 	  $(call layout,port_views_ss,flow/athenry_odm/abstract.tcl)
+
+$(PORT_VIEW_DIR)/odm_port_tt.lib: $(PORT_BUILD_DIR)/placed.odb $(VIEW_FILES) | $(LOG_DIR)
+	VIEW_CORNER=tt VIEW_INPUT=$< VIEW_SDC=$(PORT_SDC) \
+	  $(call layout,port_views_tt,flow/athenry_odm/abstract.tcl)
 
 $(PORT_VIEW_DIR)/odm_port_ff.lib: $(PORT_BUILD_DIR)/placed.odb $(VIEW_FILES) | $(LOG_DIR)
 	VIEW_CORNER=ff VIEW_INPUT=$< VIEW_SDC=$(PORT_SDC) \

@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are setup slacks at SS
+with 5% derates and uncertainty, on estimated parasitics and ideal clocks
+until the clock tree is built. Hold, overflow and DRC are not measured before
+routing. Each run has its record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``S1``
+     - ``odm_port``
+     - ``806477d``
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 27,691 cells
+   * - ``S2``
+     - ``odm_port``
+     - ``2141e3e``
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20,821 cells, 3,153 um2
+   * - ``S3``
+     - ``athenry_odm``
+     - ``300c2de``
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 65,315 cells, 15,172 flops
+   * - ``P1``
+     - ``odm_port``
+     - ``300c2de``
+     - placement
+     - +47.3 (core_clk), +103.3 (rx_clk)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 23,819 cells, 3,740 um2, 50.2%
+   * - ``P2``
+     - ``athenry_odm``
+     - ``300c2de``
+     - placement
+     - +48.9 (core_clk), +285.8 (rx_clk3)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 84,362 cells, 60.6% of the top's rows
