@@ -477,6 +477,15 @@ Where requests meet
        they are disabled and enabled again, and other ports are unaffected
    * - two tributaries given overlapping regions
      - not allowed; words of both may be lost or mixed
+   * - a tributary's region rewritten, or given to another tributary, after
+       the tributary is disabled but before its port has drained
+       (``PORT_STATUS`` bit 18 still 1)
+     - not allowed; the words still in the old region are read by the new
+       base and size
+   * - a tributary enabled again before its region has drained
+     - the words left in its region are dropped; up to four words already
+       read still leave in order, and the new stream follows its restart
+       mark
    * - a slot given to a tributary whose slot count exceeds 80 in total
      - impossible: a slot has one owner, so the 80 slots bound every mix
    * - ``cfg_req`` raised again while ``cfg_ack`` is still 1

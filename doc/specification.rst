@@ -357,7 +357,12 @@ that tributary that is written carries a drop mark. A word with
 ``word_restart`` carries a restart mark. Marks are kept in flops beside the
 macros. A word written in one cycle is never read in the same cycle. The read
 is registered before block lock, with 320 ps allowed for it at SS, since the
-macro's typical view gives 218 ps. The read side serves one tributary for as
+macro's typical view gives 218 ps. A tributary's pointers are loaded from its
+region at the first edge that sees its enable high. When the enable falls,
+the buffer takes no new word of that tributary but keeps the words it holds,
+which drain through block lock, descrambling and idle removal as usual, and
+the last single block leaves alone. Only whole blocks are kept, since held
+bits of an unfinished block are dropped. The read side serves one tributary for as
 long as it has words and the output has credit, then the next, round-robin.
 
 Clocks

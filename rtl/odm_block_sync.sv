@@ -4,6 +4,7 @@ module odm_block_sync
   input  logic                   clk,
   input  logic                   reset,
   input  logic [TRIBUTARIES-1:0] trib_enable,
+  input  logic [TRIBUTARIES-1:0] trib_drained,
   input  logic                   word_valid,
   input  logic [TRIBUTARIES-1:0] word_select,
   input  logic                   word_mark,
@@ -81,7 +82,6 @@ module odm_block_sync
   logic [OFFSET_W-1:0] selected_offset;
   logic [STATE_W-1:0]  selected_state;
   logic [HELD_W-1:0]   selected_held;
-  logic                word_enabled;
 
   always_comb begin
     selected_offset = '0;
@@ -93,8 +93,6 @@ module odm_block_sync
       selected_held = selected_held | (context_held[t] & {HELD_W{word_select[t]}});
     end
   end
-
-  assign word_enabled = word_valid && |(word_select & trib_enable);
 
   // a mark restarts the search at this word
   logic [OFFSET_W-1:0] offset;
@@ -152,9 +150,10 @@ module odm_block_sync
   assign second_first = second_test && second_result[STATE_W];
   assign lost = selected_state[11] && !state_out[11];
 
+  // a removed tributary finishes its words first, and its partial block is dropped
   always_ff @(posedge clk) begin
     for (int t = 0; t < TRIBUTARIES; t++) begin
-      if (reset || !trib_enable[t]) begin
+      if (reset || (!trib_enable[t] && trib_drained[t])) begin
         context_offset[t] <= START_OFFSET;
         context_state[t] <= '0;
       end else if (word_valid && word_select[t]) begin
@@ -205,9 +204,9 @@ module odm_block_sync
       c_second_pass <= 1'b0;
     end else begin
       c_valid <= word_valid;
-      c_lost <= word_enabled && lost;
-      c_first_pass <= word_enabled && first_pass;
-      c_second_pass <= word_enabled && second_pass;
+      c_lost <= word_valid && lost;
+      c_first_pass <= word_valid && first_pass;
+      c_second_pass <= word_valid && second_pass;
     end
   end
 

@@ -71,6 +71,22 @@ module odm_buffer
   logic [TRIBUTARIES-1:0] mark_pending;
   logic [TRIBUTARIES-1:0] toggle;
 
+  // enable edges seen on this clock
+  logic [TRIBUTARIES-1:0] enable_seen;
+  logic [TRIBUTARIES-1:0] starting;
+  logic [TRIBUTARIES-1:0] accepting;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enable_seen <= '0;
+    end else begin
+      enable_seen <= trib_enable;
+    end
+  end
+
+  assign starting = trib_enable & ~enable_seen;
+  assign accepting = trib_enable & enable_seen;
+
   // write side
   logic [TRIBUTARIES-1:0] in_select;
   logic [TRIBUTARIES-1:0] write_accept;
@@ -84,8 +100,8 @@ module odm_buffer
     end
   end
 
-  assign write_accept = in_select & trib_enable & ~full;
-  assign write_drop = in_select & trib_enable & full;
+  assign write_accept = in_select & accepting & ~full;
+  assign write_drop = in_select & accepting & full;
 
   always_comb begin
     write_address = '0;
@@ -148,9 +164,12 @@ module odm_buffer
     end
   end
 
+  // the pointers load at the first edge that sees the enable, because the region
+  // may have been written while this clock was stopped; a removed tributary
+  // keeps its words until they are read
   always_ff @(posedge clk) begin
     for (int t = 0; t < TRIBUTARIES; t++) begin
-      if (reset || !trib_enable[t]) begin
+      if (reset || starting[t]) begin
         write_pointer[t] <= region_base[t];
         read_pointer[t] <= region_base[t];
         occupancy[t] <= '0;
@@ -218,9 +237,18 @@ module odm_buffer
   assign trib_drained = empty & ~(m1_select & {TRIBUTARIES{m1_valid}}) & ~(read_select & {TRIBUTARIES{read_valid}});
   assign busy = in_valid || !(&empty) || m1_valid || read_valid;
 
+  // checked only once a reset has acted
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the region rules keep a read away from the word being written
   always_ff @(posedge clk) begin
-    if (!reset && sram_write_enable && sram_read_enable) begin
+    if (reset_seen && !reset && sram_write_enable && sram_read_enable) begin
       assert (sram_write_address != sram_read_address);
     end
   end

@@ -126,9 +126,18 @@ module odm_client_out
 
   assign busy = cli_valid || !fifo_empty;
 
+  // checked only once a reset has acted
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // storage and credits must agree
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(push && fill == CREDIT_W'(DEPTH) && !pop));
       assert (credit <= CREDIT_W'(CREDITS));
     end

@@ -84,6 +84,7 @@ module odm_client_path
     .clk             (clk),
     .reset           (reset),
     .trib_enable     (trib_enable),
+    .trib_drained    (trib_drained),
     .word_valid      (read_valid),
     .word_select     (read_select),
     .word_mark       (read_mark),
@@ -134,7 +135,6 @@ module odm_client_path
   odm_fill_remove u_fill_remove (
     .clk            (clk),
     .reset          (reset),
-    .trib_enable    (trib_enable),
     .in_valid       (plain_valid),
     .in_select      (plain_select),
     .in_lost        (plain_lost),

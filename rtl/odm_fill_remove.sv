@@ -3,7 +3,6 @@ module odm_fill_remove
 (
   input  logic                   clk,
   input  logic                   reset,
-  input  logic [TRIBUTARIES-1:0] trib_enable,
   input  logic                   in_valid,
   input  logic [TRIBUTARIES-1:0] in_select,
   input  logic                   in_lost,
@@ -27,15 +26,13 @@ module odm_fill_remove
   // idle removal
   logic [BLOCK_W-1:0] block0;
   logic [BLOCK_W-1:0] block1;
-  logic               enabled;
   logic               keep0;
   logic               keep1;
 
   assign block0 = in_block_data[BLOCK_W-1:0];
   assign block1 = in_block_data[2*BLOCK_W-1:BLOCK_W];
-  assign enabled = in_valid && |(in_select & trib_enable);
-  assign keep0 = enabled && in_block_valid[0] && block0 != IDLE_BLOCK;
-  assign keep1 = enabled && in_block_valid[1] && block1 != IDLE_BLOCK;
+  assign keep0 = in_valid && in_block_valid[0] && block0 != IDLE_BLOCK;
+  assign keep1 = in_valid && in_block_valid[1] && block1 != IDLE_BLOCK;
 
   // held blocks
   logic [TRIBUTARIES-1:0] held_valid;
@@ -106,7 +103,7 @@ module odm_fill_remove
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TRIBUTARIES; t++) begin
-      if (reset || !trib_enable[t]) begin
+      if (reset) begin
         held_valid[t] <= 1'b0;
       end else if (in_valid && in_select[t]) begin
         held_valid[t] <= hold_next;
