@@ -351,7 +351,10 @@ Buffer
 Each port has a 128-word by 128-bit buffer, two ``fakeregfile_128x64`` macros
 side by side behind ``odm_sram_128x64``, one holding bits ``[127:64]`` and the
 other ``[63:0]``. Each tributary has a region with a base and a size
-(``TRIB_REGION``), by default 32 words at ``32t``. A word that arrives while its
+(``TRIB_REGION``), by default 32 words at ``32t``. A 25GE tributary
+fills about 0.2 words a core cycle, so its default region covers about 150
+cycles of a MAC that holds ``cli_readyN`` low, and a 50GE tributary given 64
+words the same time. A word that arrives while its
 region is full is dropped, ``OVERFLOW_COUNT`` counts it, and the next word of
 that tributary that is written carries a drop mark. A word with
 ``word_restart`` carries a restart mark. Marks are kept in flops beside the
@@ -425,6 +428,78 @@ The partition's view of frame and multiframe lock is the synchronized line
 side lock, forced to 0 while ``conf_line_up`` is 0 or the line side is in
 reset. Each fall of that view, including the one at line down, toggles
 ``stat_lock_loss_toggle`` once and restarts every tributary of the port.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - ``core_clk`` port to any regional gate clock pin
+     - 150 ps
+   * - ``core_clk`` port to a partition's ``core_clk`` pin
+     - 330 ps
+   * - partition clock pin to any flop, either clock
+     - 240 ps
+   * - ``rx_clkN`` port to the partition's ``rx_clk`` pin
+     - 150 ps
+   * - any clock port to any flop or SRAM clock pin
+     - 595 ps
+   * - skew within a partition domain, and on ``core_clk`` across levels
+     - 80 ps, 100 ps
+
+The gated trunks run east along the boundary between the partition row and
+the northern band at matched delay, and each partition's ``core_clk`` pin is
+on its north edge. The top's flops and SRAM clock pins are balanced to the
+partitions' flops, with the SRAM clock pins hung on the register tree rather
+than a macro tree of their own. Port budgets count from the mean clock
+arrival at the port registers, so insertion delay does not reduce them.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every signal between a partition and the top logic starts and ends on a flop
+placed within 150 ps of its pin. The partition's constraints therefore give
+its side 150 ps of each period after uncertainty and the outside the rest:
+1000 - 30 - 150 = 820 ps on ``core_clk`` and 1144.7 - 35 - 150 = 959.7 ps on
+``rx_clk``. The line inputs pass the top through an input buffer and the
+south strip only, which adds 35 ps to the 515 ps budget at the die's pins, so
+the partition sees 550 ps.
+
+Floorplan
+---------
+
+The partition's core holds its scan-mapped cells (each flop 25% larger than
+the plain one) and taps, with 4% for what placement adds (port buffers 1.5%,
+repair 2.5%) and 4% for the clock tree and hold cells (0.05 BUFx4 and
+0.3 BUFx2 a flop), so that the placed partition is at 52%. From the first
+synthesis this gives a square core of 86.3 um and a die of 88.5 um, with
+line inputs and ``rx_clk`` on the south edge and ``core_clk``, ``word_``,
+``conf_`` and ``stat_`` on the north edge, ``word_`` in the middle under its
+SRAM pair.
+
+The four partitions stand in a row along the south edge, ``u_port0`` at the
+west, on a pitch of 98.5 um, which leaves channels of 10.0 um. Blocks sit on
+a grid of 1.728 um by 8.64 um, a common multiple of the site and every
+routing pitch up to M7, so that the partitions' pins lie on the top's
+tracks. A south strip of 6.5 um of top rows holds the line input buffers and
+the four ``line`` gates, each under its partition's ``rx_clk`` pin with its
+enable flop abutting it. The northern band, 45.6 um high, holds each port's
+SRAM pair centred over its partition's ``word_`` pins, the two pin edges
+facing each other across a gap of 7.5 um, which leaves room for about five
+hold buffers on each of the 82 driven macro inputs. The band grows until the
+top's scan-mapped cells, with the same allowances, fill no more than 60% of
+its rows. The eight ``core_clk`` gates and their enable flops form a column by
+the ``core_clk`` pin on the west edge, beside the register block. The first
+placement gives a die of 398.2 x 145.0 um.
+
+The partitions route on M1 to M6 with their supply pins on M6 straps, and the
+top routes on M1 to M7 and joins the partitions' M6 straps from M7. The static
+IR drop of 3% per rail is split 1% to the partition and 2% to the top, since
+their drops add. The top is fed on its M7 straps every 21.6 um, as if the
+chip's M8 crossed there.
 
 Scan
 ----
