@@ -14,6 +14,8 @@ export ADDITIONAL_LEFS ?=
 include flow/asap7.mk
 include flow/$(LEVEL)/config.mk
 include tools/tools.mk
+-include tests/tests.mk
+-include flow/backend.mk
 
 # Each stage depends on a stamp that holds the hashes of its input files and
 # the values of its settings, so that it is redone when their content
