@@ -176,7 +176,7 @@ model-tests:
 # floorplan and scan targets and proved equal to the RTL, then the sign-off
 # checks of every level, early ones on the placed partition and on the
 # top's netlist
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+
 
 .PHONY: ci-flow ci all clean
 ci-flow:

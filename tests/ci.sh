@@ -21,7 +21,7 @@ step() {
   fi
 }
 
-signoff_checks=${SIGNOFF_CI_CHECKS:-lock,design,bench}
+signoff_checks=${SIGNOFF_CI_CHECKS:-lock,design,bench,mutants}
 
 step lock signoff lock
 step model make model-tests
