@@ -237,8 +237,9 @@ module odm_buffer
   assign trib_drained = empty & ~(m1_select & {TRIBUTARIES{m1_valid}}) & ~(read_select & {TRIBUTARIES{read_valid}});
   assign busy = in_valid || !(&empty) || m1_valid || read_valid;
 
-  // checked only once a reset has acted
-  logic reset_seen;
+  // The check starts once a reset has acted. The start value serves only
+  // simulation, which may begin from a random state; synthesis drops this flop.
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -72,8 +72,9 @@ module odm_cdc_fifo
     end
   end
 
-  // the check starts once a reset has been seen, since the state is unknown before
-  logic checking;
+  // The check starts once a reset has acted. The start value serves only
+  // simulation, which may begin from a random state; synthesis drops this flop.
+  logic checking = 1'b0;
 
   always_ff @(posedge write_clk) begin
     if (write_reset) begin

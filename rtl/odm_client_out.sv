@@ -126,8 +126,9 @@ module odm_client_out
 
   assign busy = cli_valid || !fifo_empty;
 
-  // checked only once a reset has acted
-  logic reset_seen;
+  // The check starts once a reset has acted. The start value serves only
+  // simulation, which may begin from a random state; synthesis drops this flop.
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -39,6 +39,8 @@ module odm_compactor_context
   logic                  locked;
   logic [WINDOW-1:0]     window_f6;
   logic [WINDOW-1:0]     window_28;
+  logic [31:0]           window_f6_wide;
+  logic [31:0]           window_28_wide;
   logic [WORD_BYTES-1:0] match;
   logic [WORD_BYTES-1:0] match_after;
   logic                  frame_first;
@@ -163,9 +165,12 @@ module odm_compactor_context
       keep = '0;
     end
 
+    // count is at most 16, so the padding above the window is never selected
+    window_f6_wide = 32'(window_f6);
+    window_28_wide = 32'(window_28);
     for (int u = 0; u < HISTORY; u++) begin
-      history_f6_next[u] = window_f6[5'(u) + count];
-      history_28_next[u] = window_28[5'(u) + count];
+      history_f6_next[u] = window_f6_wide[5'(u) + count];
+      history_28_next[u] = window_28_wide[5'(u) + count];
       if (lost && 5'(u) + count <= 5'(expected) + 5'(HISTORY)) begin
         history_f6_next[u] = 1'b0;
         history_28_next[u] = 1'b0;

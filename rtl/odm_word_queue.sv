@@ -87,8 +87,9 @@ module odm_word_queue
     word_data <= head[WORD_W-1:0];
   end
 
-  // the check starts once a reset has been seen, since the state is unknown before
-  logic checking;
+  // The check starts once a reset has acted. The start value serves only
+  // simulation, which may begin from a random state; synthesis drops this flop.
+  logic checking = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
