@@ -75,3 +75,30 @@ export PLACE_DENSITY = 0.62
 export PLACE_WNS_TARGETS = core_clk -50 rx_clk -57
 export MACRO_ORIENTATIONS =
 export MACRO_HALO = 0
+
+# clock tree
+# The tree is built at SS from each clock pin, within 240 ps of insertion and
+# 80 ps of skew, of which routing gets 20 ps. A sink slew of 60 ps at SS keeps
+# every clock pin well under sign-off's 60 ps at TT.
+export CLOCK_WIRE_LAYER = M5
+export MIN_CLOCK_ROUTING_LAYER = M4
+export CTS_MAX_SKEW = 60
+export CTS_MAX_SLEW = 60
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# Flat timing at the top reads hold inside a block a few ps worse than the
+# block alone, so the partition keeps 10 ps at FF.
+export HOLD_MARGIN = 10
+export CTS_WNS_TARGETS = core_clk 0 rx_clk 0
+
+# routing
+# The platform's cut of a quarter of each layer's tracks, and fill cells
+# alone, since decap cells added after routing can break spacing to wires.
+# Each threshold's rows of implant need fill cells of their own.
+export ROUTING_ADJUSTMENT = 0.25
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export ROUTE_WNS_TARGETS = core_clk 0 rx_clk 0
+
+# finishing
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

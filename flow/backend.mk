@@ -1,0 +1,70 @@
+# clock tree, routing and finishing of a level, each from the checkpoint
+# before it
+BACKEND_FILES = flow/corners.tcl flow/report.tcl $(LAYOUT_FILES)
+BACKEND_SETTINGS = $(LAYOUT_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER \
+  MIN_CLOCK_ROUTING_LAYER SCAN_ENABLE CLOCK_PORTS
+CTS_SETTINGS = CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFERS HOLD_MARGIN CTS_WNS_TARGETS
+
+# clock tree, then repair against the port budgets that follow it
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/placed.odb FORCE
+	@$(STAMP) $@ --files $< flow/cts.tcl $(BACKEND_FILES) \
+	  --settings $(BACKEND_SETTINGS) $(CTS_SETTINGS) --text $(TOOL_VERSIONS)
+
+$(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.def &: $(BUILD_DIR)/cts.stamp
+	STAGE_INPUT=$(BUILD_DIR)/placed.odb $(call layout,8_cts,flow/cts.tcl)
+	cat $(REPORT_DIR)/cts_corners.txt
+
+.PHONY: cts
+cts: $(BUILD_DIR)/cts.odb
+
+# global and detailed routing, repair on extracted wires, fill
+ROUTE_SETTINGS = ROUTING_ADJUSTMENT RCX_RULES FILL_CELLS HOLD_MARGIN ROUTE_WNS_TARGETS
+
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.odb FORCE
+	@$(STAMP) $@ --files $< flow/route.tcl $(BACKEND_FILES) \
+	  --settings $(BACKEND_SETTINGS) $(ROUTE_SETTINGS) --text $(TOOL_VERSIONS)
+
+$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/route.stamp
+	STAGE_INPUT=$(BUILD_DIR)/cts.odb $(call layout,9_route,flow/route.tcl)
+	cat $(REPORT_DIR)/route_corners.txt
+
+.PHONY: route
+route: $(BUILD_DIR)/routed.odb
+
+# final database, netlist and GDS with the kit's cells
+FINISH_SETTINGS = TAP_CELL_NAME FILL_CELLS KLAYOUT_TECH GDS_FILES
+
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/routed.odb FORCE
+	@$(STAMP) $@ --files $< flow/finish.tcl $(BACKEND_FILES) $(KLAYOUT_TECH) $(GDS_FILES) \
+	  --settings $(BACKEND_SETTINGS) $(FINISH_SETTINGS) --text $(TOOL_VERSIONS)
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DIR)/finish.stamp
+	STAGE_INPUT=$(BUILD_DIR)/routed.odb $(call layout,10_finish,flow/finish.tcl)
+
+# LEF and timing views of the final database, one corner a session, into the
+# folder that the top reads; views.txt records what they were made from
+VIEW_DIR = $(BUILD_DIR)/views
+VIEW_SDC = constraints/$(DESIGN_NAME).views.sdc
+VIEW_SETTINGS = SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES RCX_RULES NUM_CORES
+
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb FORCE
+	@$(STAMP) $@ --files $< flow/views.tcl $(VIEW_SDC) constraints/$(DESIGN_NAME).sdc \
+	  --settings $(VIEW_SETTINGS) --text $(TOOL_VERSIONS)
+
+$(BUILD_DIR)/views.txt: $(BUILD_DIR)/views.stamp | $(LOG_DIR)
+	for corner in ss tt ff; do \
+	  VIEW_CORNER=$$corner VIEW_INPUT=$(BUILD_DIR)/final.odb VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEW_DIR) \
+	    $(call layout,11_views_$$corner,flow/views.tcl); \
+	done
+	cd $(VIEW_DIR) && sha256sum $(DESIGN_NAME).lef $(foreach corner,ss tt ff,$(DESIGN_NAME)_$(corner).lib) > $(abspath $@)
+	sha256sum $(BUILD_DIR)/final.odb >> $@
+
+# picture of the routed level
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def flow/picture.tcl | $(LOG_DIR)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 $(call picture,12_picture,flow/picture.tcl)
+
+.PHONY: finish views picture-final backend
+finish: $(BUILD_DIR)/final.gds
+views: $(BUILD_DIR)/views.txt
+picture-final: $(BUILD_DIR)/final.png
+backend: finish views picture-final
