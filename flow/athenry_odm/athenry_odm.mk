@@ -3,28 +3,15 @@ PORT_BUILD_DIR = build/odm_port
 export PORT_VIEW_DIR = $(PORT_BUILD_DIR)/views
 PORT_VIEWS = $(PORT_VIEW_DIR)/odm_port.lef $(PORT_VIEW_DIR)/odm_port_ss.lib $(PORT_VIEW_DIR)/odm_port_tt.lib \
   $(PORT_VIEW_DIR)/odm_port_ff.lib
-PORT_SDC = constraints/odm_port.views.sdc
-VIEW_FILES = flow/athenry_odm/abstract.tcl $(wildcard constraints/odm_port*.sdc)
 
-# the placed partition, from its own level
-ifneq ($(LEVEL),odm_port)
+# the routed partition's views, from its own level
 # The top's macro views stay out of the partition's run.
-$(PORT_BUILD_DIR)/placed.odb: FORCE
-	$(MAKE) LEVEL=odm_port ADDITIONAL_LEFS= MACRO_SLOW_LIB_FILES= MACRO_FAST_LIB_FILES= place
+ifneq ($(LEVEL),odm_port)
+$(PORT_BUILD_DIR)/views.txt: FORCE
+	$(MAKE) LEVEL=odm_port ADDITIONAL_LEFS= MACRO_SLOW_LIB_FILES= MACRO_FAST_LIB_FILES= views
+
+$(PORT_VIEWS): $(PORT_BUILD_DIR)/views.txt
 endif
-
-# partition views, one corner a session
-$(PORT_VIEW_DIR)/odm_port_ss.lib $(PORT_VIEW_DIR)/odm_port.lef &: $(PORT_BUILD_DIR)/placed.odb $(VIEW_FILES) | $(LOG_DIR)
-	VIEW_CORNER=ss VIEW_INPUT=$< VIEW_SDC=$(PORT_SDC) \
-	  $(call layout,port_views_ss,flow/athenry_odm/abstract.tcl)
-
-$(PORT_VIEW_DIR)/odm_port_tt.lib: $(PORT_BUILD_DIR)/placed.odb $(VIEW_FILES) | $(LOG_DIR)
-	VIEW_CORNER=tt VIEW_INPUT=$< VIEW_SDC=$(PORT_SDC) \
-	  $(call layout,port_views_tt,flow/athenry_odm/abstract.tcl)
-
-$(PORT_VIEW_DIR)/odm_port_ff.lib: $(PORT_BUILD_DIR)/placed.odb $(VIEW_FILES) | $(LOG_DIR)
-	VIEW_CORNER=ff VIEW_INPUT=$< VIEW_SDC=$(PORT_SDC) \
-	  $(call layout,port_views_ff,flow/athenry_odm/abstract.tcl)
 
 .PHONY: port-views
 port-views: $(PORT_VIEWS)
