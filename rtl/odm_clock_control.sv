@@ -157,12 +157,13 @@ module odm_clock_control
 
   assign line_gate_enable = !line_disable_q;
 
-  // The count is preloaded while the gate is shut, so the partition samples
-  // rx_reset high on the first RESET_STRETCH edges after every opening.
+  // The count is preloaded while the gate is shut or the line is in reset, so
+  // the partition samples rx_reset high on the first RESET_STRETCH edges after
+  // every opening and the count is known once a reset has ended.
   logic [STRETCH_W-1:0] open_count;
 
   always_ff @(posedge rx_clk) begin
-    if (!line_enable_next) begin
+    if (!line_enable_next || line_reset) begin
       open_count <= STRETCH_W'(RESET_STRETCH);
     end else if (open_count != '0) begin
       open_count <= open_count - 1'b1;

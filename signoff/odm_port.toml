@@ -123,3 +123,21 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = "rx_clk"
 driver = "BUFx8_ASAP7_75t_R"
+
+# crossings between rx_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray", "u_fifo.write_gray", "u_framer.frame_locked", "u_framer.multiframe_locked"]
+reason = "the FIFO's Gray pointers and the line side's lock levels, each through a two-stage odm_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_early", "line_reset"]
+modes = ["func"]
+reason = "each side's reset reaches the other side only through a two-stage odm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage"]
+to = ["u_fifo.read_entry"]
+reason = "a FIFO entry is read only once its write pointer has passed the synchronizer into core_clk"

@@ -31,7 +31,11 @@ step unit-gate-open make unit-gate-open
 step unit-cdc-fifo make unit-cdc-fifo
 step function-odm_port signoff run signoff/odm_port.toml --only "$signoff_checks" --out build/signoff/odm_port.ci
 step function-athenry_odm signoff run signoff/athenry_odm.toml --only "$signoff_checks" --out build/signoff/athenry_odm.ci
+step xprop make xprop-test
+step xprop-bad make xprop-test-bad
 step flow-odm_port make ci-flow
+step scan-odm_port make LEVEL=odm_port scan-flush
+step scan-bad make scan-test-bad
 step top-synthesis make LEVEL=athenry_odm synth
 step early-odm_port signoff run signoff/odm_port.toml --early build/odm_port/placed.def --out build/signoff/odm_port.early
 step early-athenry_odm signoff run signoff/athenry_odm.toml --early build/athenry_odm/synth.v --out build/signoff/athenry_odm.early

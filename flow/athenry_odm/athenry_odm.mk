@@ -81,9 +81,9 @@ export PORT_POWER_ESTIMATE = 34
 export SRAM_POWER = 2.5
 
 # scan
-# The top's 20 chains hold one clock each: 15 on core_clk, one on reg_clk and
+# The top's 40 chains hold one clock each: 35 on core_clk, one on reg_clk and
 # one on each rx_clk. The partitions' chains pass the top on scan_in and
-# scan_out 20 to 83.
+# scan_out 40 to 103.
 export SCAN_CHAINS = core_clk:0:34 reg_clk:35:35 rx_clk0:36:36 rx_clk1:37:37 rx_clk2:38:38 rx_clk3:39:39
 export SCAN_MAX_LENGTH = 500
 export SCAN_ENABLE = scan_en
