@@ -63,6 +63,10 @@ $(BUILD_DIR)/views.txt: $(BUILD_DIR)/views.stamp | $(LOG_DIR)
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def flow/picture.tcl | $(LOG_DIR)
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 $(call picture,12_picture,flow/picture.tcl)
 
+# the small picture of the routed partition in runs/
+runs/odm_port_routed.png: build/odm_port/final.def flow/picture.tcl | $(LOG_DIR)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=500 $(call picture,readme_picture,flow/picture.tcl)
+
 .PHONY: finish views picture-final backend
 finish: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views.txt

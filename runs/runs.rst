@@ -3,8 +3,8 @@ Runs
 
 One row for each run that decided something. Slacks are setup slacks at SS
 with 5% derates and uncertainty, on estimated parasitics and ideal clocks
-until the clock tree is built. Hold, overflow and DRC are not measured before
-routing. Each run has its record beside this table.
+until the clock tree is built, and on extracted parasitics with propagated
+clocks at sign-off. Hold, overflow and DRC are not measured before routing. Each run has its record beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +69,13 @@ routing. Each run has its record beside this table.
      - not run
      - not run
      - 84,362 cells, 60.6% of the top's rows
+   * - ``R1``
+     - ``odm_port``
+     - ``ac7995c``
+     - full sign-off
+     - +8.6 (SS)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 24,247 cells, 3,849 um2, 52.1%

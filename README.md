@@ -12,26 +12,30 @@ has nothing provisioned.
 
 ![Placed top level, run P2](runs/athenry_odm_placed.png)
 
-The design is not signed off. Both levels are placed; the clock trees,
-routing, GDS and the full sign-off runs are the next work.
+The design is not signed off. The partition is routed and has had a full
+sign-off run (R1), which fails only on surviving mutants, unlisted crossings
+(now listed) and its unrecorded figures. The top is placed; its clock trunk,
+routing and sign-off are the next work.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV | 1.0 GHz, 30 ps uncertainty | +47.3 ps partition, +48.9 ps top, at placement | P1, P2, `300c2de` |
-| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | +103.3 ps partition, +285.8 ps top, at placement | P1, P2, `300c2de` |
-| Hold at SS and FF | 8 ps uncertainty | not measured: no clock tree yet | |
-| Insertion delay, regional gates | 595 ps, gates within 150 ps | not measured: no clock tree yet | |
-| Skew | 80 ps in a partition domain, 100 ps on `core_clk` | not measured: no clock tree yet | |
-| Throughput | 100% of mapped client blocks | 100.00% (50,798 of 50,798 blocks) | testbench `workload`, `474cf7d` |
-| Idle power | at most 15% of full load | not measured | |
-| SLVT share | at most 28% of cells | 5.1% partition, 1.8% top, at placement | P1, P2, `300c2de` |
-| Partition utilization | 52% | 50.2% placed, 52.1% with the tree and hold allowance | P1, `300c2de` |
-| Top channels | at most 12 um | 10.044 um | P2, `300c2de` |
-| Routing layers | M1 to M6 partition, M1 to M7 top | set in the flow; no routing yet | |
-| Static IR drop | 1% partition, 2% top | 0.42% partition, 1.45% top, estimates at placement | P1, P2, `300c2de` |
-| Cells | 24,000 partition, 14,000 top | 20,821 partition, 65,315 top (sign-off bar 42,000: open) | S2, S3 |
+| `core_clk` setup at SS, 5% OCV | 1.0 GHz, 30 ps uncertainty | partition +8.6 ps routed; top +58.1 ps placed | R1 `ac7995c`; P3 `ac7995c` |
+| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | partition met (worst of both clocks +8.6 ps) routed; top +246.0 ps placed | R1, P3 |
+| Hold at FF and SS | 8 ps uncertainty | partition +9.5 ps (FF); top not measured | R1 |
+| Insertion delay | 595 ps port to flop; 240 ps partition pin to flop | partition 121.1 ps mean at SS; top tree not built | R1 |
+| Regional gates | clock pins within 150 ps of their source | not measured: top tree not built | |
+| Skew | 80 ps in a partition domain, 100 ps on `core_clk` | partition 8.2 ps; across levels not measured | R1 |
+| Throughput | 100% of mapped client blocks | 100.00% (50,798 of 50,798 blocks) | testbench `workload`, R1 |
+| Idle power | at most 15% of full load | not measured; the partition's power over the whole workload is 5.57 mW | R1 |
+| SLVT share | at most 28% of cells | partition 3.2% routed; top 1.8% placed | R1, P2 |
+| Partition utilization | 52% | 52.1% | R1 |
+| Top channels | at most 12 um | 10.044 um | P2 `300c2de` |
+| Routing layers | M1 to M6 partition, M1 to M7 top | partition M2 to M6 signal wires; top not routed | R1 |
+| Static IR drop | 1% partition, 2% top | partition 0.079%; top 1.17% estimated at placement | R1, P3 |
+| DRC, LVS | clean | partition clean; top not run | R1 |
+| Cells | 24,000 partition, 14,000 top | 20,798 partition, 64,841 top (sign-off bar 42,000: open) | R1, S3 |
 
 What is open stands in `signoff/pending`, each row with its figure.
 
@@ -39,15 +43,18 @@ What is open stands in `signoff/pending`, each row with its figure.
 
 The test command is `make ci`, which runs every landing check and ends with a
 line of passes and failures: the lock comparison, the reference model's tests,
-the unit tests, the sign-off command's function checks on both levels, the
-partition's flow through placement with its constraint, floorplan, scan and
-equivalence checks, the top's synthesis and the sign-off command's early checks
-on both levels.
+the unit tests, the four-state reset check, the sign-off command's function
+checks with mutants on both levels, the partition's flow through placement
+with its constraint, floorplan, scan and equivalence checks, the scan shift
+check, the top's synthesis and the sign-off command's early checks on both
+levels. `make signoff` is not written yet; the full sign-off of the partition
+is `signoff run signoff/odm_port.toml` after `make LEVEL=odm_port backend`.
 
 | Command | Result |
 |---|---|
 | `make LEVEL=odm_port place` | the partition through synthesis, floorplan, power grid, scan and placement, in `build/odm_port` |
-| `make top` | the partition's views, then the top through placement, its picture and power grid, in `build/athenry_odm` |
+| `make LEVEL=odm_port backend` | the partition's clock tree, routing, GDS, views and picture |
+| `make top` | the routed partition's views, then the top through placement, its picture and power grid, in `build/athenry_odm` |
 | `make LEVEL=odm_port equivalence` | the stitched netlist proved equal to the RTL |
 | `make check-targets` | the placed level held to its floorplan and scan targets |
 | `make unit`, `make model-tests` | the unit tests and the reference model's tests |
