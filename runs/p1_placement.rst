@@ -1,5 +1,5 @@
-Runs P1 and P2: placement of both levels
-========================================
+Runs P1 to P3: placement of both levels
+=======================================
 
 Both levels were placed with scan flops swapped in and chains stitched, at
 SS with 5% derates, setup uncertainty, estimated parasitics and ideal clocks
@@ -56,3 +56,12 @@ activity and on the macros' typical-only view, so they are estimates.
 
 Not run at this stage: the clock tree, hold repair, routing and every
 sign-off check after placement.
+
+Run P3 placed the top again at commit ``cfce71c``, now against the LEF and
+timing views of the routed partition (run R1) rather than the placed one. Its
+own synthesis gave 64,415 cells and 15,188 flops. Setup WNS was +118.7 ps on
+``core_clk`` and at least +294.4 ps on the ``rx_clk`` clocks, TNS 0, with
+83,075 placed cells filling 60.4% of the top's rows and 2.7% of them SLVT.
+Between otherwise identical placements of the top the ``core_clk`` WNS
+varied by about 70 ps, so one run's slack is not a fine measure. The
+estimated static IR drop was 1.52% on VDD and 1.03% on VSS.

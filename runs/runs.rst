@@ -79,3 +79,13 @@ clocks at sign-off. Hold, overflow and DRC are not measured before routing. Each
      - 0
      - 0
      - 24,247 cells, 3,849 um2, 52.1%
+   * - ``P3``
+     - ``athenry_odm``
+     - ``cfce71c``
+     - placement, routed partition's views
+     - +118.7 (core_clk), +294.4 (rx_clk3)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 83,075 cells, 60.4% of the top's rows

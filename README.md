@@ -10,7 +10,7 @@ them, removes idle blocks and drives four valid/ready client streams. Twelve
 regional clock gates stop every region of a port whose line is down or that
 has nothing provisioned.
 
-![Placed top level, run P2](runs/athenry_odm_placed.png)
+![Placed top level, run P3](runs/athenry_odm_placed.png)
 
 The design is not signed off. The partition is routed and has had a full
 sign-off run (R1), which fails only on surviving mutants, unlisted crossings
@@ -21,21 +21,21 @@ routing and sign-off are the next work.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV | 1.0 GHz, 30 ps uncertainty | partition +8.6 ps routed; top +58.1 ps placed | R1 `ac7995c`; P3 `ac7995c` |
-| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | partition met (worst of both clocks +8.6 ps) routed; top +246.0 ps placed | R1, P3 |
+| `core_clk` setup at SS, 5% OCV | 1.0 GHz, 30 ps uncertainty | partition +8.6 ps routed; top +118.7 ps placed | R1 `ac7995c`; P3 `cfce71c` |
+| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | partition met (worst of both clocks +8.6 ps) routed; top +294.4 ps placed | R1, P3 |
 | Hold at FF and SS | 8 ps uncertainty | partition +9.5 ps (FF); top not measured | R1 |
 | Insertion delay | 595 ps port to flop; 240 ps partition pin to flop | partition 121.1 ps mean at SS; top tree not built | R1 |
 | Regional gates | clock pins within 150 ps of their source | not measured: top tree not built | |
 | Skew | 80 ps in a partition domain, 100 ps on `core_clk` | partition 8.2 ps; across levels not measured | R1 |
 | Throughput | 100% of mapped client blocks | 100.00% (50,798 of 50,798 blocks) | testbench `workload`, R1 |
 | Idle power | at most 15% of full load | not measured; the partition's power over the whole workload is 5.57 mW | R1 |
-| SLVT share | at most 28% of cells | partition 3.2% routed; top 1.8% placed | R1, P2 |
+| SLVT share | at most 28% of cells | partition 3.2% routed; top 2.7% placed | R1, P3 |
 | Partition utilization | 52% | 52.1% | R1 |
 | Top channels | at most 12 um | 10.044 um | P2 `300c2de` |
 | Routing layers | M1 to M6 partition, M1 to M7 top | partition M2 to M6 signal wires; top not routed | R1 |
-| Static IR drop | 1% partition, 2% top | partition 0.079%; top 1.17% estimated at placement | R1, P3 |
+| Static IR drop | 1% partition, 2% top | partition 0.079%; top 1.52% estimated at placement | R1, P3 |
 | DRC, LVS | clean | partition clean; top not run | R1 |
-| Cells | 24,000 partition, 14,000 top | 20,798 partition, 64,841 top (sign-off bar 42,000: open) | R1, S3 |
+| Cells | 24,000 partition, 14,000 top | 20,798 partition, 64,415 top (sign-off bar 42,000: open) | R1, P3 |
 
 What is open stands in `signoff/pending`, each row with its figure.
 
