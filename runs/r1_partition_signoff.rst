@@ -48,6 +48,8 @@ mutants, crossings, record``. From the report:
      - 40.6 ps (limit 60 ps)
    * - Utilization
      - 52.1%, 24,247 placed cells
+   * - SLVT share, fill and taps aside
+     - 4.6% (1,119 cells)
    * - Router violations, DRC
      - 0, 0
    * - Static IR drop

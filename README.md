@@ -29,7 +29,7 @@ routing and sign-off are the next work.
 | Skew | 80 ps in a partition domain, 100 ps on `core_clk` | partition 8.2 ps; across levels not measured | R1 |
 | Throughput | 100% of mapped client blocks | 100.00% (50,798 of 50,798 blocks) | testbench `workload`, R1 |
 | Idle power | at most 15% of full load | not measured; the partition's power over the whole workload is 5.57 mW | R1 |
-| SLVT share | at most 28% of cells | partition 3.2% routed; top 2.7% placed | R1, P3 |
+| SLVT share | at most 28% of cells | partition 4.6% routed; top 2.7% placed | R1, P3 |
 | Partition utilization | 52% | 52.1% | R1 |
 | Top channels | at most 12 um | 10.044 um | P2 `300c2de` |
 | Routing layers | M1 to M6 partition, M1 to M7 top | partition M2 to M6 signal wires; top not routed | R1 |
