@@ -185,6 +185,11 @@ ci-flow:
 ci:
 	tests/ci.sh
 
+# every level to GDS, the sign-off command and the project's own checks
+.PHONY: signoff
+signoff:
+	tests/signoff.sh
+
 all:
 	$(MAKE) LEVEL=odm_port place flow-checks check-targets equivalence
 	$(MAKE) LEVEL=athenry_odm synth

@@ -47,8 +47,9 @@ the unit tests, the four-state reset check, the sign-off command's function
 checks with mutants on both levels, the partition's flow through placement
 with its constraint, floorplan, scan and equivalence checks, the scan shift
 check, the top's synthesis and the sign-off command's early checks on both
-levels. `make signoff` is not written yet; the full sign-off of the partition
-is `signoff run signoff/odm_port.toml` after `make LEVEL=odm_port backend`.
+levels. `make signoff` builds the partition to GDS and runs the sign-off
+command on it, places the top and runs the scan and reset checks; it fails
+while the top has no routed database.
 
 | Command | Result |
 |---|---|
