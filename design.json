@@ -112,7 +112,8 @@
       "+test=line_resume",
       "+test=framing",
       "+test=registers",
-      "+test=crc"
+      "+test=crc",
+      "+test=oduflex"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,7 +72,8 @@
       "+test=line_resume",
       "+test=framing",
       "+test=registers",
-      "+test=crc"
+      "+test=crc",
+      "+test=oduflex"
     ],
     "instance": "dut.u_port0"
   },
