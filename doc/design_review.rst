@@ -157,3 +157,7 @@ These cases were found by reasoning or by the testbench and are not fixed.
   is forwarded for up to five frames before the framer leaves frame, with the
   same effect.
 - A port disabled before its line goes down does not count that lock loss.
+- Five mutants of the RTL survive the testbench (Run M1). Three of them are
+  not yet reached by a test: a byte-network input of one context, block
+  lock's first result, and the decoder's restart when a tributary is enabled
+  again within one multiframe.

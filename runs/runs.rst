@@ -89,3 +89,13 @@ clocks at sign-off. Hold, overflow and DRC are not measured before routing. Each
      - not run
      - not run
      - 83,075 cells, 60.4% of the top's rows
+   * - ``M1``
+     - both
+     - ``3396195``
+     - mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top 25 of 30, partition 23 of 30 caught
