@@ -5,9 +5,14 @@ source flow/report.tcl
 # Both trees start at their pins, which the top's trunk drives. The skew bound
 # keeps the tree builder from trading skew for slack, and leaves part of the
 # 80 ps of each domain to routing.
+# A level may build its trees by a script of its own (CTS_TREE_TCL).
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
-    -buf_list $::env(CTS_BUFFERS)
+if {[info exists ::env(CTS_TREE_TCL)]} {
+    source $::env(CTS_TREE_TCL)
+} else {
+    clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
+        -buf_list $::env(CTS_BUFFERS)
+}
 
 # port budgets
 # The SDC reads the mean arrival at the port registers once the tree stands,

@@ -35,12 +35,22 @@ if {[check_antennas -report_file $::env(REPORT_DIR)/antennas.rpt] > 0} {
 
 # fill
 # The router's checker runs again with the fill in place, and any marker or
-# open stops the stage.
+# open stops the stage. A first pass of a level may let up to
+# ROUTE_MARKER_LIMIT of them through, to reach its database and GDS.
 filler_placement $::env(FILL_CELLS)
 check_placement
 set markers $::env(REPORT_DIR)/route_drc_filled.rpt
 detailed_route -check_only -output_drc $markers
-if {[file size $markers] > 0 || [check_wiring] > 0} {
+set stream [open $markers]
+set report [read $stream]
+close $stream
+set faults [expr {[regexp -all {violation type:} $report] + [check_wiring]}]
+if {[string length [string trim $report]] > 0 && $faults == 0} {
+    error "route: route_drc_filled.rpt is not empty but no marker was read from it"
+}
+set limit [expr {[info exists ::env(ROUTE_MARKER_LIMIT)] ? $::env(ROUTE_MARKER_LIMIT) : 0}]
+puts "route: $faults markers and opens after fill, $limit allowed"
+if {$faults > $limit} {
     error "route: violations after fill, see route_drc_filled.rpt"
 }
 

@@ -99,3 +99,13 @@ clocks at sign-off. Hold, overflow and DRC are not measured before routing. Each
      - \-
      - \-
      - top 25 of 30, partition 23 of 30 caught
+   * - ``R2``
+     - ``athenry_odm``
+     - this record's commit
+     - routed, dirty
+     - -70.7 (core_clk, SS)
+     - 7 failing
+     - -18.4 (FF, 39 failing)
+     - 1 gcell edge
+     - 1,240 router markers
+     - 92,200 cells

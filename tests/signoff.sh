@@ -25,9 +25,8 @@ step top-placement make top
 step scan make scan-test
 step xprop make xprop-test
 
-# The top's clock trunk, routing and GDS are not built yet, so its own
-# sign-off run cannot be made; this step fails until they are.
-step signoff-athenry_odm test -f build/athenry_odm/final.def
+step backend-athenry_odm make LEVEL=athenry_odm finish
+step signoff-athenry_odm signoff run signoff/athenry_odm.toml --out build/signoff/athenry_odm
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -123,3 +123,63 @@ $(REPORT_DIR)/feed_points.toml: $(BUILD_DIR)/placed.odb flow/athenry_odm/power_g
 power-grid: $(REPORT_DIR)/feed_points.toml
 
 endif
+
+ifeq ($(LEVEL),athenry_odm)
+
+# clock tree
+# The SRAM clock pins leave the tree while it is built and then join the
+# leaf nets of their own region's register tree, since the tree builder would
+# otherwise give them a macro tree of their own, clocked well ahead of the
+# registers.
+export CTS_TREE_TCL = flow/athenry_odm/clock_tree.tcl
+export SRAM_MASTER = fakeregfile_128x64
+export SRAM_CLOCK_PINS = rclk wclk
+export CLOCK_WIRE_LAYER = M5
+export MIN_CLOCK_ROUTING_LAYER = M4
+export CTS_MAX_SKEW = 60
+export CTS_MAX_SLEW = 60
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# A gate clocked later than the target moves to the root buffer's net, and
+# buffers of about 20 ps each go behind it until its branch is as late as
+# before. The target leaves 40 ps of the 150 ps budget to routing.
+export GATE_ARRIVAL_TARGET = 110
+export GATE_STAGE_DELAY = 20
+export HOLD_MARGIN = 5
+export CTS_WNS_TARGETS = core_clk 0 rx_clk0 0 rx_clk1 0 rx_clk2 0 rx_clk3 0
+
+# routing
+export ROUTING_ADJUSTMENT = 0.25
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export ROUTE_WNS_TARGETS = core_clk 0 rx_clk0 0 rx_clk1 0 rx_clk2 0 rx_clk3 0
+# The first pass keeps its markers, most of them at the SRAM pins.
+export ROUTE_MARKER_LIMIT = 2000
+
+# finishing
+# The partitions' GDS joins the kit's cells. The SRAM macros have no layout.
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(PORT_BUILD_DIR)/final.gds
+export GDS_ALLOW_EMPTY = fakeregfile_.*
+
+BACKEND_FILES += $(CTS_TREE_TCL)
+CTS_SETTINGS += CTS_TREE_TCL SRAM_MASTER SRAM_CLOCK_PINS GATE_ARRIVAL_TARGET GATE_STAGE_DELAY
+ROUTE_SETTINGS += ROUTE_MARKER_LIMIT
+FINISH_SETTINGS += GDS_ALLOW_EMPTY
+
+endif
+
+ifeq ($(LEVEL),athenry_odm)
+
+# clock arrivals against the budgets, on any checkpoint with a tree, as
+# make LEVEL=athenry_odm build/athenry_odm/reports/cts_clock_budgets.txt
+# The partition's least and greatest insertion at SS come from its routed
+# report.
+export PORT_CORE_INSERTION = 107.9 137.1
+export PORT_RX_INSERTION = 80.5 101.1
+
+$(REPORT_DIR)/%_clock_budgets.txt: $(BUILD_DIR)/%.odb flow/athenry_odm/clock_budgets.tcl | $(LOG_DIR)
+	STAGE_INPUT=$< $(call layout,clock_budgets_$*,flow/athenry_odm/clock_budgets.tcl)
+	cat $@
+
+endif

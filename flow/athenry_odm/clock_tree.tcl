@@ -1,0 +1,171 @@
+source flow/athenry_odm/geometry.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins off the tree
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
+        continue
+    }
+    foreach pin $::env(SRAM_CLOCK_PINS) {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lappend sram_clocks $iterm $net
+        $iterm disconnect
+    }
+}
+
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
+    -buf_list $::env(CTS_BUFFERS)
+
+# regional gates within their budget
+# The tree builder balances a short gated branch by clocking its gate late,
+# which the enable path cannot afford. Such a gate moves up to the root
+# buffer's net, and buffers behind its output make up the delay it skipped.
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc pin_arrival {inst pin} {
+    get_property [get_pins [$inst getName]/$pin] arrival_max_rise
+}
+
+estimate_parasitics -placement
+set gate_log [open $::env(REPORT_DIR)/gate_moves.txt w]
+set moves {}
+foreach region {port buffer} {
+    foreach index {0 1 2 3} {
+        set gate [gate_cell $region $index]
+        set before [pin_arrival $gate CLK]
+        if {$before <= $::env(GATE_ARRIVAL_TARGET)} {
+            continue
+        }
+        # nets from the gate's clock pin up to the port
+        set nets {}
+        set net [[$gate findITerm CLK] getNet]
+        while {1} {
+            set nets [linsert $nets 0 $net]
+            set driver [net_driver_inst $net]
+            if {$driver eq ""} {
+                break
+            }
+            set input ""
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set input $iterm
+                }
+            }
+            set net [$input getNet]
+        }
+        set reference ""
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set reference "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                break
+            }
+        }
+        lappend moves $gate [lindex $nets 1] $before $reference [get_property [get_pins $reference] arrival_max_rise]
+    }
+}
+foreach {gate target before reference reference_before} $moves {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $target
+}
+estimate_parasitics -placement
+set master [lindex $::env(CTS_BUFFERS) 1]
+foreach {gate target before reference reference_before} $moves {
+    set after [pin_arrival $gate CLK]
+    set output [[$gate findITerm GCLK] getNet]
+    set location [list [microns [[$gate getBBox] xMax]] [microns [[$gate getBBox] yMin]]]
+    set count 0
+    while {$count < 12} {
+        set short [expr {$reference_before - [get_property [get_pins $reference] arrival_max_rise]}]
+        if {$short < $::env(GATE_STAGE_DELAY) / 2.0} {
+            break
+        }
+        insert_buffer -net [$output getName] -buffer_cell $master -location $location \
+            -buffer_name [$gate getName]_delay -net_name [$gate getName]_delay
+        incr count
+        estimate_parasitics -placement
+    }
+    puts $gate_log [format "%s moved from %.1f to %.1f ps on %s, %d buffers behind it, %s %.1f ps late of %.1f" \
+                        [$gate getName] $before $after [$target getName] $count $reference \
+                        [expr {-$short}] $reference_before]
+}
+close $gate_log
+estimate_parasitics -placement
+
+# the nets under a clock net that drive registers, through the tree's buffers
+proc leaf_nets {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } else {
+                set leaf 1
+            }
+        }
+        if {$leaf} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# SRAM clock pins onto the nearest leaf of their register tree
+set hung [open $::env(REPORT_DIR)/sram_clock_pins.txt w]
+foreach {iterm root} $sram_clocks {
+    set x [[$iterm getBBox] xCenter]
+    set y [[$iterm getBBox] yCenter]
+    set best ""
+    set best_distance ""
+    foreach leaf [leaf_nets $root] {
+        set driver [net_driver $leaf]
+        if {$driver eq ""} {
+            continue
+        }
+        set box [$driver getBBox]
+        set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts $hung [format "%s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
+                    [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+}
+close $hung
+estimate_parasitics -placement

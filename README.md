@@ -14,8 +14,9 @@ has nothing provisioned.
 
 The design is not signed off. The partition is routed and has had a full
 sign-off run (R1), which fails only on surviving mutants, unlisted crossings
-(now listed) and its unrecorded figures. The top is placed; its clock trunk,
-routing and sign-off are the next work.
+(now listed) and its unrecorded figures. The top has a first routed pass
+(R2), with setup and hold misses on `core_clk`, 1,240 router markers at the
+SRAM pin edges and no sign-off run yet.
 
 ## Targets and results
 
@@ -24,9 +25,9 @@ routing and sign-off are the next work.
 | `core_clk` setup at SS, 5% OCV | 1.0 GHz, 30 ps uncertainty | partition +8.6 ps routed; top +118.7 ps placed | R1 `ac7995c`; P3 `cfce71c` |
 | `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | partition met (worst of both clocks +8.6 ps) routed; top +294.4 ps placed | R1, P3 |
 | Hold at FF and SS | 8 ps uncertainty | partition +9.5 ps (FF); top not measured | R1 |
-| Insertion delay | 595 ps port to flop; 240 ps partition pin to flop | partition 121.1 ps mean at SS; top tree not built | R1 |
-| Regional gates | clock pins within 150 ps of their source | not measured: top tree not built | |
-| Skew | 80 ps in a partition domain, 100 ps on `core_clk` | partition 8.2 ps; across levels not measured | R1 |
+| Insertion delay | 595 ps port to flop; 240 ps partition pin to flop | 476.4 ps worst port to flop; partition 121.1 ps mean at SS | R2, R1 |
+| Regional gates | clock pins within 150 ps of their source | 50.9 to 87.6 ps, first routed pass | R2 |
+| Skew | 80 ps in a partition domain, 100 ps on `core_clk` | partition 8.2 ps; 102.4 ps across levels, over | R1, R2 |
 | Throughput | 100% of mapped client blocks | 100.00% (50,798 of 50,798 blocks) | testbench `workload`, R1 |
 | Idle power | at most 15% of full load | not measured; the partition's power over the whole workload is 5.57 mW | R1 |
 | SLVT share | at most 28% of cells | partition 4.6% routed; top 2.7% placed | R1, P3 |
@@ -47,9 +48,9 @@ the unit tests, the four-state reset check, the sign-off command's function
 checks with mutants on both levels, the partition's flow through placement
 with its constraint, floorplan, scan and equivalence checks, the scan shift
 check, the top's synthesis and the sign-off command's early checks on both
-levels. `make signoff` builds the partition to GDS and runs the sign-off
-command on it, places the top and runs the scan and reset checks; it fails
-while the top has no routed database.
+levels. `make signoff` builds both levels to GDS, runs the sign-off command
+on each and runs the scan and reset checks; it ends with a count of passes and
+failures. The top's full sign-off has not been run yet.
 
 | Command | Result |
 |---|---|
