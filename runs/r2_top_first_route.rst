@@ -1,7 +1,7 @@
 Run R2: first routed pass of the top
 ====================================
 
-The top was taken from its placement (run P3) through the clock tree,
+At commit ``bb2798f`` the top was taken from its placement (run P3) through the clock tree,
 routing and finishing with the partitions as hardened blocks (``make
 LEVEL=athenry_odm finish``, 6 threads: tree 113 s, routing 380 s, finishing
 89 s, at most 4.7 GB). The routed database, final DEF and a GDS merged with the

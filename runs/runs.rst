@@ -101,7 +101,7 @@ clocks at sign-off. Hold, overflow and DRC are not measured before routing. Each
      - top 25 of 30, partition 23 of 30 caught
    * - ``R2``
      - ``athenry_odm``
-     - this record's commit
+     - ``bb2798f``
      - routed, dirty
      - -70.7 (core_clk, SS)
      - 7 failing
