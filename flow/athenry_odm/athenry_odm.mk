@@ -7,8 +7,14 @@ PORT_VIEWS = $(PORT_VIEW_DIR)/odm_port.lef $(PORT_VIEW_DIR)/odm_port_ss.lib $(PO
 # the routed partition's views, from its own level
 # The top's macro views stay out of the partition's run.
 ifneq ($(LEVEL),odm_port)
+# The top's own back-end settings are taken out of the environment, so that
+# the partition builds exactly as it does alone.
+TOP_ONLY_SETTINGS = CTS_TREE_TCL SRAM_MASTER SRAM_CLOCK_PINS GATE_ARRIVAL_TARGET GATE_STAGE_DELAY \
+  ROUTE_MARKER_LIMIT GDS_ALLOW_EMPTY PORT_CORE_INSERTION PORT_RX_INSERTION
+
 $(PORT_BUILD_DIR)/views.txt: FORCE
-	$(MAKE) LEVEL=odm_port ADDITIONAL_LEFS= MACRO_SLOW_LIB_FILES= MACRO_FAST_LIB_FILES= views
+	env $(foreach name,$(TOP_ONLY_SETTINGS),-u $(name)) \
+	  $(MAKE) LEVEL=odm_port ADDITIONAL_LEFS= MACRO_SLOW_LIB_FILES= MACRO_FAST_LIB_FILES= views
 
 $(PORT_VIEWS): $(PORT_BUILD_DIR)/views.txt
 endif
