@@ -100,7 +100,7 @@ export PLACE_TCL = flow/athenry_odm/place.tcl
 export PLACE_DENSITY = 0.60
 export PLACE_WNS_TARGETS = core_clk -50 rx_clk0 -57 rx_clk1 -57 rx_clk2 -57 rx_clk3 -57
 
-# the top's own stage settings and helpers in the stamps
+# the top's own stage settings and geometry procedures in the stamps
 LAYOUT_FILES += flow/athenry_odm/geometry.tcl
 FLOORPLAN_SETTINGS += FLOORPLAN_TCL BLOCK_HALO SOUTH_STRIP CHANNEL_TARGET CHANNEL_LIMIT \
   BAND_BELOW BAND_ABOVE ROW_USE_LIMIT HOLD_BUFFERS_PER_INPUT HOLD_BUFFER_CELL \
