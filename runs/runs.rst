@@ -109,3 +109,13 @@ clocks at sign-off. Hold, overflow and DRC are not measured before routing. Each
      - 1 gcell edge
      - 1,240 router markers
      - 92,200 cells
+   * - ``R3``
+     - ``odm_port``
+     - ``844d43e``
+     - full sign-off, recorded (OPEN: mutants)
+     - +8.6 (SS)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 24,247 cells, 52.1%

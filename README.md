@@ -12,9 +12,9 @@ has nothing provisioned.
 
 ![Placed top level, run P3](runs/athenry_odm_placed.png)
 
-The design is not signed off. The partition is routed and has had a full
-sign-off run (R1), which fails only on surviving mutants, unlisted crossings
-(now listed) and its unrecorded figures. The top has a first routed pass
+The design is not signed off. The partition is routed, and its full sign-off
+run (R3) ends SIGNOFF OPEN with every check passing but the mutant figure,
+which is on the pending list. The top has a first routed pass
 (R2), with setup and hold misses on `core_clk`, 1,240 router markers at the
 SRAM pin edges and no sign-off run yet.
 
@@ -28,7 +28,7 @@ SRAM pin edges and no sign-off run yet.
 | Insertion delay | 595 ps port to flop; 240 ps partition pin to flop | 476.4 ps worst port to flop; partition 121.1 ps mean at SS | R2, R1 |
 | Regional gates | clock pins within 150 ps of their source | 50.9 to 87.6 ps, first routed pass | R2 |
 | Skew | 80 ps in a partition domain, 100 ps on `core_clk` | partition 8.2 ps; 102.4 ps across levels, over | R1, R2 |
-| Throughput | 100% of mapped client blocks | 100.00% (50,798 of 50,798 blocks) | testbench `workload`, R1 |
+| Throughput | 100% of mapped client blocks | 100.00% | testbench `workload`, R3 |
 | Idle power | at most 15% of full load | not measured; the partition's power over the whole workload is 5.57 mW | R1 |
 | SLVT share | at most 28% of cells | partition 4.6% routed; top 2.7% placed | R1, P3 |
 | Partition utilization | 52% | 52.1% | R1 |
