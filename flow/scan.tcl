@@ -125,6 +125,30 @@ proc centre {inst} {
 # The flops of a domain are cut into one band a chain, of equal counts by
 # height, and each band is walked in four stripes, west to east and back, so
 # that every chain starts and ends near its pins on the west edge.
+# Where blocks leave a gap in height wider than SCAN_GROUP_GAP, the flops on
+# either side are walked apart and joined once, since stripes that mix them
+# link flops across the blocks at every step, and timing-driven placement then
+# drags the flops after their chain.
+proc height_groups {band} {
+    if {![info exists ::env(SCAN_GROUP_GAP)]} {
+        return [list $band]
+    }
+    set gap [expr {round($::env(SCAN_GROUP_GAP) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set groups {}
+    set group {}
+    set last_y ""
+    foreach item $band {
+        set y [lindex $item 2]
+        if {$last_y ne "" && $y - $last_y > $gap} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $item
+        set last_y $y
+    }
+    lappend groups $group
+    return $groups
+}
 lassign [split $::env(SYNC_STAGES) :] first_stage second_stage
 set chains {}
 foreach entry $::env(SCAN_CHAINS) {
@@ -141,15 +165,20 @@ foreach entry $::env(SCAN_CHAINS) {
     }
     for {set chain 0} {$chain < $count} {incr chain} {
         set band [lrange $placed [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
-        set stripe_size [expr {int(ceil([llength $band] / 4.0))}]
         set order {}
-        for {set stripe 0} {$stripe < 4} {incr stripe} {
-            set part [lrange $band [expr {$stripe * $stripe_size}] [expr {($stripe + 1) * $stripe_size - 1}]]
-            set part [lsort -integer -index 1 $part]
-            if {$stripe % 2} {
-                set part [lreverse $part]
+        set walked 0
+        foreach group [height_groups $band] {
+            set stripes [expr {max(1, round(4.0 * [llength $group] / [llength $band]))}]
+            set stripe_size [expr {int(ceil(double([llength $group]) / $stripes))}]
+            for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+                set part [lrange $group [expr {$stripe * $stripe_size}] [expr {($stripe + 1) * $stripe_size - 1}]]
+                set part [lsort -integer -index 1 $part]
+                if {$walked % 2} {
+                    set part [lreverse $part]
+                }
+                lappend order {*}[lmap item $part {lindex $item 0}]
+                incr walked
             }
-            lappend order {*}[lmap item $part {lindex $item 0}]
         }
         dict set chains [expr {$first + $chain}] $order
     }

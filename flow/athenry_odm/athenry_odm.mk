@@ -10,7 +10,7 @@ ifneq ($(LEVEL),odm_port)
 # The top's own back-end settings are taken out of the environment, so that
 # the partition builds exactly as it does alone.
 TOP_ONLY_SETTINGS = CTS_TREE_TCL SRAM_MASTER SRAM_CLOCK_PINS GATE_ARRIVAL_TARGET GATE_STAGE_DELAY \
-  ROUTE_MARKER_LIMIT GDS_ALLOW_EMPTY PORT_CORE_INSERTION PORT_RX_INSERTION
+  ROUTE_MARKER_LIMIT GDS_ALLOW_EMPTY PORT_CORE_INSERTION PORT_RX_INSERTION SCAN_GROUP_GAP SRAM_LEF
 
 $(PORT_BUILD_DIR)/views.txt: FORCE
 	env $(foreach name,$(TOP_ONLY_SETTINGS),-u $(name)) \
@@ -21,6 +21,11 @@ endif
 
 .PHONY: port-views
 port-views: $(PORT_VIEWS)
+
+# the flow's copy of the SRAM abstract
+build/macros/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef flow/athenry_odm/sram_lef.py
+	mkdir -p $(dir $@)
+	$(PYTHON) flow/athenry_odm/sram_lef.py $< $@
 
 # the top through placement, from any level
 .PHONY: top
@@ -47,16 +52,16 @@ $(BUILD_DIR)/synth.v: $(PORT_VIEWS)
 # partition for the word registers and the gated trunks, and at least 6.48 um
 # of rows over the macros for the client outputs. The band grows until the
 # top's cells, scan-mapped and with the allowance for hold buffers and the
-# tree, fill no more than 60% of the rows.
+# tree, fill no more than 55% of the band's own rows.
 export FLOORPLAN_TCL = flow/athenry_odm/floorplan.tcl
 export CORE_MARGIN = 2.16
 export BLOCK_HALO = 1.08
 export SOUTH_STRIP = 6.0
 export CHANNEL_TARGET = 9.5
 export CHANNEL_LIMIT = 12.0
-export BAND_BELOW = 4.32
+export BAND_BELOW = 12.96
 export BAND_ABOVE = 6.48
-export ROW_USE_LIMIT = 60
+export ROW_USE_LIMIT = 55
 export TREE_HOLD_ALLOWANCE = 10
 # The macros ask 50 ps of hold at every corner, which takes about five
 # buffers on each driven input at FF.
@@ -94,19 +99,22 @@ export SCAN_CHAINS = core_clk:0:34 reg_clk:35:35 rx_clk0:36:36 rx_clk1:37:37 rx_
 export SCAN_MAX_LENGTH = 500
 export SCAN_ENABLE = scan_en
 export SYNC_STAGES = stage1:stage2
+export SCAN_GROUP_GAP = 20
 
 # placement
 export PLACE_TCL = flow/athenry_odm/place.tcl
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.70
 export PLACE_WNS_TARGETS = core_clk -50 rx_clk0 -57 rx_clk1 -57 rx_clk2 -57 rx_clk3 -57
 
 # the top's own stage settings and geometry procedures in the stamps
-LAYOUT_FILES += flow/athenry_odm/geometry.tcl
+LAYOUT_FILES += flow/athenry_odm/geometry.tcl $(SRAM_LEF)
+$(BUILD_DIR)/floorplan.stamp: $(SRAM_LEF)
 FLOORPLAN_SETTINGS += FLOORPLAN_TCL BLOCK_HALO SOUTH_STRIP CHANNEL_TARGET CHANNEL_LIMIT \
   BAND_BELOW BAND_ABOVE ROW_USE_LIMIT HOLD_BUFFERS_PER_INPUT HOLD_BUFFER_CELL \
   SRAM_EDGE_DENSITY
 PDN_SETTINGS += BLOCK_HALO
 PLACE_SETTINGS += PLACE_TCL
+SCAN_SETTINGS += SCAN_GROUP_GAP
 
 # picture of the placed top
 $(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.def flow/athenry_odm/picture.tcl | $(LOG_DIR)
@@ -125,8 +133,12 @@ $(REPORT_DIR)/feed_points.toml: $(BUILD_DIR)/placed.odb flow/athenry_odm/power_g
 	STAGE_INPUT=$< $(call layout,power_grid,flow/athenry_odm/power_grid.tcl)
 	grep -E 'feed points|Worstcase IR drop|Percentage' $(REPORT_DIR)/power_grid.txt
 
-.PHONY: power-grid
+.PHONY: power-grid feed-points
 power-grid: $(REPORT_DIR)/feed_points.toml
+
+# the committed copy that the sign-off configuration includes
+feed-points: $(REPORT_DIR)/feed_points.toml
+	cp $< signoff/athenry_odm.feed_points.toml
 
 endif
 
@@ -158,8 +170,6 @@ export ROUTING_ADJUSTMENT = 0.25
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export ROUTE_WNS_TARGETS = core_clk 0 rx_clk0 0 rx_clk1 0 rx_clk2 0 rx_clk3 0
-# The first pass keeps its markers, most of them at the SRAM pins.
-export ROUTE_MARKER_LIMIT = 2000
 
 # finishing
 # The partitions' GDS joins the kit's cells. The SRAM macros have no layout.

@@ -22,7 +22,10 @@ export SDC_FILE = constraints/athenry_odm.func.sdc
 export CLOCK_PORTS = core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 reg_clk
 export NUM_CORES = 6
 export MACRO_SLOW_LIB_FILES = $(LIB_DIR)/fakeregfile_128x64.lib
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+# The SRAM's abstract is the flow's copy with its supply rails clipped to its
+# obstruction (flow/athenry_odm/sram_lef.py says why).
+export SRAM_LEF = build/macros/fakeregfile_128x64.lef
+export ADDITIONAL_LEFS = $(SRAM_LEF)
 
 # synthesis
 # The partitions are hardened on their own and stay instances here.

@@ -88,7 +88,9 @@ set sram_gap [align_up [expr {2 * ($edge_depth + $halo)}] $site_width]
 
 # band
 # The rows above the SRAMs grow until the top's cells, scan-mapped and with
-# the allowance for hold buffers and the tree, fill no more than the limit.
+# the allowance for hold buffers and the tree, fill no more than the limit of
+# the band's own rows. The strip and the channels are left out, since only
+# the line logic belongs there.
 set cell_area 0.0
 set flop_cell_area 0.0
 foreach inst [$block getInsts] {
@@ -107,12 +109,11 @@ set hold_area [expr {$sram_count * $sram_inputs * $::env(HOLD_BUFFERS_PER_INPUT)
 set needed_area [expr {($cell_area + $hold_area) * (1 + $::env(TREE_HOLD_ALLOWANCE) / 100.0)}]
 set sram_y [align_up [expr {$port_top + [dbu $::env(BAND_BELOW)]}] $sram_y_grid]
 set band_above [dbu $::env(BAND_ABOVE)]
-set port_keepout [expr {double($port_width + 2 * $halo) * ($port_height + 2 * $halo)}]
 set sram_keepout [expr {double($sram_width + 2 * $halo) * ($sram_height + 2 * $halo)}]
+set band_y0 [expr {$port_top + $halo}]
 while 1 {
     set core_y1 [expr {$core_y0 + [align_up [expr {$sram_y + $sram_height + $band_above - $core_y0}] $row_height]}]
-    set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-    set row_area [expr {$core_area - $port_count * $port_keepout - $sram_count * $sram_keepout}]
+    set row_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $band_y0) - $sram_count * $sram_keepout}]
     set row_use [expr {$needed_area / $row_area}]
     if {$row_use <= $::env(ROW_USE_LIMIT) / 100.0} {
         break
@@ -139,7 +140,7 @@ puts $report [format "south strip %.3f um, band %.3f um: %.3f um under the SRAMs
     [microns [expr {$sram_y - $port_top}]] [microns [expr {$core_y1 - $sram_y - $sram_height}]]]
 puts $report [format "SRAM pins: %d driven inputs and %d outputs, %.3f um of each pin edge, a gap of %.3f um" \
     $sram_inputs $sram_outputs [microns $edge_depth] [microns $sram_gap]]
-puts $report [format "top cells %.0f um2 scan-mapped (flops %.0f), %.0f um2 with hold buffers and tree, rows %.0f um2, %.1f%% used" \
+puts $report [format "top cells %.0f um2 scan-mapped (flops %.0f), %.0f um2 with hold buffers and tree, band rows %.0f um2, %.1f%% used" \
     [area_microns $cell_area] [area_microns $flop_cell_area] [area_microns $needed_area] [area_microns $row_area] [expr {100 * $row_use}]]
 
 # partitions
@@ -173,6 +174,43 @@ dict for {index pair} $srams {
     foreach inst [list $west $east] {
         $inst setPlacementStatus FIRM
         puts $report "[$inst getName] [$inst getOrient] at [bbox_microns [$inst getBBox]]"
+    }
+}
+
+# channels
+# Soft blockages keep the placer's spreading out of the channels beside the
+# partitions, where the register block once landed and pulled a clock branch
+# across a partition. Repair and tree buffers may still go there.
+set channel_x0 $core_x0
+dict for {index inst} $ports {
+    set box [$inst getBBox]
+    set blockage [odb::dbBlockage_create $block $channel_x0 $port_y [$box xMin] $port_top]
+    $blockage setSoft
+    puts $report [format "channel west of %s: %.3f um, soft blockage" [$inst getName] [microns [expr {[$box xMin] - $channel_x0}]]]
+    set channel_x0 [$box xMax]
+}
+if {$core_x1 > $channel_x0} {
+    set blockage [odb::dbBlockage_create $block $channel_x0 $port_y $core_x1 $port_top]
+    $blockage setSoft
+}
+
+# SRAM pin columns
+# Every SRAM pin is reached on M4 from its own edge. An M5 via on a pin needs
+# an M4 patch of minimum area, which the router draws into the macro and
+# against its obstruction, so M5 is kept out over the pin column.
+set pin_column [dbu 0.1]
+set m5 [$tech findLayer M5]
+dict for {index pair} $srams {
+    foreach inst [dict values $pair] {
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MY"} {
+            set x0 [expr {[$box xMax] - $pin_column}]
+            set x1 [$box xMax]
+        } else {
+            set x0 [$box xMin]
+            set x1 [expr {[$box xMin] + $pin_column}]
+        }
+        odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
     }
 }
 
@@ -228,7 +266,9 @@ foreach bterm [$block getBTerms] {
         lappend west_ports [$bterm getName]
     }
 }
-set_io_pin_constraint -pin_names $west_ports -region left:*
+# The west pins stay on the band's part of the edge, clear of the channel
+# beside u_port0.
+set_io_pin_constraint -pin_names $west_ports -region left:[microns $band_y0]-[microns $core_y1]
 place_pins -hor_layers $::env(IO_HOR_LAYER) -ver_layers $::env(IO_VER_LAYER)
 puts $report [format "pins: %d on the south and north edges, %d on the west edge, core_clk at y %.3f um" \
     [llength $placed_ports] [llength $west_ports] [microns $root_y]]

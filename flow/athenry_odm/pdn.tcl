@@ -29,14 +29,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via67_pitch
 
 # partitions
 # Their supply pins are the M6 straps of their own grid, joined from the M7
-# straps that cross them.
+# straps that cross them. The grid's halo keeps the core grid's M6 straps in
+# the channels clear of the partitions' edges, where a strap cut 52 nm short
+# of u_port3 broke the M6 spacing rule.
 set port_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^u_port\d+$} [$inst getName]]} {
         lappend port_masters [[$inst getMaster] getName]
     }
 }
-define_pdn_grid -name partitions -macro -cells [lsort -unique $port_masters] -voltage_domains CORE
+set block_halo [expr {$::env(BLOCK_HALO) / 2}]
+define_pdn_grid -name partitions -macro -cells [lsort -unique $port_masters] -voltage_domains CORE \
+    -halo [list $block_halo $block_halo $block_halo $block_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $via67_pitch
 
 # SRAMs
@@ -50,9 +54,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend sram_masters [[$inst getMaster] getName]
     }
 }
-set sram_halo [expr {$::env(BLOCK_HALO) / 2}]
 define_pdn_grid -name srams -macro -cells [lsort -unique $sram_masters] -voltage_domains CORE \
-    -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+    -halo [list $block_halo $block_halo $block_halo $block_halo]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

@@ -26,8 +26,12 @@ foreach region {line port buffer} {
 # port buffers
 buffer_ports -inputs -outputs
 
-# timing-driven placement and repair
-global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
+# placement and repair
+# Timing-driven placement repairs the design while the cells still move, and
+# then dragged about a hundred of the flops beside the partitions' north pins
+# across the partitions into the strip. Placement here is by wire length, and
+# timing is repaired after it.
+global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 repair_design
 detailed_placement
