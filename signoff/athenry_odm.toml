@@ -1,4 +1,5 @@
-include = "signoff/athenry_odm.limits.toml"
+# the feed points are generated from the placed top (make LEVEL=athenry_odm feed-points)
+include = ["signoff/athenry_odm.limits.toml", "signoff/athenry_odm.feed_points.toml"]
 design = "design.json"
 
 [files]
@@ -14,8 +15,10 @@ sdc = ["constraints/athenry_odm.func.sdc"]
 name = "shift"
 sdc = ["constraints/athenry_odm.shift.sdc"]
 
+# the flow's copy of the abstract, rails clipped to the obstruction
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/macros/fakeregfile_128x64.lef"
 model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
@@ -94,3 +97,33 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "*_clk*"
 driver = "BUFx8_ASAP7_75t_R"
+
+# crossings between the top's clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_control*.line_open_rx", "u_clock_control*.trib_any", "u_line_monitor*.active", "u_registers.g_port[*].enable_reg", "u_reg_bridge.request_level", "u_reg_bridge.core_ack_level"]
+reason = "levels through a two-stage odm_sync: the line gate's state and line activity into core_clk, the port enable and provisioning into rx_clk, and the register bridge's request and acknowledge levels between reg_clk and core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n", "rx_rst_n*"]
+modes = ["func"]
+reason = "each reset pin reaches only the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_control*.partition_core_reset", "u_reg_bridge.core_ready"]
+modes = ["func"]
+reason = "the synchronized core reset reaches the line side and the register side only through a two-stage odm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.hold_write", "u_reg_bridge.hold_address", "u_reg_bridge.hold_wdata"]
+to = ["u_reg_bridge.access_write", "u_reg_bridge.access_address", "u_reg_bridge.access_wdata"]
+reason = "the request's hold registers are loaded before request_level rises and stay unchanged until the acknowledge returns, and core_clk takes them only once request_level has passed the synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.access_rdata"]
+to = ["u_reg_bridge.cfg_rdata"]
+reason = "the read data is held from before core_ack_level rises until the next access, and reg_clk takes it only once core_ack_level has passed the synchronizer"
