@@ -144,14 +144,29 @@ proc net_driver {net} {
     return ""
 }
 
-# SRAM clock pins onto the nearest leaf of their register tree
+# SRAM clock pins
+# Each macro's two clock pins get a buffer of their own, driven from the net
+# one level above the nearest leaf of their region's register tree. The pins
+# load 25 fF each, so hung on the leaf itself they came 50 to 80 ps after its
+# flops, and the largest clock buffer keeps their own stage near one leaf
+# buffer's delay.
 set hung [open $::env(REPORT_DIR)/sram_clock_pins.txt w]
+set buffer_master [find_master [lindex $::env(CTS_BUFFERS) end]]
+set macro_roots {}
 foreach {iterm root} $sram_clocks {
-    set x [[$iterm getBBox] xCenter]
-    set y [[$iterm getBBox] yCenter]
+    dict lappend macro_roots [$iterm getInst] $iterm $root
+}
+set root_leaves {}
+foreach root [lsort -unique [lmap {iterm root} $sram_clocks {set root}]] {
+    dict set root_leaves $root [leaf_nets $root]
+}
+dict for {macro pins} $macro_roots {
+    lassign $pins first_pin root
+    set x [[$first_pin getBBox] xCenter]
+    set y [[$first_pin getBBox] yCenter]
     set best ""
     set best_distance ""
-    foreach leaf [leaf_nets $root] {
+    foreach leaf [dict get $root_leaves $root] {
         set driver [net_driver $leaf]
         if {$driver eq ""} {
             continue
@@ -163,9 +178,39 @@ foreach {iterm root} $sram_clocks {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts $hung [format "%s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-                    [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+    set leaf_buffer [[net_driver $best] getInst]
+    set parent ""
+    foreach input [$leaf_buffer getITerms] {
+        if {[$input isInputSignal]} {
+            set parent [$input getNet]
+        }
+    }
+    set name [$macro getName]_clock
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $parent
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    foreach {iterm root} $pins {
+        $iterm connect $net
+    }
+    set box [$macro getBBox]
+    set gap [dbu 1.0]
+    if {[$macro getOrient] eq "MY"} {
+        set buffer_x [expr {[$box xMax] + $gap}]
+    } else {
+        set buffer_x [expr {[$box xMin] - $gap - [$buffer_master getWidth]}]
+    }
+    $buffer setLocation $buffer_x [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts $hung [format "%s: %s on %s, above leaf %s %.1f um away" [$macro getName] $name \
+                    [$parent getName] [$best getName] [microns $best_distance]]
 }
 close $hung
+global_connect
 estimate_parasitics -placement
