@@ -74,7 +74,19 @@ The block has one supply, VDD at 0.7 V nominal, with VSS. The top joins the
 partitions' M6 straps from M7. The static IR drop limit of 3% per rail is
 split 1% to the partitions and 2% to the top, so the chip's grid must feed the
 block's M7 straps at the points that the top's sign-off configuration names
-as its power sources. Each SRAM macro is assumed to draw 2.5 mW.
+as its power sources: every M7 strap, every 21.6 um along it, where the
+chip's M8 straps are assumed to cross. Each SRAM macro is assumed to draw
+2.5 mW.
+
+SRAM abstract
+-------------
+
+The kit's abstract of ``fakeregfile_128x64`` starts its M4 supply rails 24 nm
+from the signal pins, inside the end-of-line keep-out of any wire that ends
+on a pin in a rail's row. The flow reads a copy with the rails clipped to the
+macro's M4 obstruction, and keeps M5 off each pin column so that every pin is
+reached on M4 from its edge. A real memory of this footprint must give an
+abstract whose pins can be reached from their edge without such a change.
 
 Hand-off views
 --------------
@@ -83,4 +95,5 @@ The Makefile builds, for each level, the GDS, a LEF abstract, Liberty timing
 views for each corner, the netlist, SPEF and the SDC for each mode. The
 partition's timing views are written one corner to a session from an SDC
 without driving cells, so that the fast view is not given the slow corner's
-clock-to-output.
+clock-to-output. The kit has one set of extraction rules, so one SPEF of each
+level serves every corner.

@@ -486,14 +486,18 @@ a grid of 1.728 um by 8.64 um, a common multiple of the site and every
 routing pitch up to M7, so that the partitions' pins lie on the top's
 tracks. A south strip of 6.5 um of top rows holds the line input buffers and
 the four ``line`` gates, each under its partition's ``rx_clk`` pin with its
-enable flop abutting it. The northern band, 45.6 um high, holds each port's
-SRAM pair centred over its partition's ``word_`` pins, the two pin edges
-facing each other across a gap of 7.5 um, which leaves room for about five
-hold buffers on each of the 82 driven macro inputs. The band grows until the
-top's scan-mapped cells, with the same allowances, fill no more than 60% of
-its rows. The eight ``core_clk`` gates and their enable flops form a column by
-the ``core_clk`` pin on the west edge, beside the register block. The first
-placement gives a die of 398.2 x 145.0 um.
+enable flop abutting it. The strip and the channels hold only the line logic
+and buffers, and soft blockages keep placement's spreading out of the
+channels. The northern band, 62.6 um high, holds each port's SRAM pair
+centred over its partition's ``word_`` pins and 12.96 um above them, which
+leaves room under the macros for the word registers. The two pin edges face
+each other across a gap of 7.5 um, which leaves room for about five hold
+buffers on each of the 82 driven macro inputs. The band grows until the top's
+scan-mapped cells, with the same allowances, fill no more than 55% of the
+band's own rows. The eight ``core_clk`` gates and their enable flops form a
+column by the ``core_clk`` pin on the west edge, beside the register block,
+and the west pins stay on the band's part of that edge. This gives a die of
+398.1 x 162.0 um.
 
 The partitions route on M1 to M6 with their supply pins on M6 straps, and the
 top routes on M1 to M7 and joins the partitions' M6 straps from M7. The static

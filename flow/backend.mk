@@ -59,6 +59,11 @@ $(BUILD_DIR)/views.txt: $(BUILD_DIR)/views.stamp | $(LOG_DIR)
 	cd $(VIEW_DIR) && sha256sum $(DESIGN_NAME).lef $(foreach corner,ss tt ff,$(DESIGN_NAME)_$(corner).lib) > $(abspath $@)
 	sha256sum $(BUILD_DIR)/final.odb >> $@
 
+# extracted parasitics of the final database, beside the views
+$(VIEW_DIR)/$(DESIGN_NAME).spef: $(BUILD_DIR)/final.odb flow/parasitics.tcl | $(LOG_DIR)
+	mkdir -p $(VIEW_DIR)
+	STAGE_INPUT=$< SPEF_OUTPUT=$@ $(call layout,11_parasitics,flow/parasitics.tcl)
+
 # picture of the routed level
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def flow/picture.tcl | $(LOG_DIR)
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 $(call picture,12_picture,flow/picture.tcl)
@@ -67,8 +72,9 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def flow/picture.tcl | $(LOG_DIR)
 runs/odm_port_routed.png: build/odm_port/final.def flow/picture.tcl | $(LOG_DIR)
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=500 $(call picture,readme_picture,flow/picture.tcl)
 
-.PHONY: finish views picture-final backend
+.PHONY: finish views spef picture-final backend
 finish: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views.txt
+spef: $(VIEW_DIR)/$(DESIGN_NAME).spef
 picture-final: $(BUILD_DIR)/final.png
-backend: finish views picture-final
+backend: finish views spef picture-final
