@@ -16,6 +16,7 @@ include flow/$(LEVEL)/config.mk
 include tools/tools.mk
 -include tests/tests.mk
 -include flow/backend.mk
+include flow/checks/hierarchy.mk
 
 # Each stage depends on a stamp that holds the hashes of its input files and
 # the values of its settings, so that it is redone when their content

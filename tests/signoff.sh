@@ -25,8 +25,13 @@ step top-placement make top
 step scan make scan-test
 step xprop make xprop-test
 
-step backend-athenry_odm make LEVEL=athenry_odm finish
+step backend-athenry_odm make LEVEL=athenry_odm backend
 step signoff-athenry_odm signoff run signoff/athenry_odm.toml --out build/signoff/athenry_odm
+
+step flat-timing make flat-timing
+step flat-timing-bad make flat-timing-bad
+step clock-report make clock-report
+step clock-report-bad make clock-report-bad
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

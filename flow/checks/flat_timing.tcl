@@ -1,0 +1,109 @@
+# The constraints count the port budgets from the mean clock arrival at the
+# port registers, and measure it only once the tree is built. Flat, that mean
+# takes in the partitions' registers and the SRAMs' read clocks as well, so
+# its reference pins differ from those of the top timed alone.
+set ::clock_tree_built 1
+source flow/checks/flat_load.tcl
+
+set mode $::env(FLAT_MODE)
+set failures {}
+
+# every register clocked
+with_output_to_variable unclocked { check_setup -no_clock }
+if {[string trim $unclocked] ne ""} {
+    lappend failures "unclocked registers: [string trim $unclocked]"
+}
+
+# port budget references
+set references {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set words [at_mean_arrival $name]
+    if {![dict exists $words -reference_pin]} {
+        lappend failures "$name: port budgets count from the ideal clock"
+        continue
+    }
+    lappend references [format "  %-9s mean %7.1f ps, reference %s" \
+                            $name [mean_clock_arrival $name] [get_full_name [dict get $words -reference_pin]]]
+}
+
+# {group {slack ...}} of every endpoint's worst path
+proc endpoint_slacks {delay} {
+    with_output_to_variable text {
+        report_checks -path_delay $delay -format end -no_line_splits \
+            -group_path_count 100000000 -endpoint_path_count 1
+    }
+    set slacks {}
+    set group ""
+    foreach line [split $text \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[regexp {^(?:max|min)_delay/(?:setup|hold) group (.+)$} $line -> group]} {
+            dict set slacks $group {}
+            continue
+        }
+        if {[regexp {^\s+Required\s+Actual$|^Endpoint\s+Delay\s+Delay\s+Slack$|^-+$} $line]} {
+            continue
+        }
+        if {$group ne "" && [regexp {\s(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $line -> required actual slack]} {
+            dict lappend slacks $group $slack
+            continue
+        }
+        error "unread line in the $delay timing report: $line"
+    }
+    return $slacks
+}
+
+set rows {}
+foreach {check delay} {setup max hold min} {
+    set slacks [endpoint_slacks $delay]
+    set groups [lmap clock [all_clocks] { get_name $clock }]
+    foreach group [lsort [dict keys $slacks]] {
+        if {$group ni $groups} {
+            lappend groups $group
+        }
+    }
+    foreach group $groups {
+        if {![dict exists $slacks $group] || ![llength [dict get $slacks $group]]} {
+            lappend failures "$group $check: no endpoint is timed"
+            continue
+        }
+        set values [dict get $slacks $group]
+        set worst [tcl::mathfunc::min {*}$values]
+        set total 0.0
+        set failing 0
+        foreach slack $values {
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+                incr failing
+            }
+        }
+        lappend rows [format "%-5s %-3s %-11s %-5s %9.1f %11.1f %8d %10d" \
+                          $mode $corner $group $check $worst $total $failing [llength $values]]
+        if {$failing} {
+            lappend failures [format "%s %s: %d endpoints, WNS %.1f ps" $group $check $failing $worst]
+        }
+    }
+}
+
+# report
+set report [open $::env(FLAT_REPORT) w]
+puts $report "Mode $mode, corner $corner, constraints $::env(FLAT_SDC)"
+puts $report "Partitions [join $partitions {, }] read with $::env(FLAT_PORT_SPEF)"
+puts $report "Top read with $::env(FLAT_TOP_SPEF)"
+puts $report "Port budgets count from the register nearest each clock's mean arrival:"
+puts $report [join $references \n]
+puts $report ""
+puts $report "mode  cor group       check  WNS (ps)    TNS (ps)  failing  endpoints"
+puts $report [join $rows \n]
+puts $report ""
+foreach failure $failures {
+    puts $report "FAIL $failure"
+}
+puts $report [format "%s %s: %s" $mode $corner [expr {[llength $failures] ? "FAIL" : "PASS"}]]
+close $report
+
+if {[llength $failures]} {
+    exit 1
+}

@@ -1,0 +1,108 @@
+# flat timing and clock report of the top with its partitions
+# Both read the final netlist and parasitics of each level, whatever LEVEL
+# is. Each input can be named on the command line instead.
+FLAT_DIR ?= build/athenry_odm
+FLAT_REPORT_DIR = $(FLAT_DIR)/reports
+FLAT_LOG_DIR = $(abspath $(FLAT_DIR))/logs
+
+export FLAT_TOP_DESIGN = athenry_odm
+export FLAT_PORT_DESIGN = odm_port
+export FLAT_TOP_NETLIST ?= build/athenry_odm/final.v
+export FLAT_PORT_NETLIST ?= build/odm_port/final.v
+export FLAT_TOP_SPEF ?= build/athenry_odm/views/athenry_odm.spef
+export FLAT_PORT_SPEF ?= build/odm_port/views/odm_port.spef
+export FLAT_SS_LIB_FILES = $(SLOW_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib
+export FLAT_FF_LIB_FILES = $(FAST_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= ss ff
+
+# The sessions run side by side on one thread each, since most of their time
+# goes into the constraints' search for each clock's mean arrival, which is
+# not threaded.
+export FLAT_THREADS ?= 1
+
+# the specification's clock budgets, in ps
+export CLOCK_INSERTION_LIMIT ?= 595
+export CLOCK_GATE_LIMIT ?= 150
+export CLOCK_DOMAIN_SKEW_LIMIT ?= 80
+export CLOCK_SKEW_LIMIT ?= 100
+
+# $(call flat_session,NAME,SCRIPT,MODE,CORNER,SDC,REPORT): one corner and one
+# mode of the flat design in a session of its own
+flat_session = FLAT_MODE=$(strip $(3)) FLAT_CORNER=$(strip $(4)) FLAT_SDC=$(strip $(5)) \
+  FLAT_REPORT=$(strip $(6)) $(call layout,$(strip $(1)),$(strip $(2)))
+
+# flat_timing.txt joins the reports of every mode and corner. Each session
+# fails on a negative slack, an unclocked register or an input that it
+# cannot read.
+FLAT_TIMING_REPORT = $(FLAT_REPORT_DIR)/flat_timing.txt
+FLAT_TIMING_PARTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+.PHONY: flat-timing flat-timing-bad clock-report clock-report-bad
+flat-timing flat-timing-bad clock-report clock-report-bad: LOG_DIR = $(FLAT_LOG_DIR)
+
+flat-timing:
+	mkdir -p $(FLAT_REPORT_DIR) $(FLAT_LOG_DIR)
+	rm -f $(FLAT_TIMING_REPORT) $(foreach part,$(FLAT_TIMING_PARTS),$(FLAT_REPORT_DIR)/flat_timing_$(part).txt)
+	pids=""; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  ( $(call flat_session,flat_timing_$(mode)_$(corner),flow/checks/flat_timing.tcl,$(mode),$(corner),\
+	    constraints/$(FLAT_TOP_DESIGN).$(mode).sdc,$(FLAT_REPORT_DIR)/flat_timing_$(mode)_$(corner).txt) ) & \
+	  pids="$$pids $$!";)) \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for part in $(FLAT_TIMING_PARTS); do \
+	  file=$(FLAT_REPORT_DIR)/flat_timing_$$part.txt; \
+	  if [ -f $$file ]; then cat $$file; else echo "$$part: FAIL, no report (see $(FLAT_LOG_DIR)/flat_timing_$$part.log)"; fi; \
+	  echo; \
+	done > $(FLAT_TIMING_REPORT); \
+	echo "flat timing: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $(FLAT_TIMING_REPORT); \
+	grep -E '^(FAIL|[a-z]+ [a-z]+: )|no report|^flat timing' $(FLAT_TIMING_REPORT); \
+	exit $$status
+
+# The same check must fail on constraints that ask core_clk for 470 ps, and
+# on a partition SPEF that is not there.
+FLAT_BAD_DIR = $(FLAT_REPORT_DIR)/bad
+
+flat-timing-bad:
+	mkdir -p $(FLAT_BAD_DIR) $(FLAT_LOG_DIR)
+	rm -f $(FLAT_BAD_DIR)/flat_short_period.txt
+	! $(call flat_session,flat_timing_bad_period,flow/checks/flat_timing.tcl,func,ss,\
+	  tests/cases/flat_short_period.sdc,$(FLAT_BAD_DIR)/flat_short_period.txt)
+	grep -q '^FAIL core_clk setup: [0-9]* endpoints' $(FLAT_BAD_DIR)/flat_short_period.txt \
+	  || { echo "flat timing passed core_clk at 470 ps"; exit 1; }
+	! FLAT_PORT_SPEF=$(FLAT_BAD_DIR)/missing.spef \
+	  $(call flat_session,flat_timing_bad_spef,flow/checks/flat_timing.tcl,func,ss,\
+	  constraints/$(FLAT_TOP_DESIGN).func.sdc,$(FLAT_BAD_DIR)/flat_missing_spef.txt)
+	grep -q 'FLAT_PORT_SPEF: cannot read $(FLAT_BAD_DIR)/missing.spef' $(FLAT_LOG_DIR)/flat_timing_bad_spef.log \
+	  || { echo "flat timing did not stop on a missing SPEF"; exit 1; }
+	@echo "flat-timing-bad: both bad inputs failed as expected"
+
+# insertion delay by region, gate clock pins and skew at SS, a hand-off
+# deliverable
+CLOCK_REPORT = $(FLAT_REPORT_DIR)/clock_report.txt
+
+clock-report:
+	mkdir -p $(FLAT_REPORT_DIR) $(FLAT_LOG_DIR)
+	rm -f $(CLOCK_REPORT)
+	status=0; \
+	( $(call flat_session,clock_report,flow/checks/clock_report.tcl,func,ss,\
+	  constraints/$(FLAT_TOP_DESIGN).func.sdc,$(CLOCK_REPORT)) ) || status=1; \
+	[ ! -f $(CLOCK_REPORT) ] || cat $(CLOCK_REPORT); \
+	exit $$status
+
+# The same report must fail with a skew limit of 1 ps, and on constraints
+# that limit the clock slew, which it does not measure.
+clock-report-bad:
+	mkdir -p $(FLAT_BAD_DIR) $(FLAT_LOG_DIR)
+	rm -f $(FLAT_BAD_DIR)/clock_tight_skew.txt $(FLAT_BAD_DIR)/clock_slew_limit.txt
+	! CLOCK_DOMAIN_SKEW_LIMIT=1 CLOCK_SKEW_LIMIT=1 \
+	  $(call flat_session,clock_report_bad_skew,flow/checks/clock_report.tcl,func,ss,\
+	  constraints/$(FLAT_TOP_DESIGN).func.sdc,$(FLAT_BAD_DIR)/clock_tight_skew.txt)
+	grep -q '^FAIL skew core_clk, both levels: ' $(FLAT_BAD_DIR)/clock_tight_skew.txt \
+	  || { echo "the clock report passed a skew limit of 1 ps"; exit 1; }
+	! $(call flat_session,clock_report_bad_slew,flow/checks/clock_report.tcl,func,ss,\
+	  tests/cases/clock_slew_limit.sdc,$(FLAT_BAD_DIR)/clock_slew_limit.txt)
+	grep -q '^FAIL clock slew limit that this report does not measure: ' $(FLAT_BAD_DIR)/clock_slew_limit.txt \
+	  || { echo "the clock report passed an unmeasured clock slew limit"; exit 1; }
+	@echo "clock-report-bad: both bad inputs failed as expected"
