@@ -106,6 +106,128 @@ foreach {gate target before reference reference_before} $moves {
 close $gate_log
 estimate_parasitics -placement
 
+# free line-side registers against the partition's line side
+# The tree builder balances the top's free rx_clk registers against the line
+# gate's branch as if the partition's registers were at its greatest
+# insertion, so they came about 35 ps after the partition's line-side
+# registers, with which they share the line inputs' budget. Their tree loses
+# a level while that brings their mean arrival nearer the partition's.
+proc buffer_input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+proc free_leaves {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^BUF} $master]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {![regexp {^ICG} $master] && ![[[$iterm getInst] getMaster] isBlock]} {
+                set leaf 1
+            }
+        }
+        if {$leaf} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc mean_sink_arrival {leaves} {
+    set total 0.0
+    set count 0
+    foreach net $leaves {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            set pin [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+            incr count
+        }
+    }
+    expr {$total / $count}
+}
+
+estimate_parasitics -placement
+lassign $::env(PORT_RX_INSERTION) least greatest
+set inside [expr {($least + $greatest) / 2.0}]
+set free_log [open $::env(REPORT_DIR)/free_line_registers.txt w]
+foreach port [dict keys [instances_by_pattern {^u_port(\d+)$}]] {
+    set clock_net [[$block findBTerm rx_clk$port] getNet]
+    set target [expr {[get_property [get_pins u_port$port/rx_clk] arrival_max_rise] + $inside}]
+    set leaves [free_leaves $clock_net]
+    set before [mean_sink_arrival $leaves]
+    set mean $before
+    set levels 0
+    while {1} {
+        # the nets that drive the leaf buffers, and the nets above them
+        set parents {}
+        foreach leaf $leaves {
+            set driver [[net_driver_inst $leaf] getName]
+            set parent [buffer_input_net [$block findInst $driver]]
+            if {$parent eq "" || $parent eq $clock_net} {
+                set parents {}
+                break
+            }
+            dict set parents [$parent getName] $parent
+        }
+        if {![dict size $parents]} {
+            break
+        }
+        # the delay of the level that would go
+        set step 0.0
+        dict for {name parent} $parents {
+            set skipped [net_driver_inst $parent]
+            set load ""
+            foreach iterm [$parent getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set load $iterm
+                }
+            }
+            set step [expr {max($step, [pin_arrival [$load getInst] [[$load getMTerm] getName]] - [pin_arrival $skipped A])}]
+        }
+        if {abs($mean - $step - $target) >= abs($mean - $target)} {
+            break
+        }
+        dict for {name parent} $parents {
+            set skipped [net_driver_inst $parent]
+            set above [buffer_input_net $skipped]
+            foreach iterm [$parent getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $above
+                }
+            }
+            odb::dbInst_destroy $skipped
+            odb::dbNet_destroy $parent
+        }
+        estimate_parasitics -placement
+        set leaves [free_leaves $clock_net]
+        set mean [mean_sink_arrival $leaves]
+        incr levels
+    }
+    puts $free_log [format "rx_clk%s: free registers %.1f ps, now %.1f ps after %d levels removed, partition's line side %.1f ps" \
+                        $port $before $mean $levels $target]
+}
+close $free_log
+
 # the nets under a clock net that drive registers, through the tree's buffers
 proc leaf_nets {root} {
     set leaves {}
@@ -186,7 +308,7 @@ dict for {macro pins} $macro_roots {
         }
     }
     set name [$macro getName]_clock
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     foreach iterm [$buffer getITerms] {
