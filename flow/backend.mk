@@ -68,9 +68,12 @@ $(VIEW_DIR)/$(DESIGN_NAME).spef: $(BUILD_DIR)/final.odb flow/parasitics.tcl | $(
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def flow/picture.tcl | $(LOG_DIR)
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 $(call picture,12_picture,flow/picture.tcl)
 
-# the small picture of the routed partition in runs/
+# the small pictures of the routed levels in runs/
 runs/odm_port_routed.png: build/odm_port/final.def flow/picture.tcl | $(LOG_DIR)
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=500 $(call picture,readme_picture,flow/picture.tcl)
+
+runs/athenry_odm_routed.png: build/athenry_odm/final.def flow/picture.tcl | $(LOG_DIR)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 $(call picture,readme_picture,flow/picture.tcl)
 
 .PHONY: finish views spef picture-final backend
 finish: $(BUILD_DIR)/final.gds

@@ -119,3 +119,13 @@ clocks at sign-off. Hold, overflow and DRC are not measured before routing. Each
      - 0
      - 0
      - 24,247 cells, 52.1%
+   * - ``R4``
+     - ``athenry_odm``
+     - ``39acaab``
+     - routed, GDS
+     - +80.2 (core_clk, SS, flow's estimate)
+     - 0
+     - +6.0 (FF, flow's estimate)
+     - 0
+     - 0
+     - 89,182 cells

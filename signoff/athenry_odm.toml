@@ -7,6 +7,12 @@ synth = "build/athenry_odm/synth.v"
 def = "build/athenry_odm/final.def"
 gds = "build/athenry_odm/final.gds"
 
+# ODUflex alignment at every byte phase, near misses and a tributary restart
+[[extra_bench]]
+top = "athenry_odm_tb"
+files = ["tb/odm_tb_pkg.sv", "tb/athenry_odm_tb.sv"]
+plusargs = ["+test=alignment"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/athenry_odm.func.sdc"]
@@ -127,3 +133,14 @@ scheme = "qualified"
 from = ["u_registers.access_rdata"]
 to = ["u_reg_bridge.cfg_rdata"]
 reason = "the read data is held from before core_ack_level rises until the next access, and reg_clk takes it only once core_ack_level has passed the synchronizer"
+
+# ports that the interface fixes wider than the design needs
+[[allow]]
+what = "constant_output"
+names = ["cli_tag0[2]", "cli_tag1[2]", "cli_tag2[2]", "cli_tag3[2]"]
+reason = "the client tag is 3 bits wide whatever the number of tributary contexts; with 4 contexts its top bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "addresses are byte addresses of 32-bit registers, and the interface ignores bits [1:0]"
