@@ -14,6 +14,7 @@ export ADDITIONAL_LEFS ?=
 include flow/asap7.mk
 include flow/$(LEVEL)/config.mk
 include tools/tools.mk
+include flow/checks/measures.mk
 -include tests/tests.mk
 -include flow/backend.mk
 include flow/checks/hierarchy.mk

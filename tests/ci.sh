@@ -21,7 +21,7 @@ step() {
   fi
 }
 
-signoff_checks=${SIGNOFF_CI_CHECKS:-lock,design,bench,mutants}
+signoff_checks=${SIGNOFF_CI_CHECKS:-lock,design,bench,coverage,mutants}
 
 step lock signoff lock
 step model make model-tests
@@ -36,6 +36,9 @@ step xprop-bad make xprop-test-bad
 step flow-odm_port make ci-flow
 step scan-odm_port make LEVEL=odm_port scan-flush
 step scan-bad make scan-test-bad
+step power-windows-bad make power-windows-bad
+step cell-mix-bad make cell-mix-bad
+step floorplan-measures-bad make floorplan-measures-bad
 step top-synthesis make LEVEL=athenry_odm synth
 step early-odm_port signoff run signoff/odm_port.toml --early build/odm_port/placed.def --out build/signoff/odm_port.early
 step early-athenry_odm signoff run signoff/athenry_odm.toml --early build/athenry_odm/synth.v --out build/signoff/athenry_odm.early

@@ -22,16 +22,19 @@ step() {
 step backend-odm_port make LEVEL=odm_port backend
 step signoff-odm_port signoff run signoff/odm_port.toml --out build/signoff/odm_port
 step top-placement make top
-step scan make scan-test
 step xprop make xprop-test
 
 step backend-athenry_odm make LEVEL=athenry_odm backend
 step signoff-athenry_odm signoff run signoff/athenry_odm.toml --out build/signoff/athenry_odm
 
+step scan make scan-test SCAN_STAGE=final
 step flat-timing make flat-timing
 step flat-timing-bad make flat-timing-bad
 step clock-report make clock-report
 step clock-report-bad make clock-report-bad
+step power-windows make power-windows
+step cell-mix make cell-mix
+step floorplan-measures make floorplan-measures
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -2,8 +2,10 @@
 # A level's last netlist is flushed through every chain in gate-level
 # simulation. The top links in the partitions' netlists, so the chains that
 # pass through them are flushed too. Nothing here starts a layout.
-SCAN_NETLIST ?= $(BUILD_DIR)/placed.v
-SCAN_BLOCK_NETLISTS ?= $(if $(filter athenry_odm,$(LEVEL)),build/odm_port/placed.v)
+# SCAN_STAGE=final takes the routed netlists instead.
+SCAN_STAGE ?= placed
+SCAN_NETLIST ?= $(BUILD_DIR)/$(SCAN_STAGE).v
+SCAN_BLOCK_NETLISTS ?= $(if $(filter athenry_odm,$(LEVEL)),build/odm_port/$(SCAN_STAGE).v)
 SCAN_MODELS = tb/cells/ICGx1_ASAP7_75t_R.v models/fakeregfile_128x64.v
 # The four-state run starts every flop unknown. Verilator, the other choice,
 # takes about three minutes at the top.
@@ -15,7 +17,7 @@ SCAN_FLUSH = $(PYTHON) tests/scan/flush.py --simulator $(SCAN_SIMULATOR) --libs 
 scan-test:
 	status=0; \
 	for level in odm_port athenry_odm; do \
-	  $(MAKE) --no-print-directory LEVEL=$$level scan-flush || status=1; \
+	  $(MAKE) --no-print-directory LEVEL=$$level SCAN_STAGE=$(SCAN_STAGE) scan-flush || status=1; \
 	done; \
 	exit $$status
 

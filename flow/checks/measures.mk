@@ -1,0 +1,177 @@
+include tools/measures.mk
+
+# limits of the specification that the sign-off command does not hold
+SLVT_LIMIT = 28
+IDLE_POWER_LIMIT = 15
+
+# A power figure counts only with activity on 95% of the pins, as at
+# sign-off, and parasitics on 98% of the driven nets, which leaves room for
+# outputs that drive nothing.
+POWER_MIN_ANNOTATED = 95
+POWER_MIN_EXTRACTED = 98
+
+MEASURE_LEVELS = odm_port athenry_odm
+PARTITION_MASTER = odm_port
+# where the final databases, netlists and parasitics are read, and where
+# the reports and logs go
+MEASURE_FROM ?= build
+MEASURE_TO ?= build
+MEASURE_LOGS = $(abspath $(MEASURE_TO))/athenry_odm/logs
+
+# a setting of another level, as make LEVEL=odm_port print-CORE_UTILIZATION
+level_setting = $(shell $(MAKE) -s --no-print-directory LEVEL=$(1) print-$(2))
+
+.PHONY: cell-mix cell-mix-bad floorplan-measures floorplan-measures-bad
+cell-mix cell-mix-bad floorplan-measures floorplan-measures-bad: LOG_DIR = $(MEASURE_LOGS)
+
+# SLVT share of each level
+cell-mix:
+	mkdir -p $(LOG_DIR)
+	status=0; \
+	for level in $(MEASURE_LEVELS); do \
+	  report=$(abspath $(MEASURE_TO))/$$level/reports/cell_mix.txt; \
+	  ( DESIGN_NAME=$$level CELL_MIX_INPUT=$(MEASURE_FROM)/$$level/final.odb \
+	    CELL_MIX_REPORT=$$report SLVT_LIMIT=$(SLVT_LIMIT) \
+	    $(call layout,cell_mix_$$level,flow/checks/cell_mix.tcl) ) || status=1; \
+	  tail -1 $$report; \
+	done; \
+	exit $$status
+
+# the same check must fail on cells that are mostly SLVT, counting neither
+# the fill nor the taps among them
+CELLS_BAD_DIR = $(MEASURE_TO)/cells_bad
+
+cell-mix-bad:
+	mkdir -p $(LOG_DIR) $(CELLS_BAD_DIR)
+	! DESIGN_NAME=cells_slvt_heavy CELL_MIX_INPUT=tests/cases/cells_slvt_heavy.def ADDITIONAL_LEFS= \
+	  CELL_MIX_REPORT=$(abspath $(CELLS_BAD_DIR))/cell_mix.txt SLVT_LIMIT=$(SLVT_LIMIT) \
+	  $(call layout,cell_mix_bad,flow/checks/cell_mix.tcl)
+	grep -q '^FAIL cell-mix cells_slvt_heavy: SLVT 60.0% of cells (3 of 5), over $(SLVT_LIMIT)%' \
+	  $(CELLS_BAD_DIR)/cell_mix.txt \
+	  || { echo "FAIL cell-mix-bad: three SLVT cells of five went unseen"; exit 1; }
+	echo "PASS cell-mix-bad: three SLVT cells of five fail the share"
+
+# utilization of the partition and channels of the top
+floorplan-measures:
+	mkdir -p $(LOG_DIR)
+	status=0; \
+	report=$(abspath $(MEASURE_TO))/odm_port/reports/floorplan_measures.txt; \
+	( DESIGN_NAME=odm_port MEASURE=utilization MEASURE_INPUT=$(MEASURE_FROM)/odm_port/final.odb \
+	  MEASURE_REPORT=$$report \
+	  CORE_UTILIZATION=$(call level_setting,odm_port,CORE_UTILIZATION) \
+	  UTILIZATION_TOLERANCE=$(call level_setting,odm_port,UTILIZATION_TOLERANCE) \
+	  $(call layout,floorplan_measures_odm_port,flow/checks/floorplan_measures.tcl) ) || status=1; \
+	tail -1 $$report; \
+	report=$(abspath $(MEASURE_TO))/athenry_odm/reports/floorplan_measures.txt; \
+	( DESIGN_NAME=athenry_odm MEASURE=channels MEASURE_INPUT=$(MEASURE_FROM)/athenry_odm/final.odb \
+	  MEASURE_REPORT=$$report \
+	  CHANNEL_LIMIT=$(call level_setting,athenry_odm,CHANNEL_LIMIT) PARTITION_MASTER=$(PARTITION_MASTER) \
+	  $(call layout,floorplan_measures_athenry_odm,flow/checks/floorplan_measures.tcl) ) || status=1; \
+	tail -1 $$report; \
+	exit $$status
+
+# the same check must fail on a partition filled past its target and on a
+# channel of 15 um between two partitions
+floorplan-measures-bad:
+	mkdir -p $(LOG_DIR) $(CELLS_BAD_DIR)
+	! DESIGN_NAME=cells_crowded_partition MEASURE=utilization ADDITIONAL_LEFS= \
+	  MEASURE_INPUT=tests/cases/cells_crowded_partition.def \
+	  MEASURE_REPORT=$(abspath $(CELLS_BAD_DIR))/crowded_partition.txt \
+	  CORE_UTILIZATION=$(call level_setting,odm_port,CORE_UTILIZATION) \
+	  UTILIZATION_TOLERANCE=$(call level_setting,odm_port,UTILIZATION_TOLERANCE) \
+	  $(call layout,floorplan_measures_crowded,flow/checks/floorplan_measures.tcl)
+	grep -q '^FAIL floorplan-measures cells_crowded_partition: utilization 61.0%' \
+	  $(CELLS_BAD_DIR)/crowded_partition.txt \
+	  || { echo "FAIL floorplan-measures-bad: a partition at 61% went unseen"; exit 1; }
+	! DESIGN_NAME=cells_wide_channel MEASURE=channels ADDITIONAL_LEFS=tests/cases/cells_partition.lef \
+	  MEASURE_INPUT=tests/cases/cells_wide_channel.def \
+	  MEASURE_REPORT=$(abspath $(CELLS_BAD_DIR))/wide_channel.txt \
+	  CHANNEL_LIMIT=$(call level_setting,athenry_odm,CHANNEL_LIMIT) PARTITION_MASTER=$(PARTITION_MASTER) \
+	  $(call layout,floorplan_measures_wide,flow/checks/floorplan_measures.tcl)
+	grep -q '^FAIL floorplan-measures cells_wide_channel: 2 partitions, widest channel 15.000 um' \
+	  $(CELLS_BAD_DIR)/wide_channel.txt \
+	  || { echo "FAIL floorplan-measures-bad: a channel of 15 um went unseen"; exit 1; }
+	echo "PASS floorplan-measures-bad: a partition at 61% and a channel of 15 um both fail"
+
+# power in the workload's full-load and idle windows
+# The final netlists of both levels are simulated together, each partition
+# inside its instance, and activity is written only within each window that
+# the testbench prints, so that stopped clocks count. Power is taken at the
+# typical corner with the extracted wires of both levels.
+POWER_DIR = $(MEASURE_TO)/athenry_odm/power
+POWER_TOP_NETLIST ?= $(MEASURE_FROM)/athenry_odm/final.v
+POWER_PARTITION_NETLIST ?= $(MEASURE_FROM)/odm_port/final.v
+POWER_TOP_SPEF ?= $(MEASURE_FROM)/athenry_odm/views/athenry_odm.spef
+POWER_PARTITION_SPEF ?= $(MEASURE_FROM)/odm_port/views/odm_port.spef
+POWER_MODELS = tb/cells/ICGx1_ASAP7_75t_R.v models/fakeregfile_128x64.v
+POWER_BENCH = tb/odm_tb_pkg.sv tb/athenry_odm_tb.sv
+POWER_BENCH_TOP = athenry_odm_tb
+POWER_SCOPE = athenry_odm_tb/dut
+POWER_LIBS = $(TYPICAL_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib
+
+POWER_DESIGN = athenry_odm
+POWER_NETLISTS = $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST)
+POWER_SDC = constraints/athenry_odm.func.sdc
+POWER_WINDOWS = $(POWER_DIR)/windows.txt
+POWER_OUT = $(POWER_DIR)
+POWER_REPORT = $(MEASURE_TO)/athenry_odm/reports/power_windows.txt
+
+# one session for each window, then the verdict; $(1) names the logs
+power_steps = rm -f $(POWER_REPORT); \
+	for step in full idle verdict; do \
+	  DESIGN_NAME=$(POWER_DESIGN) POWER_STEP=$$step POWER_WINDOWS=$(POWER_WINDOWS) POWER_OUT=$(POWER_OUT) \
+	  POWER_REPORT=$(POWER_REPORT) POWER_NETLISTS="$(POWER_NETLISTS)" POWER_SDC=$(POWER_SDC) \
+	  POWER_TOP_SPEF=$(POWER_TOP_SPEF) POWER_PARTITION_SPEF=$(POWER_PARTITION_SPEF) \
+	  POWER_LIBS="$(POWER_LIBS)" PARTITION_MASTER=$(PARTITION_MASTER) POWER_SCOPE=$(POWER_SCOPE) \
+	  POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) POWER_MIN_EXTRACTED=$(POWER_MIN_EXTRACTED) \
+	  IDLE_LIMIT=$(IDLE_POWER_LIMIT) \
+	  $(call layout,$(1)_$$step,flow/checks/power_windows.tcl); \
+	done
+
+.PHONY: power-activity power-windows power-windows-bad
+power-activity power-windows: LOG_DIR = $(MEASURE_LOGS)
+
+power-activity:
+	mkdir -p $(LOG_DIR) $(POWER_DIR)
+	$(PYTHON) tb/power/activity.py --netlists $(POWER_NETLISTS) --libs $(TYPICAL_LIB_FILES) \
+	  --models $(POWER_MODELS) --bench $(POWER_BENCH) --bench-top $(POWER_BENCH_TOP) \
+	  --plusargs +test=workload --windows full idle --build $(POWER_DIR) \
+	  | tee $(LOG_DIR)/power_activity.log
+
+power-windows: power-activity
+	$(call power_steps,power_windows)
+	grep -E '^(full load|PASS|FAIL)' $(POWER_REPORT)
+
+# the same steps must fail on a small design of two blocks whose idle
+# window has the full-load activity, on the same design whose idle activity
+# names only its ports, and on the same design with the blocks' parasitics
+# read for the top
+POWER_BAD_DIR = $(MEASURE_TO)/power_bad
+POWER_BAD_REASON_busy_idle = ^FAIL power-windows power_top: idle .* is 100.00% of full load
+POWER_BAD_REASON_ports_only = ^FAIL power-windows power_top: idle window: 18.52% of pins annotated, under 95%
+POWER_BAD_REASON_wrong_parasitics = ^FAIL power-windows power_top: full window: parasitics on .* of driven nets, under 98%
+
+power-windows-bad: power-windows-bad-busy_idle power-windows-bad-ports_only power-windows-bad-wrong_parasitics
+	echo "PASS power-windows-bad: an idle window at full load, one without its pins and wrong parasitics all fail"
+
+power-windows-bad-%: LOG_DIR = $(abspath $(POWER_BAD_DIR))/logs
+power-windows-bad-%: POWER_DESIGN = power_top
+power-windows-bad-%: POWER_NETLISTS = tests/cases/power_top.v
+power-windows-bad-%: POWER_SDC = tests/cases/power_top.sdc
+power-windows-bad-%: POWER_TOP_SPEF = tests/cases/power_top.spef
+power-windows-bad-%: POWER_PARTITION_SPEF = tests/cases/power_block.spef
+power-windows-bad-%: POWER_LIBS = $(TYPICAL_LIB_FILES)
+power-windows-bad-%: PARTITION_MASTER = power_block
+power-windows-bad-%: POWER_SCOPE = power_tb/dut
+power-windows-bad-%: POWER_WINDOWS = tests/cases/power_$*.windows
+power-windows-bad-%: POWER_OUT = $(POWER_BAD_DIR)/$*
+power-windows-bad-%: POWER_REPORT = $(POWER_BAD_DIR)/$*.txt
+
+power-windows-bad-wrong_parasitics: POWER_WINDOWS = tests/cases/power_busy_idle.windows
+power-windows-bad-wrong_parasitics: POWER_TOP_SPEF = tests/cases/power_block.spef
+
+power-windows-bad-%: FORCE
+	mkdir -p $(LOG_DIR)
+	! ( $(call power_steps,power_bad_$*) )
+	grep -q '$(POWER_BAD_REASON_$*)' $(POWER_REPORT) \
+	  || { echo "FAIL power-windows-bad: the $* case did not fail for its reason"; exit 1; }
