@@ -113,7 +113,8 @@
       "+test=framing",
       "+test=registers",
       "+test=crc",
-      "+test=oduflex"
+      "+test=oduflex",
+      "+test=alignment"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,7 +73,8 @@
       "+test=framing",
       "+test=registers",
       "+test=crc",
-      "+test=oduflex"
+      "+test=oduflex",
+      "+test=alignment"
     ],
     "instance": "dut.u_port0"
   },

@@ -157,7 +157,13 @@ These cases were found by reasoning or by the testbench and are not fixed.
   is forwarded for up to five frames before the framer leaves frame, with the
   same effect.
 - A port disabled before its line goes down does not count that lock loss.
-- Five mutants of the RTL survive the testbench (Run M1). Three of them are
-  not yet reached by a test: a byte-network input of one context, block
-  lock's first result, and the decoder's restart when a tributary is enabled
-  again within one multiframe.
+- Two mutants of the partition and three of the top survive the testbench
+  (run M2). None changes a port's behaviour in a way that the specification
+  decides, and each is listed there with its reason.
+- Hold margins are thin in the flat timing of the whole hierarchy: 3.6 ps on
+  ``rx_clk2`` and 6.2 ps on ``core_clk`` at FF. The top's free ``rx_clk``
+  registers are placed on their tree by removing whole buffer levels, so they
+  land 5 to 17 ps from the partition's line-side registers rather than on
+  them.
+- The SRAM's abstract is the flow's copy with its supply rails clipped to its
+  obstruction. A real memory's abstract must allow the same pin access.

@@ -75,6 +75,19 @@ runs/odm_port_routed.png: build/odm_port/final.def flow/picture.tcl | $(LOG_DIR)
 runs/athenry_odm_routed.png: build/athenry_odm/final.def flow/picture.tcl | $(LOG_DIR)
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 $(call picture,readme_picture,flow/picture.tcl)
 
+# the hand-off set of a level in one folder: GDS, LEF, Liberty for each
+# corner, netlist, SPEF and the SDC of each mode
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+
+.PHONY: handoff
+handoff: $(BUILD_DIR)/views.txt $(VIEW_DIR)/$(DESIGN_NAME).spef
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(VIEW_DIR)/$(DESIGN_NAME).lef \
+	  $(VIEW_DIR)/$(DESIGN_NAME)_ss.lib $(VIEW_DIR)/$(DESIGN_NAME)_tt.lib $(VIEW_DIR)/$(DESIGN_NAME)_ff.lib \
+	  $(VIEW_DIR)/$(DESIGN_NAME).spef $(SDC_FILES) $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum * > ../handoff.sha256 && mv ../handoff.sha256 .
+	ls $(HANDOFF_DIR)
+
 .PHONY: finish views spef picture-final backend
 finish: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views.txt

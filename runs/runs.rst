@@ -6,6 +6,11 @@ with 5% derates and uncertainty, on estimated parasitics and ideal clocks
 until the clock tree is built, and on extracted parasitics with propagated
 clocks at sign-off. Hold, overflow and DRC are not measured before routing. Each run has its record beside this table.
 
+The RTL (``rtl/``) and the project's SRAM model (``models/``) are frozen at
+commit ``c2d8ec3``, the last that changed them, and coverage runs in CI from
+the freeze on. A later RTL change needs a reason from a report, a review
+finding or a failing test, and names it in its commit.
+
 .. list-table::
    :header-rows: 1
 
@@ -129,3 +134,43 @@ clocks at sign-off. Hold, overflow and DRC are not measured before routing. Each
      - 0
      - 0
      - 89,182 cells
+   * - ``R5``
+     - ``athenry_odm``
+     - ``39acaab``
+     - full sign-off (FAIL: netlist names)
+     - +88.6 (SS)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 89,182 cells
+   * - ``R6``
+     - ``odm_port``
+     - ``88850d5``
+     - full sign-off, recorded (OPEN: mutants)
+     - +8.6 (SS)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 24,247 cells, 52.1%
+   * - ``R7``
+     - ``athenry_odm``
+     - ``0900ce7``
+     - full sign-off, recorded (FAIL: structure; OPEN: size, mutants, levels)
+     - +114.4 (SS); flat +42.6
+     - 0
+     - +6.9 (FF); flat +3.6
+     - 0
+     - 0
+     - 80,674 placed cells, 11,982 um2
+   * - ``M2``
+     - both
+     - ``0900ce7`` and the alignment run
+     - mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top 27 of 30, partition 28 of 30 caught

@@ -1,4 +1,23 @@
 name,figure,value
+athenry_odm,bench_cycles,56133
+athenry_odm,bench_full_end_ns,41792
+athenry_odm,bench_full_start_ns,33107.5
+athenry_odm,bench_idle_end_ns,55903.3
+athenry_odm,bench_idle_start_ns,52903.3
+athenry_odm,bench_throughput_pct,100
+athenry_odm,cell_area_um2,11981.6
+athenry_odm,core_area_um2,62097.9
+athenry_odm,die_area_um2,64499
+athenry_odm,excepted_endpoints,432
+athenry_odm,exceptions,12
+athenry_odm,hold_slack_ns,0.006907
+athenry_odm,max_delays_ns,0.8
+athenry_odm,period_ns,1
+athenry_odm,power_mw,84.7443
+athenry_odm,setup_slack_ns,0.114431
+athenry_odm,synth_cells,64403
+athenry_odm,timed_endpoints,67610
+athenry_odm,wire_length_um,482669
 odm_port,bench_cycles,56133
 odm_port,bench_full_end_ns,41792
 odm_port,bench_full_start_ns,33107.5

@@ -7,12 +7,6 @@ synth = "build/athenry_odm/synth.v"
 def = "build/athenry_odm/final.def"
 gds = "build/athenry_odm/final.gds"
 
-# ODUflex alignment at every byte phase, near misses and a tributary restart
-[[extra_bench]]
-top = "athenry_odm_tb"
-files = ["tb/odm_tb_pkg.sv", "tb/athenry_odm_tb.sv"]
-plusargs = ["+test=alignment"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/athenry_odm.func.sdc"]

@@ -10,53 +10,70 @@ them, removes idle blocks and drives four valid/ready client streams. Twelve
 regional clock gates stop every region of a port whose line is down or that
 has nothing provisioned.
 
-![Placed top level, run P3](runs/athenry_odm_placed.png)
+![Routed top level with its four partitions, run R4](runs/athenry_odm_routed.png)
 
-The design is not signed off. The partition is routed, and its full sign-off
-run (R3) ends SIGNOFF OPEN with every check passing but the mutant figure,
-which is on the pending list. The top has a first routed pass
-(R2), with setup and hold misses on `core_clk`, 1,240 router markers at the
-SRAM pin edges and no sign-off run yet.
+The design is not signed off. Both levels are routed to GDS and each has a
+full sign-off run: the partition's (R6) ends SIGNOFF OPEN on its mutant
+figure, which the testbench's alignment run has since raised above the bar
+(M2), and the top's (R7) ends on the structure items now listed with their
+reasons, its size, its mutant figure and the partition's open run. Every
+timing, layout and power target below is met. The RTL is frozen at commit
+`c2d8ec3`; a later RTL change needs a reason from a report, a review finding
+or a failing test.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV | 1.0 GHz, 30 ps uncertainty | partition +8.6 ps routed; top +118.7 ps placed | R1 `ac7995c`; P3 `cfce71c` |
-| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | partition met (worst of both clocks +8.6 ps) routed; top +294.4 ps placed | R1, P3 |
-| Hold at FF and SS | 8 ps uncertainty | partition +9.5 ps (FF); top not measured | R1 |
-| Insertion delay | 595 ps port to flop; 240 ps partition pin to flop | 476.4 ps worst port to flop; partition 121.1 ps mean at SS | R2, R1 |
-| Regional gates | clock pins within 150 ps of their source | 50.9 to 87.6 ps, first routed pass | R2 |
-| Skew | 80 ps in a partition domain, 100 ps on `core_clk` | partition 8.2 ps; 102.4 ps across levels, over | R1, R2 |
-| Throughput | 100% of mapped client blocks | 100.00% | testbench `workload`, R3 |
-| Idle power | at most 15% of full load | not measured; the partition's power over the whole workload is 5.57 mW | R1 |
-| SLVT share | at most 28% of cells | partition 4.6% routed; top 2.7% placed | R1, P3 |
-| Partition utilization | 52% | 52.1% | R1 |
-| Top channels | at most 12 um | 10.044 um | P2 `300c2de` |
-| Routing layers | M1 to M6 partition, M1 to M7 top | partition M2 to M6 signal wires; top not routed | R1 |
-| Static IR drop | 1% partition, 2% top | partition 0.079%; top 1.52% estimated at placement | R1, P3 |
-| DRC, LVS | clean | partition clean; top not run | R1 |
-| Cells | 24,000 partition, 14,000 top | 20,798 partition, 64,415 top (sign-off bar 42,000: open) | R1, P3 |
+| `core_clk` setup at SS, 5% OCV | 1.0 GHz, 30 ps uncertainty | partition +8.6 ps; top +114.4 ps; flat across both levels +42.6 ps | R6 `88850d5`; R7 `0900ce7`; flat timing on R7 |
+| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +256.9 ps worst | R6, R7, flat timing |
+| Hold at SS and FF | 8 ps uncertainty | partition +9.5 ps; top +6.9 ps; flat +3.6 ps (`rx_clk2`, FF) | R6, R7, flat timing |
+| Insertion delay | 595 ps port to flop or SRAM | 343.4 ps worst | clock report on R7 |
+| Regional gates | clock pins within 150 ps of their source | 4.1 to 87.3 ps | clock report on R7 |
+| Skew | 80 ps in a partition domain, 100 ps on `core_clk` across levels | 7.2 ps (`core_clk`), 4.0 ps (`rx_clk`); 40.6 ps across levels | clock report on R7 |
+| Throughput | 100% of mapped client blocks | 100.00% | testbench `workload`, R7 |
+| Idle power | standard cells at most 15% of full load | 8.99 mW idle, 99.51 mW full load: 9.03% | power windows on R7 |
+| SLVT share | at most 28% of cells | partition 4.6%, top 1.5% | cell mix on R6, R7 |
+| Partition utilization | 52% | 52.1% | R6 |
+| Top channels | at most 12 um | 10.098 um widest | floorplan measures on R7 |
+| Routing layers | M1 to M6 partition, M1 to M7 top | within them, no router marker at either level | R6, R7 |
+| Static IR drop | 1% partition, 2% top, 2.5 mW a SRAM | partition 0.086%; top 1.00% (VDD) | R6, R7 |
+| DRC, LVS | clean | clean at both levels | R6, R7 |
+| Mutants caught | 85% of all, 70% in control logic | partition 28 of 30, top 27 of 30 | M2 |
+| Coverage | 90% of lines and branches | partition 98.2% and 98.6%; top 98.6% and 98.2% | R6, R7 |
+| Cells | 24,000 partition, 14,000 top | 20,798 partition; 64,335 top (sign-off bar 42,000: open) | R6, R7 |
 
-What is open stands in `signoff/pending`, each row with its figure.
+The power, SRAM read and SRAM hold figures rest on the macro's typical-only
+timing view and are estimates. What is open stands in `signoff/pending`, each
+row with its figure.
 
 ## Building and testing
 
 The test command is `make ci`, which runs every landing check and ends with a
 line of passes and failures: the lock comparison, the reference model's tests,
 the unit tests, the four-state reset check, the sign-off command's function
-checks with mutants on both levels, the partition's flow through placement
-with its constraint, floorplan, scan and equivalence checks, the scan shift
-check, the top's synthesis and the sign-off command's early checks on both
-levels. `make signoff` builds both levels to GDS, runs the sign-off command
-on each and runs the scan and reset checks; it ends with a count of passes and
-failures. The top's full sign-off has not been run yet.
+checks with coverage and mutants on both levels, the partition's flow through
+placement with its constraint, floorplan, scan and equivalence checks, the
+bad-input cases of the project's own checks, the top's synthesis and the
+sign-off command's early checks on both levels.
+
+`make signoff` builds both levels to GDS and their views, runs the sign-off
+command on each, and then the project's own checks on the routed databases:
+the scan flush of every chain, the four-state reset check, flat timing across
+the hierarchy, the per-region clock report, the idle and full-load power
+windows, the SLVT share, and the partition's utilization with the top's
+channel widths. It ends with a count of passes and failures.
 
 | Command | Result |
 |---|---|
 | `make LEVEL=odm_port place` | the partition through synthesis, floorplan, power grid, scan and placement, in `build/odm_port` |
-| `make LEVEL=odm_port backend` | the partition's clock tree, routing, GDS, views and picture |
+| `make LEVEL=odm_port backend` | the partition's clock tree, routing, GDS, views, SPEF and picture |
 | `make top` | the routed partition's views, then the top through placement, its picture and power grid, in `build/athenry_odm` |
+| `make LEVEL=athenry_odm backend` | the top's clock tree, routing, GDS, views, SPEF and picture |
+| `make LEVEL=NAME handoff` | a level's GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC in `build/NAME/handoff` |
+| `make flat-timing`, `make clock-report` | both levels timed flat in both modes at SS and FF; insertion and skew by region (`build/athenry_odm/reports/clock_report.txt`) |
+| `make power-windows`, `make cell-mix`, `make floorplan-measures` | idle and full-load power, SLVT share, utilization and channels |
+| `make scan-test SCAN_STAGE=final`, `make xprop-test` | the scan flush of the routed netlists and the four-state reset check |
 | `make LEVEL=odm_port equivalence` | the stitched netlist proved equal to the RTL |
 | `make check-targets` | the placed level held to its floorplan and scan targets |
 | `make unit`, `make model-tests` | the unit tests and the reference model's tests |
@@ -76,10 +93,10 @@ cache folder; every result is rebuilt from committed files.
 |---|---|
 | `doc/` | the specification, the interface, integration notes and the design review table |
 | `rtl/`, `models/` | the RTL, one module per file, and the project's model of the SRAM macro |
-| `tb/`, `tests/` | the top-level testbench, unit tests, generated cases and the CI steps |
+| `tb/`, `tests/` | the top-level testbench with its power-window harness, unit tests, generated cases and the CI steps |
 | `model/` | the Python reference model and the case generator |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | one layout script per stage, the level settings and the target check |
+| `flow/` | one layout script per stage, the level settings, the target check and the project's own sign-off checks (`flow/checks`) |
 | `tools/` | the tool layer: make include, synthesis script, equivalence job |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each |
