@@ -166,7 +166,7 @@ finding or a failing test, and names it in its commit.
      - 80,674 placed cells, 11,982 um2
    * - ``M2``
      - both
-     - ``0900ce7`` and the alignment run
+     - ``1edffa0``
      - mutants
      - \-
      - \-
@@ -174,3 +174,23 @@ finding or a failing test, and names it in its commit.
      - \-
      - \-
      - top 27 of 30, partition 28 of 30 caught
+   * - ``R8``
+     - ``odm_port``
+     - ``1edffa0``
+     - full sign-off, recorded (PASS)
+     - +8.6 (SS)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 24,247 cells, 52.1%
+   * - ``R9``
+     - ``athenry_odm``
+     - ``1edffa0``
+     - full sign-off, recorded (OPEN: size)
+     - +114.4 (SS); flat +42.6
+     - 0
+     - +6.9 (FF); flat +3.6
+     - 0
+     - 0
+     - 80,674 placed cells, 11,982 um2

@@ -1,7 +1,7 @@
 name,figure,value
 athenry_odm,bench_cycles,56133
 athenry_odm,bench_full_end_ns,41792
-athenry_odm,bench_full_start_ns,33107.5
+athenry_odm,bench_full_start_ns,33235.5
 athenry_odm,bench_idle_end_ns,55903.3
 athenry_odm,bench_idle_start_ns,52903.3
 athenry_odm,bench_throughput_pct,100
@@ -13,14 +13,14 @@ athenry_odm,exceptions,12
 athenry_odm,hold_slack_ns,0.006907
 athenry_odm,max_delays_ns,0.8
 athenry_odm,period_ns,1
-athenry_odm,power_mw,84.7443
+athenry_odm,power_mw,84.6633
 athenry_odm,setup_slack_ns,0.114431
 athenry_odm,synth_cells,64403
 athenry_odm,timed_endpoints,67610
 athenry_odm,wire_length_um,482669
 odm_port,bench_cycles,56133
 odm_port,bench_full_end_ns,41792
-odm_port,bench_full_start_ns,33107.5
+odm_port,bench_full_start_ns,33235.5
 odm_port,bench_idle_end_ns,55903.3
 odm_port,bench_idle_start_ns,52903.3
 odm_port,bench_throughput_pct,100
@@ -32,7 +32,7 @@ odm_port,exceptions,6
 odm_port,hold_slack_ns,0.009491
 odm_port,max_delays_ns,0.8
 odm_port,period_ns,1
-odm_port,power_mw,5.6444
+odm_port,power_mw,5.63811
 odm_port,setup_slack_ns,0.00863
 odm_port,synth_cells,20798
 odm_port,timed_endpoints,22136

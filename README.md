@@ -12,36 +12,36 @@ has nothing provisioned.
 
 ![Routed top level with its four partitions, run R4](runs/athenry_odm_routed.png)
 
-The design is not signed off. Both levels are routed to GDS and each has a
-full sign-off run: the partition's (R6) ends SIGNOFF OPEN on its mutant
-figure, which the testbench's alignment run has since raised above the bar
-(M2), and the top's (R7) ends on the structure items now listed with their
-reasons, its size, its mutant figure and the partition's open run. Every
-timing, layout and power target below is met. The RTL is frozen at commit
-`c2d8ec3`; a later RTL change needs a reason from a report, a review finding
-or a failing test.
+The design is not signed off, only because the top's size is over its bar.
+Both levels are routed to GDS. The partition's full sign-off run (R8) ends
+SIGNOFF PASS, and the top's (R9) ends SIGNOFF OPEN with every check passing
+but its cell count, which stands on the pending list. The project's own
+checks (flat timing, the clock report, the power windows, cell mix,
+floorplan measures, the scan flush and the four-state reset check) pass on
+the same databases. The RTL is frozen at commit `c2d8ec3`; a later RTL
+change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV | 1.0 GHz, 30 ps uncertainty | partition +8.6 ps; top +114.4 ps; flat across both levels +42.6 ps | R6 `88850d5`; R7 `0900ce7`; flat timing on R7 |
-| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +256.9 ps worst | R6, R7, flat timing |
-| Hold at SS and FF | 8 ps uncertainty | partition +9.5 ps; top +6.9 ps; flat +3.6 ps (`rx_clk2`, FF) | R6, R7, flat timing |
+| `core_clk` setup at SS, 5% OCV | 1.0 GHz, 30 ps uncertainty | partition +8.6 ps; top +114.4 ps; flat across both levels +42.6 ps | R8 `1edffa0`; R9 `1edffa0`; flat timing on R7 `0900ce7` |
+| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +256.9 ps worst | R8, R9, flat timing |
+| Hold at SS and FF | 8 ps uncertainty | partition +9.5 ps; top +6.9 ps; flat +3.6 ps (`rx_clk2`, FF) | R8, R9, flat timing |
 | Insertion delay | 595 ps port to flop or SRAM | 343.4 ps worst | clock report on R7 |
 | Regional gates | clock pins within 150 ps of their source | 4.1 to 87.3 ps | clock report on R7 |
 | Skew | 80 ps in a partition domain, 100 ps on `core_clk` across levels | 7.2 ps (`core_clk`), 4.0 ps (`rx_clk`); 40.6 ps across levels | clock report on R7 |
-| Throughput | 100% of mapped client blocks | 100.00% | testbench `workload`, R7 |
+| Throughput | 100% of mapped client blocks | 100.00% | testbench `workload`, R9 |
 | Idle power | standard cells at most 15% of full load | 8.99 mW idle, 99.51 mW full load: 9.03% | power windows on R7 |
-| SLVT share | at most 28% of cells | partition 4.6%, top 1.5% | cell mix on R6, R7 |
-| Partition utilization | 52% | 52.1% | R6 |
+| SLVT share | at most 28% of cells | partition 4.6%, top 1.5% | cell mix on R7 |
+| Partition utilization | 52% | 52.1% | R8, floorplan measures |
 | Top channels | at most 12 um | 10.098 um widest | floorplan measures on R7 |
-| Routing layers | M1 to M6 partition, M1 to M7 top | within them, no router marker at either level | R6, R7 |
-| Static IR drop | 1% partition, 2% top, 2.5 mW a SRAM | partition 0.086%; top 1.00% (VDD) | R6, R7 |
-| DRC, LVS | clean | clean at both levels | R6, R7 |
-| Mutants caught | 85% of all, 70% in control logic | partition 28 of 30, top 27 of 30 | M2 |
-| Coverage | 90% of lines and branches | partition 98.2% and 98.6%; top 98.6% and 98.2% | R6, R7 |
-| Cells | 24,000 partition, 14,000 top | 20,798 partition; 64,335 top (sign-off bar 42,000: open) | R6, R7 |
+| Routing layers | M1 to M6 partition, M1 to M7 top | within them, no router marker at either level | R8, R9 |
+| Static IR drop | 1% partition, 2% top, 2.5 mW a SRAM | partition 0.086%; top 1.00% (VDD) | R8, R9 |
+| DRC, LVS | clean | clean at both levels | R8, R9 |
+| Mutants caught | 85% of all, 70% in control logic | partition 28 of 30, top 27 of 30 | M2, R8, R9 |
+| Coverage | 90% of lines and branches | partition 98.2% and 98.6%; top 98.8% and 98.4% | R8, R9 |
+| Cells | 24,000 partition, 14,000 top | 20,798 partition; 64,335 top (sign-off bar 42,000: open) | R8, R9 |
 
 The power, SRAM read and SRAM hold figures rest on the macro's typical-only
 timing view and are estimates. What is open stands in `signoff/pending`, each
