@@ -10,6 +10,7 @@ failures=()
 step() {
   local name=$1
   shift
+  local start=$SECONDS
   echo "=== $name"
   if "$@"; then
     passed=$((passed + 1))
@@ -17,15 +18,16 @@ step() {
     failed=$((failed + 1))
     failures+=("$name")
   fi
+  echo "=== $name: $((SECONDS - start)) s"
 }
 
 step backend-odm_port make LEVEL=odm_port backend
-step signoff-odm_port signoff run signoff/odm_port.toml --out build/signoff/odm_port
+step signoff-odm_port signoff run signoff/odm_port.toml --out build/signoff/odm_port --record
 step top-placement make top
 step xprop make xprop-test
 
 step backend-athenry_odm make LEVEL=athenry_odm backend
-step signoff-athenry_odm signoff run signoff/athenry_odm.toml --out build/signoff/athenry_odm
+step signoff-athenry_odm signoff run signoff/athenry_odm.toml --out build/signoff/athenry_odm --record
 
 step scan make scan-test SCAN_STAGE=final
 step flat-timing make flat-timing
