@@ -12,6 +12,7 @@ TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>/dev/null | cut -d' ' -f1-3 | 
                  $(shell $(EQUIV_EXE) --version 2>/dev/null | cut -d' ' -f1-3 | tr ' ' _)
 
 SYNTH_SCRIPTS = tools/synth.tcl
+export LAYOUT_HOOKS = tools/layout.tcl
 EQUIV_SCRIPTS = tools/eqcheck_job.py
 
 # Each step runs with the level's settings in its environment, logs to
