@@ -17,8 +17,8 @@ $(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.def &: $(BUILD_DIR)/cts.stamp
 .PHONY: cts
 cts: $(BUILD_DIR)/cts.odb
 
-# global and detailed routing, repair on extracted wires, fill
-ROUTE_SETTINGS = ROUTING_ADJUSTMENT RCX_RULES FILL_CELLS HOLD_MARGIN ROUTE_WNS_TARGETS
+# global routing with repair, detailed routing
+ROUTE_SETTINGS = ROUTING_ADJUSTMENT RCX_RULES HOLD_MARGIN ROUTE_WNS_TARGETS
 
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.odb FORCE
 	@$(STAMP) $@ --files $< flow/route.tcl $(BACKEND_FILES) \
@@ -31,15 +31,30 @@ $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/route.stamp
 .PHONY: route
 route: $(BUILD_DIR)/routed.odb
 
+# repair at both corners on the extracted routed database, routing only the
+# nets that it touches, then fill; reports/eco_changes.txt lists what changed
+ECO_SETTINGS = RCX_RULES FILL_CELLS HOLD_MARGIN ROUTE_WNS_TARGETS
+
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/routed.odb FORCE
+	@$(STAMP) $@ --files $< flow/eco.tcl $(BACKEND_FILES) \
+	  --settings $(BACKEND_SETTINGS) $(ECO_SETTINGS) --text $(TOOL_VERSIONS)
+
+$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.def &: $(BUILD_DIR)/eco.stamp
+	STAGE_INPUT=$(BUILD_DIR)/routed.odb $(call layout,9_eco,flow/eco.tcl)
+	head -40 $(REPORT_DIR)/eco_changes.txt
+
+.PHONY: eco
+eco: $(BUILD_DIR)/eco.odb
+
 # final database, netlist and GDS with the kit's cells
 FINISH_SETTINGS = TAP_CELL_NAME FILL_CELLS KLAYOUT_TECH GDS_FILES
 
-$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/routed.odb FORCE
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/eco.odb FORCE
 	@$(STAMP) $@ --files $< flow/finish.tcl $(BACKEND_FILES) $(KLAYOUT_TECH) $(GDS_FILES) \
 	  --settings $(BACKEND_SETTINGS) $(FINISH_SETTINGS) --text $(TOOL_VERSIONS)
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DIR)/finish.stamp
-	STAGE_INPUT=$(BUILD_DIR)/routed.odb $(call layout,10_finish,flow/finish.tcl)
+	STAGE_INPUT=$(BUILD_DIR)/eco.odb $(call layout,10_finish,flow/finish.tcl)
 
 # LEF and timing views of the final database, one corner a session, into the
 # folder that the top reads; views.txt records what they were made from
@@ -76,15 +91,28 @@ runs/athenry_odm_routed.png: build/athenry_odm/final.def flow/picture.tcl | $(LO
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 $(call picture,readme_picture,flow/picture.tcl)
 
 # the hand-off set of a level in one folder: GDS, LEF, Liberty for each
-# corner, netlist, SPEF and the SDC of each mode
+# corner, netlist, SPEF, a standalone SDC for each mode, and the per-region
+# clock report and power windows of the whole block
 HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_REPORTS = build/athenry_odm/reports/clock_report.txt build/athenry_odm/reports/power_windows.txt
 
 .PHONY: handoff
 handoff: $(BUILD_DIR)/views.txt $(VIEW_DIR)/$(DESIGN_NAME).spef
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(VIEW_DIR)/$(DESIGN_NAME).lef \
 	  $(VIEW_DIR)/$(DESIGN_NAME)_ss.lib $(VIEW_DIR)/$(DESIGN_NAME)_tt.lib $(VIEW_DIR)/$(DESIGN_NAME)_ff.lib \
-	  $(VIEW_DIR)/$(DESIGN_NAME).spef $(SDC_FILES) $(HANDOFF_DIR)/
+	  $(VIEW_DIR)/$(DESIGN_NAME).spef $(HANDOFF_REPORTS) $(HANDOFF_DIR)/
+	for mode in func shift; do \
+	  for role in write check; do \
+	    HANDOFF_ROLE=$$role HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME).$$mode.sdc \
+	    HANDOFF_SLACKS=$(REPORT_DIR)/handoff_$$mode STAGE_INPUT=$(BUILD_DIR)/final.odb \
+	      $(call layout,handoff_sdc_$${mode}_$$role,flow/handoff_sdc.tcl); \
+	  done; \
+	  cmp $(REPORT_DIR)/handoff_$$mode.project.txt $(REPORT_DIR)/handoff_$$mode.handoff.txt \
+	    || { echo "handoff: the $$mode SDC times the ports otherwise than the project's"; exit 1; }; \
+	  if grep -n 'signoff\|^ *source' $(HANDOFF_DIR)/$(DESIGN_NAME).$$mode.sdc; then \
+	    echo "handoff: the $$mode SDC reads another file"; exit 1; fi; \
+	done
 	cd $(HANDOFF_DIR) && sha256sum * > ../handoff.sha256 && mv ../handoff.sha256 .
 	ls $(HANDOFF_DIR)
 

@@ -17,6 +17,7 @@ foreach lib $fast_libs {
     read_liberty -corner ff $lib
 }
 set_thread_count $::env(NUM_CORES)
+source $::env(LAYOUT_HOOKS)
 read_db $::env(STAGE_INPUT)
 
 # constraints

@@ -60,7 +60,7 @@ puts [format "outline: core %.3f x %.3f um (%d rows of %d sites)" \
 initialize_floorplan -site $::env(PLACE_SITE) -rows $rows -sites $sites \
     -core_space $::env(CORE_MARGIN)
 source $::env(MAKE_TRACKS)
-align_tracks
+align_tracks_to_rows
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # pins

@@ -7,6 +7,7 @@ foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
 set_thread_count $::env(NUM_CORES)
+source $::env(LAYOUT_HOOKS)
 
 # design, from the netlist or from the last checkpoint
 if {[info exists ::env(STAGE_INPUT_NETLIST)]} {
