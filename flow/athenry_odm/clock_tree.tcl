@@ -110,8 +110,11 @@ estimate_parasitics -placement
 # The tree builder balances the top's free rx_clk registers against the line
 # gate's branch as if the partition's registers were at its greatest
 # insertion, so they came about 35 ps after the partition's line-side
-# registers, with which they share the line inputs' budget. Their tree loses
-# a level while that brings their mean arrival nearer the partition's.
+# registers, with which they share the line inputs' budget. That budget's
+# hold counts from the mean arrival of the whole domain, which the
+# partition's registers make, while the free registers have over 90 ps of
+# setup to spare. Their tree therefore loses levels while that brings their
+# mean arrival nearer the partition's least line-side insertion.
 proc buffer_input_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
@@ -166,12 +169,11 @@ proc mean_sink_arrival {leaves} {
 }
 
 estimate_parasitics -placement
-lassign $::env(PORT_RX_INSERTION) least greatest
-set inside [expr {($least + $greatest) / 2.0}]
+set least [lindex $::env(PORT_RX_INSERTION) 0]
 set free_log [open $::env(REPORT_DIR)/free_line_registers.txt w]
 foreach port [dict keys [instances_by_pattern {^u_port(\d+)$}]] {
     set clock_net [[$block findBTerm rx_clk$port] getNet]
-    set target [expr {[get_property [get_pins u_port$port/rx_clk] arrival_max_rise] + $inside}]
+    set target [expr {[get_property [get_pins u_port$port/rx_clk] arrival_max_rise] + $least}]
     set leaves [free_leaves $clock_net]
     set before [mean_sink_arrival $leaves]
     set mean $before
@@ -223,7 +225,7 @@ foreach port [dict keys [instances_by_pattern {^u_port(\d+)$}]] {
         set mean [mean_sink_arrival $leaves]
         incr levels
     }
-    puts $free_log [format "rx_clk%s: free registers %.1f ps, now %.1f ps after %d levels removed, partition's line side %.1f ps" \
+    puts $free_log [format "rx_clk%s: free registers %.1f ps, now %.1f ps after %d levels removed, partition's least line side %.1f ps" \
                         $port $before $mean $levels $target]
 }
 close $free_log
