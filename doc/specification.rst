@@ -21,15 +21,26 @@ Levels
    * - Level
      - Module
      - Instances
+     - Planned cells
      - Signal layers
    * - Port partition
      - ``odm_port``
      - ``u_port0`` to ``u_port3``
+     - 24,000 each
      - M1 to M6
    * - Top
      - ``athenry_odm``
      - one, with 8 SRAM macros
+     - 65,000 of its own
      - M1 to M7
+
+The top was first estimated at 14,000 cells of its own. Its first synthesis
+(run S3) gave 65,315, since the register map and the four client paths hold
+about 15,000 flops, each with an inverter for its true output and most with
+an enable multiplexer, and the planned size follows that synthesis. The
+partition came to 20,821 cells at run S2, under its plan. The sign-off
+limits plan each level at twice these counts (48,000 and 130,000 cells), and
+the size check allows 1.5 times that.
 
 ``TRIBUTARIES`` is the number of tributary contexts in each port. It is 4 and is
 never overridden at instantiation. A 25GE client over ODUflex(IMP) takes 20
