@@ -160,10 +160,19 @@ These cases were found by reasoning or by the testbench and are not fixed.
 - Two mutants of the partition and three of the top survive the testbench
   (run M2). None changes a port's behaviour in a way that the specification
   decides, and each is listed there with its reason.
-- Hold margins are thin in the flat timing of the whole hierarchy: 3.6 ps on
-  ``rx_clk2`` and 6.2 ps on ``core_clk`` at FF. The top's free ``rx_clk``
-  registers are placed on their tree by removing whole buffer levels, so they
-  land 5 to 17 ps from the partition's line-side registers rather than on
-  them.
+- Hold margins are thin in the flat timing of the whole hierarchy: 6.5 ps on
+  ``core_clk`` and 6.6 ps on ``rx_clk2`` at FF (run R12). The top's free
+  ``rx_clk`` registers are moved on their tree by removing whole buffer
+  levels of 15 to 34 ps, so they land 7 ps before to 12 ps after the
+  partition's least line-side insertion rather than on it.
+- The top's setup margin is +11.5 ps at SS (run R12). Its worst paths run
+  from ``cli_readyN`` into the client output through hold buffers. The port
+  budget counts from a reference register in another region, which shares
+  only the root of the tree with the capture register, so the 5% derates on
+  about 330 ps of insertion count against these paths in setup and in hold.
+- The ECO stage, run in a session of its own, counts about 8,900 pins at or
+  over their limits on nets over the partitions where the route stage
+  counted 36, and puts in about 1,900 buffers for them (run R11). The
+  sign-off limits are met either way, at a cost in setup margin.
 - The SRAM's abstract is the flow's copy with its supply rails clipped to its
   obstruction. A real memory's abstract must allow the same pin access.

@@ -194,3 +194,43 @@ finding or a failing test, and names it in its commit.
      - 0
      - 0
      - 80,674 placed cells, 11,982 um2
+   * - ``R10``
+     - both
+     - ``e2e8238``
+     - ``make signoff`` from a clean checkout (PASS at both levels, 14 of 14 steps)
+     - +8.6 (SS), +114.4 (SS); flat +42.6
+     - 0
+     - +9.5 (FF), +6.9 (FF); flat +3.6
+     - 0
+     - 0
+     - 24,247 and 80,674 placed cells
+   * - ``R11``
+     - both
+     - ``6dab232``, ``7369f81``
+     - ECO stage, working build (flat FAIL, then PASS)
+     - top +11.4 (SS); flat +18.0, then +14.6
+     - 0
+     - top +7.3 (FF); flat -3.6, then +6.5
+     - 0
+     - 0
+     - 87,678 top cells after the ECO stage
+   * - ``R12``
+     - both
+     - ``f2f5cd8``
+     - ``make signoff`` from a clean checkout (PASS at both levels, 14 of 14 steps)
+     - +9.3 (SS), +11.5 (SS); flat +14.6
+     - 0
+     - +9.7 (FF), +7.4 (FF); flat +6.5
+     - 0
+     - 0
+     - 24,239 and 80,980 placed cells
+   * - ``R13``
+     - both
+     - ``f2f5cd8``
+     - ``signoff run --release`` (PASS at both levels), hand-off sets
+     - as R12
+     - 0
+     - as R12
+     - 0
+     - 0
+     - as R12

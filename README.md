@@ -10,42 +10,61 @@ them, removes idle blocks and drives four valid/ready client streams. Twelve
 regional clock gates stop every region of a port whose line is down or that
 has nothing provisioned.
 
-![Routed top level with its four partitions, run R4](runs/athenry_odm_routed.png)
+![Routed top level with its four partitions, run R12](runs/athenry_odm_routed.png)
 
-The design is not signed off, only because the top's size is over its bar.
-Both levels are routed to GDS. The partition's full sign-off run (R8) ends
-SIGNOFF PASS, and the top's (R9) ends SIGNOFF OPEN with every check passing
-but its cell count, which stands on the pending list. The project's own
-checks (flat timing, the clock report, the power windows, cell mix,
-floorplan measures, the scan flush and the four-state reset check) pass on
-the same databases. The RTL is frozen at commit `c2d8ec3`; a later RTL
-change needs a reason from a report, a review finding or a failing test.
+This is release 1.0, commit `f2f5cd8`. One `make signoff` from a clean
+checkout of that commit (run R12) rebuilt both levels from the RTL to GDS
+and gave SIGNOFF PASS at the partition and at the top, and every project
+check passed: the scan flush of every chain, the four-state reset check,
+flat timing across the hierarchy, the per-region clock report, the idle and
+full-load power windows, cell mix and floorplan measures. `signoff run
+--release` then passed on both levels, and both hand-off sets were built
+from that build (run R13). Nothing stands in `signoff/pending`. The RTL is
+frozen at commit `c2d8ec3`; a later RTL change needs a reason from a report,
+a review finding or a failing test.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| `core_clk` setup at SS, 5% OCV | 1.0 GHz, 30 ps uncertainty | partition +8.6 ps; top +114.4 ps; flat across both levels +42.6 ps | R8 `1edffa0`; R9 `1edffa0`; flat timing on R7 `0900ce7` |
-| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +256.9 ps worst | R8, R9, flat timing |
-| Hold at SS and FF | 8 ps uncertainty | partition +9.5 ps; top +6.9 ps; flat +3.6 ps (`rx_clk2`, FF) | R8, R9, flat timing |
-| Insertion delay | 595 ps port to flop or SRAM | 343.4 ps worst | clock report on R7 |
-| Regional gates | clock pins within 150 ps of their source | 4.1 to 87.3 ps | clock report on R7 |
-| Skew | 80 ps in a partition domain, 100 ps on `core_clk` across levels | 7.2 ps (`core_clk`), 4.0 ps (`rx_clk`); 40.6 ps across levels | clock report on R7 |
-| Throughput | 100% of mapped client blocks | 100.00% | testbench `workload`, R9 |
-| Idle power | standard cells at most 15% of full load | 8.99 mW idle, 99.51 mW full load: 9.03% | power windows on R7 |
-| SLVT share | at most 28% of cells | partition 4.6%, top 1.5% | cell mix on R7 |
-| Partition utilization | 52% | 52.1% | R8, floorplan measures |
-| Top channels | at most 12 um | 10.098 um widest | floorplan measures on R7 |
-| Routing layers | M1 to M6 partition, M1 to M7 top | within them, no router marker at either level | R8, R9 |
-| Static IR drop | 1% partition, 2% top, 2.5 mW a SRAM | partition 0.086%; top 1.00% (VDD) | R8, R9 |
-| DRC, LVS | clean | clean at both levels | R8, R9 |
-| Mutants caught | 85% of all, 70% in control logic | partition 28 of 30, top 27 of 30 | M2, R8, R9 |
-| Coverage | 90% of lines and branches | partition 98.2% and 98.6%; top 98.8% and 98.4% | R8, R9 |
-| Cells | 24,000 partition; 65,000 top from its first synthesis S3 (first estimate 14,000) | 20,798 partition; 64,335 top | R8, R9 |
+Every figure is from run R12 at commit `f2f5cd8`, the release build.
 
-The power, SRAM read and SRAM hold figures rest on the macro's typical-only
-timing view and are estimates. What is open stands in `signoff/pending`, each
-row with its figure.
+| Target | Specification | Measured |
+|---|---|---|
+| `core_clk` setup at SS, 5% OCV | 1.0 GHz, 30 ps uncertainty | partition +9.3 ps; top +11.5 ps; flat across both levels +14.6 ps |
+| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +78.3 ps worst (`rx_clk3`) |
+| Hold at SS and FF | 8 ps uncertainty | partition +9.7 ps; top +7.4 ps; flat +6.5 ps (`core_clk`, FF) and +6.6 ps (`rx_clk2`, FF) |
+| Insertion delay | 595 ps port to flop or SRAM | 341.7 ps worst |
+| Regional gates | clock pins within 150 ps of their source | 3.9 to 91.0 ps |
+| Skew | 80 ps in a partition domain, 100 ps on `core_clk` across levels | 7.2 ps (`core_clk`), 4.0 ps (`rx_clk`); 38.4 ps across levels |
+| Throughput | 100% of mapped client blocks | 100.00% (testbench `workload`) |
+| Idle power | standard cells at most 15% of full load | 8.94 mW idle, 98.64 mW full load: 9.06% (estimate) |
+| SLVT share | at most 28% of cells | partition 4.7%, top 1.6% |
+| Partition utilization | 52% | 52.1% |
+| Top channels | at most 12 um | 10.098 um widest |
+| Outline | partition at most 7,900 um2, top at most 65,200 um2 | 7,828.5 um2 (88.398 x 88.560 um); 64,499.0 um2 (398.142 x 162.000 um) |
+| Routing layers | M1 to M6 partition, M1 to M7 top | within them, no router marker at either level |
+| Static IR drop | 1% partition, 2% top, 2.5 mW a SRAM | partition 0.086%; top 1.00% (estimate) |
+| DRC, LVS | clean | clean at both levels |
+| Mutants caught | 85% of all, 70% in control logic | partition 28 of 30 (control 85%), top 27 of 30 (control 90%) |
+| Coverage | 90% of lines and branches | partition 98.6% and 99.1%; top 98.8% and 98.4% |
+| Cells | 24,000 partition; 65,000 top from its first synthesis S3 (first estimate 14,000) | 20,781 partition; 64,388 top (logic cells, buffers and ties aside) |
+
+The power, IR drop, SRAM read and SRAM hold figures rest on the macro's
+typical-only timing view and its assumed 2.5 mW, and are estimates. The
+top's setup margin is thin (+11.5 ps alone, +14.6 ps flat); run R12's
+record names its worst path. Known weaknesses are listed in
+`doc/design_review.rst` and in the run records.
+
+## Changes after release
+
+The flow's `eco` stage repairs the last timing violations on the routed
+database at both corners, routes only the nets that it touched and lists
+every changed cell, so a sign-off miss is fixed there without routing
+again. A functional change after RTL freeze is an ECO of another kind: a
+patch in `eco/` that make applies to a copy of the frozen RTL and tests, a
+script on the frozen database, and a sign-off configuration of its own with
+the same limits, a `[frozen]` table and its own targets. That structure is
+built with the first change that is asked for as an ECO, and none has been
+asked for yet, so `eco/` does not exist.
 
 ## Building and testing
 
@@ -62,15 +81,17 @@ command on each, and then the project's own checks on the routed databases:
 the scan flush of every chain, the four-state reset check, flat timing across
 the hierarchy, the per-region clock report, the idle and full-load power
 windows, the SLVT share, and the partition's utilization with the top's
-channel widths. It ends with a count of passes and failures.
+channel widths. It prints the time of each step and ends with a count of passes and
+failures.
 
 | Command | Result |
 |---|---|
 | `make LEVEL=odm_port place` | the partition through synthesis, floorplan, power grid, scan and placement, in `build/odm_port` |
-| `make LEVEL=odm_port backend` | the partition's clock tree, routing, GDS, views, SPEF and picture |
+| `make LEVEL=odm_port backend` | the partition's clock tree, routing, ECO stage, GDS, views, SPEF and picture |
 | `make top` | the routed partition's views, then the top through placement, its picture and power grid, in `build/athenry_odm` |
-| `make LEVEL=athenry_odm backend` | the top's clock tree, routing, GDS, views, SPEF and picture |
-| `make LEVEL=NAME handoff` | a level's GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC in `build/NAME/handoff` |
+| `make LEVEL=athenry_odm backend` | the top's clock tree, routing, ECO stage, GDS, views, SPEF and picture |
+| `make LEVEL=NAME eco` | the repair at SS and FF on the extracted routed database, with what it changed in `reports/eco_changes.txt` |
+| `make LEVEL=NAME handoff` | after `make signoff`: a level's GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, a standalone SDC for each mode, the clock report and power windows in `build/NAME/handoff` |
 | `make flat-timing`, `make clock-report` | both levels timed flat in both modes at SS and FF; insertion and skew by region (`build/athenry_odm/reports/clock_report.txt`) |
 | `make power-windows`, `make cell-mix`, `make floorplan-measures` | idle and full-load power, SLVT share, utilization and channels |
 | `make scan-test SCAN_STAGE=final`, `make xprop-test` | the scan flush of the routed netlists and the four-state reset check |
