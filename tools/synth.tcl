@@ -27,12 +27,25 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use $::env(CLOCK_GATE_CELL)
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# inferred clock gates
+# A gate's clock pin is clocked ahead of its registers by the gate and the
+# buffers behind it, so its enable is timed with that delay as a margin.
+set gating_options [list -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS) \
+                        -max_bits $::env(CLOCK_GATE_MAX_BITS)]
+if {[llength $::env(CLOCK_GATE_EXCEPT)]} {
+    lappend gating_options -except $::env(CLOCK_GATE_EXCEPT)
+}
+set_clock_gating {*}$gating_options
+set_clock_gating_check -setup $::env(CLOCK_GATE_SETUP_MARGIN)
 
 synthesize -stages $::env(SYNTH_STAGES)
 
 report_results > $::env(SYNTH_REPORTS)/synth_results.txt
 report_cell_usage -flat > $::env(SYNTH_REPORTS)/synth_cells.txt
 report_estimate > $::env(SYNTH_REPORTS)/synth_estimate.txt
+write_register_record $::env(SYNTH_REPORTS)/synth_registers.txt
 write_netlist $::env(SYNTH_NETLIST)
