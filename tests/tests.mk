@@ -1,3 +1,13 @@
+# models of the clock gates that the Liberty leaves out
+# The layout sizes the inferred gates, so every gate of the kit has one,
+# written by make clock-gate-models.
+CELL_MODELS = tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/clock_gates_ASAP7_75t.v
+
+.PHONY: clock-gate-models
+clock-gate-models:
+	$(PYTHON) tests/cells/clock_gate_models.py --libs $(TYPICAL_LIB_FILES) \
+	  --modelled tb/cells/ICGx1_ASAP7_75t_R.v -o tb/cells/clock_gates_ASAP7_75t.v
+
 # scan shift
 # A level's last netlist is flushed through every chain in gate-level
 # simulation. The top links in the partitions' netlists, so the chains that
@@ -6,7 +16,7 @@
 SCAN_STAGE ?= placed
 SCAN_NETLIST ?= $(BUILD_DIR)/$(SCAN_STAGE).v
 SCAN_BLOCK_NETLISTS ?= $(if $(filter athenry_odm,$(LEVEL)),build/odm_port/$(SCAN_STAGE).v)
-SCAN_MODELS = tb/cells/ICGx1_ASAP7_75t_R.v models/fakeregfile_128x64.v
+SCAN_MODELS = $(CELL_MODELS) models/fakeregfile_128x64.v
 # The four-state run starts every flop unknown. Verilator, the other choice,
 # takes about three minutes at the top.
 SCAN_SIMULATOR ?= four-state
