@@ -26,9 +26,22 @@ export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # The fractional drives are barred for pin density, the x4 flops and the
 # flop with asynchronous controls have no scan twin, and latches have no use.
 BARRED_CELLS = *xp*_ASAP7* *x1p*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+# The clock tree sizes the inferred gates by their load. The DC gates are
+# barred, as their clock pin is two shapes joined inside the cell, which the
+# router joins again in metal into a ring on the clock net.
 export SYNTH_DONT_USE_CELLS = $(BARRED_CELLS) SDF* ICG*
-export DONT_USE_CELLS = $(BARRED_CELLS)
+export DONT_USE_CELLS = $(BARRED_CELLS) ICGx*DC_*
 export SCAN_FLOP_MAP = DFFHQNx1_:SDFHx1_ DFFHQNx2_:SDFHx2_ DFFHQNx3_:SDFHx3_
+# inferred clock gates
+# The regional gates' cell, 0.262 um2, replaces the enable multiplexers of a
+# bank (AO32x1, 0.117 um2 a bit) from three bits up. A bank of at most 32
+# flops needs at most one level of buffers behind its gate, so the margin for
+# the gate's own delay and that level covers every bank size.
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_BITS = 3
+export CLOCK_GATE_MAX_BITS = 32
+export CLOCK_GATE_SETUP_MARGIN = 50
+export CLOCK_GATE_PATTERN = ICG*
 
 # rows and taps
 export PLACE_SITE = asap7sc7p5t

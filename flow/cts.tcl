@@ -7,11 +7,39 @@ source flow/report.tcl
 # 80 ps of each domain to routing.
 # A level may build its trees by a script of its own (CTS_TREE_TCL).
 estimate_parasitics -placement
+
+# subtrees behind the inferred gates
+# Each inferred gate's subtree is built first. The tree above it then counts
+# the delay behind the gate and clocks the gate's pin that much earlier, so
+# that the gated and free flops of a region arrive together.
+proc inferred_gate_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $::env(CLOCK_GATE_PATTERN) [[$inst getMaster] getName]]
+            || [string match $::env(REGIONAL_GATE_PATTERN) [$inst getName]]} {
+            continue
+        }
+        lappend nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+    return $nets
+}
+
+proc port_clock_nets {} {
+    lmap port $::env(CLOCK_PORTS) {
+        [[[ord::get_db_block] findBTerm $port] getNet] getName
+    }
+}
+
+set gate_nets [inferred_gate_nets]
+puts "cts: subtrees behind [llength $gate_nets] inferred gates"
+clock_tree_synthesis -clk_nets $gate_nets -max_skew $::env(CTS_MAX_SKEW) \
+    -max_slew $::env(CTS_MAX_SLEW) -buf_list $::env(CTS_BUFFERS)
+
 if {[info exists ::env(CTS_TREE_TCL)]} {
     source $::env(CTS_TREE_TCL)
 } else {
-    clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
-        -buf_list $::env(CTS_BUFFERS)
+    clock_tree_synthesis -clk_nets [port_clock_nets] -max_skew $::env(CTS_MAX_SKEW) \
+        -max_slew $::env(CTS_MAX_SLEW) -buf_list $::env(CTS_BUFFERS)
 }
 
 # port budgets

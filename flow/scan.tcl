@@ -56,8 +56,31 @@ foreach inst [$block getInsts] {
     [$flop findITerm SE] connect $enable_net
     incr swapped
 }
-global_connect
 puts "scan: $swapped flops swapped"
+
+# inferred clock gates
+# Synthesis ties their test enables low. On scan_en they open in shift mode,
+# so that every flop behind them shifts.
+set tied_nets {}
+set inferred_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set tied [$test_pin getNet]
+    if {$tied eq $enable_net} {
+        continue
+    }
+    $test_pin disconnect
+    $test_pin connect $enable_net
+    if {$tied ne "NULL"} {
+        dict set tied_nets [$tied getName] $tied
+    }
+    dict set inferred_gates [$inst getName] 1
+}
+global_connect
+puts "scan: test enables of [dict size $inferred_gates] inferred clock gates on $::env(SCAN_ENABLE)"
 
 # first placement, for the order of the chains
 global_placement -density $::env(PLACE_DENSITY)
@@ -121,6 +144,44 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# banks
+# The flops behind one inferred gate share its subtree of the clock tree, so
+# they are kept consecutive in their chain, and scan hops between subtrees,
+# which need hold buffers in shift mode, stay few. A bank stands at the mean
+# of its flops; every other flop is a bank of its own.
+proc inferred_gate {inst} {
+    set net [pin_net $inst CLK]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [dict exists $::inferred_gates [[$iterm getInst] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
+proc banks {flops} {
+    set members {}
+    foreach inst $flops {
+        set gate [inferred_gate $inst]
+        if {$gate eq ""} {
+            set gate [$inst getName]
+        }
+        dict lappend members $gate [list $inst {*}[centre $inst]]
+    }
+    set result {}
+    dict for {gate items} $members {
+        set x 0
+        set y 0
+        foreach item $items {
+            set x [expr {$x + [lindex $item 1]}]
+            set y [expr {$y + [lindex $item 2]}]
+        }
+        set count [llength $items]
+        lappend result [list $items [expr {$x / $count}] [expr {$y / $count}] $count]
+    }
+    return $result
+}
+
 # order
 # The flops of a domain are cut into one band a chain, of equal counts by
 # height, and each band is walked in four stripes, west to east and back, so
@@ -158,13 +219,28 @@ foreach entry $::env(SCAN_CHAINS) {
         error "scan: no flops on $clock"
     }
     set flops [dict get $domain_flops $clock]
-    set placed [lsort -integer -index 2 [lmap inst $flops {list $inst {*}[centre $inst]}]]
-    set size [expr {int(ceil(double([llength $placed]) / $count))}]
-    if {$size > $::env(SCAN_MAX_LENGTH)} {
-        error "scan: $clock has [llength $placed] flops, more than $count chains of $::env(SCAN_MAX_LENGTH)"
+    set placed [lsort -real -index 2 [banks $flops]]
+    set total [llength $flops]
+    if {$total > $count * $::env(SCAN_MAX_LENGTH)} {
+        error "scan: $clock has $total flops, more than $count chains of $::env(SCAN_MAX_LENGTH)"
     }
+    # bands of equal flop counts, each bank whole in one band
+    set bands {}
+    set band {}
+    set filled 0
+    set chain 0
+    foreach bank $placed {
+        if {$filled >= ($chain + 1) * double($total) / $count} {
+            lappend bands $band
+            set band {}
+            incr chain
+        }
+        lappend band $bank
+        incr filled [lindex $bank 3]
+    }
+    lappend bands $band
     for {set chain 0} {$chain < $count} {incr chain} {
-        set band [lrange $placed [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+        set band [lindex $bands $chain]
         set order {}
         set walked 0
         foreach group [height_groups $band] {
@@ -172,11 +248,17 @@ foreach entry $::env(SCAN_CHAINS) {
             set stripe_size [expr {int(ceil(double([llength $group]) / $stripes))}]
             for {set stripe 0} {$stripe < $stripes} {incr stripe} {
                 set part [lrange $group [expr {$stripe * $stripe_size}] [expr {($stripe + 1) * $stripe_size - 1}]]
-                set part [lsort -integer -index 1 $part]
+                set part [lsort -real -index 1 $part]
                 if {$walked % 2} {
                     set part [lreverse $part]
                 }
-                lappend order {*}[lmap item $part {lindex $item 0}]
+                foreach bank $part {
+                    set items [lsort -integer -index 1 [lindex $bank 0]]
+                    if {$walked % 2} {
+                        set items [lreverse $items]
+                    }
+                    lappend order {*}[lmap item $items {lindex $item 0}]
+                }
                 incr walked
             }
         }
@@ -263,7 +345,7 @@ proc remove_unread_driver {net} {
         remove_unread_driver $input
     }
 }
-foreach net $unread_outputs {
+foreach net [concat $unread_outputs [dict values $tied_nets]] {
     remove_unread_driver $net
 }
 

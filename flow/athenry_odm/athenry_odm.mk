@@ -10,7 +10,7 @@ ifneq ($(LEVEL),odm_port)
 # The top's own back-end settings are taken out of the environment, so that
 # the partition builds exactly as it does alone.
 TOP_ONLY_SETTINGS = CTS_TREE_TCL SRAM_MASTER SRAM_CLOCK_PINS GATE_ARRIVAL_TARGET GATE_STAGE_DELAY \
-  GDS_ALLOW_EMPTY PORT_CORE_INSERTION PORT_RX_INSERTION SCAN_GROUP_GAP SRAM_LEF
+  GDS_ALLOW_EMPTY PORT_INSERTION_REPORT SCAN_GROUP_GAP SRAM_LEF
 
 $(PORT_BUILD_DIR)/views.txt: FORCE
 	env $(foreach name,$(TOP_ONLY_SETTINGS),-u $(name)) \
@@ -157,6 +157,7 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export CTS_MAX_SKEW = 60
 export CTS_MAX_SLEW = 60
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export REGIONAL_GATE_PATTERN = u_gate_*
 # A gate clocked later than the target moves to the root buffer's net, and
 # buffers of about 20 ps each go behind it until its branch is as late as
 # before. The target leaves 40 ps of the 150 ps budget to routing.
@@ -179,7 +180,8 @@ export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
 export GDS_ALLOW_EMPTY = fakeregfile_.*
 
 BACKEND_FILES += $(CTS_TREE_TCL)
-CTS_SETTINGS += CTS_TREE_TCL SRAM_MASTER SRAM_CLOCK_PINS GATE_ARRIVAL_TARGET GATE_STAGE_DELAY PORT_RX_INSERTION
+CTS_SETTINGS += CTS_TREE_TCL SRAM_MASTER SRAM_CLOCK_PINS GATE_ARRIVAL_TARGET GATE_STAGE_DELAY
+BACKEND_FILES += $(PORT_INSERTION_REPORT)
 FINISH_SETTINGS += GDS_ALLOW_EMPTY
 
 endif
@@ -188,10 +190,9 @@ ifeq ($(LEVEL),athenry_odm)
 
 # clock arrivals against the budgets, on any checkpoint with a tree, as
 # make LEVEL=athenry_odm build/athenry_odm/reports/cts_clock_budgets.txt
-# The partition's least and greatest insertion at SS come from its routed
-# report.
-export PORT_CORE_INSERTION = 107.9 137.1
-export PORT_RX_INSERTION = 80.5 101.1
+# The partition's least and greatest insertion at SS come from its own
+# report after its ECO stage.
+export PORT_INSERTION_REPORT = $(PORT_BUILD_DIR)/reports/eco_corners.txt
 
 $(REPORT_DIR)/%_clock_budgets.txt: $(BUILD_DIR)/%.odb flow/athenry_odm/clock_budgets.tcl | $(LOG_DIR)
 	STAGE_INPUT=$< $(call layout,clock_budgets_$*,flow/athenry_odm/clock_budgets.tcl)

@@ -23,7 +23,7 @@ if {$routed} {
 
 # The partitions' own insertion, from their routed reports, stands behind
 # their clock pins.
-set inside [dict create core_clk $::env(PORT_CORE_INSERTION) rx_clk $::env(PORT_RX_INSERTION)]
+set inside [dict create core_clk [partition_insertion core_clk] rx_clk [partition_insertion rx_clk]]
 
 proc arrival {pin} {
     get_property [get_pins $pin] arrival_max_rise

@@ -20,6 +20,12 @@ foreach inst [$block getInsts] {
     }
 }
 
+# trees from the clock ports, over the inferred gates' subtrees
+# Built from the ports alone, the tree counts the partitions' own insertion
+# behind the regional gates. Built from the ports and the regional gates'
+# outputs as separate nets, it did not: the free rx_clk registers came
+# 140 ps before the partitions' line side and the regional gates 277 ps
+# after the port.
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
     -buf_list $::env(CTS_BUFFERS)
 
@@ -169,7 +175,7 @@ proc mean_sink_arrival {leaves} {
 }
 
 estimate_parasitics -placement
-set least [lindex $::env(PORT_RX_INSERTION) 0]
+set least [lindex [partition_insertion rx_clk] 0]
 set free_log [open $::env(REPORT_DIR)/free_line_registers.txt w]
 foreach port [dict keys [instances_by_pattern {^u_port(\d+)$}]] {
     set clock_net [[$block findBTerm rx_clk$port] getNet]
@@ -231,6 +237,8 @@ foreach port [dict keys [instances_by_pattern {^u_port(\d+)$}]] {
 close $free_log
 
 # the nets under a clock net that drive registers, through the tree's buffers
+# A net that drives only inferred gates is clocked early for their subtrees,
+# so it is no leaf.
 proc leaf_nets {root} {
     set leaves {}
     set pending [list $root]
@@ -248,7 +256,7 @@ proc leaf_nets {root} {
                         lappend pending [$output getNet]
                     }
                 }
-            } else {
+            } elseif {![string match $::env(CLOCK_GATE_PATTERN) [[$inst getMaster] getName]]} {
                 set leaf 1
             }
         }

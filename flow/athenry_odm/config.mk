@@ -31,6 +31,12 @@ export ADDITIONAL_LEFS = $(SRAM_LEF)
 # The partitions are hardened on their own and stay instances here.
 export SYNTH_BLACKBOXES = odm_port
 export SYNTH_KEEP_MODULES =
+# Synchronizers and the regional gates' control never sit behind an inferred
+# gate: the clock control with the gates' enable flops, the line monitors and
+# the reset synchronizers, which run on the free clocks beside the gates.
+# Gated, the line side of these came 45 ps after the line-side flops that share
+# the line inputs' budget.
+export CLOCK_GATE_EXCEPT = *.stage1* *.stage2* u_clock_control* u_line_monitor* u_*reset_sync*
 
 # equivalence
 export EQUIV_REMOVED_PORTS = scan_out

@@ -211,3 +211,16 @@ proc place_free {inst x y {step 1} {displace 0}} {
     }
     error "no free sites for [$inst getName] in the row at [microns $y] um"
 }
+
+# least and greatest insertion of a partition clock at SS, from the
+# partition's own clock tree report after its ECO stage
+proc partition_insertion {clock} {
+    set stream [open $::env(PORT_INSERTION_REPORT)]
+    set text [read $stream]
+    close $stream
+    set pattern "\nss $clock clock tree\n.*?\n *(\[0-9.\]+) +(\[0-9.\]+) latency\n"
+    if {![regexp $pattern $text -> least greatest]} {
+        error "no SS insertion of $clock in $::env(PORT_INSERTION_REPORT)"
+    }
+    list $least $greatest
+}

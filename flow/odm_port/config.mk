@@ -20,16 +20,21 @@ export NUM_CORES = 6
 # synthesis
 export SYNTH_BLACKBOXES =
 export SYNTH_KEEP_MODULES =
+# Synchronizer stages and the crossing FIFO's pointers never sit behind an
+# inferred gate.
+export CLOCK_GATE_EXCEPT = *.stage1* *.stage2* u_fifo.write_count* u_fifo.write_gray* u_fifo.write_select* u_fifo.read_count* u_fifo.read_gray*
 
 # floorplan
 # The core holds the scan-mapped cells and taps with what layout adds to them:
-# 4% at placement (port buffers 1.5%, repair 2.5%) and 4% for the clock tree
-# and hold cells (0.05 BUFx4 and 0.3 BUFx2 a flop), so that the placed
-# partition stands at 52%.
+# 4% at placement (port buffers 1.5%, repair 2.5%) and 8% for the clock tree
+# and hold cells, so that the placed partition stands at 52%. Of the 8%, 4% is
+# a tree without inferred gates (0.05 BUFx4 and 0.3 BUFx2 a flop) and 4% the
+# inferred gates' subtrees, whose buffers and gates, sized up by the tree
+# builder, took 3.8% of the scan-mapped cells in the first layout with them.
 export CORE_UTILIZATION = 52
 export UTILIZATION_TOLERANCE = 1.5
 export PLACE_GROWTH = 4
-export TREE_HOLD_ALLOWANCE = 4
+export TREE_HOLD_ALLOWANCE = 8
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 1.08
 export MIN_ROUTING_LAYER = M2
@@ -85,6 +90,8 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export CTS_MAX_SKEW = 60
 export CTS_MAX_SLEW = 60
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# the regional gates stand at the top
+export REGIONAL_GATE_PATTERN =
 # Flat timing at the top reads hold inside a block a few ps worse than the
 # block alone, so the partition keeps 10 ps at FF.
 export HOLD_MARGIN = 10
