@@ -38,8 +38,12 @@ proc corner_lines {stage} {
 }
 
 # slack and hold at each corner on extracted wires, before the repair
+# The port budgets take the reference register that the SDC finds when it is
+# read, so the constraints are read again on the extracted wires, as sign-off
+# reads them.
 set extraction [list -ext_model_file $::env(RCX_RULES)]
 extract_parasitics -for_timing {*}$extraction
+read_constraints
 report_corners eco_before
 lassign [layout_state] cells_before wires_before
 
@@ -79,6 +83,7 @@ write_checkpoint_files eco
 
 # reports on extracted wires, which count the cells without the fill
 extract_parasitics -for_timing {*}$extraction
+read_constraints
 remove_fillers
 report_stage eco $::env(ROUTE_WNS_TARGETS)
 report_corners eco

@@ -24,6 +24,8 @@ detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt
 write_checkpoint_files routed
 
 # reports on extracted wires, before the repairs of the eco stage
+# The constraints are read again on these wires, as in the eco stage.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_constraints
 report_stage route $::env(ROUTE_WNS_TARGETS)
 report_corners route
