@@ -739,8 +739,9 @@ build of ``make signoff`` in run R12, at commit ``f2f5cd8``.
    * - ``NAME.func.sdc``, ``NAME.shift.sdc``
      - the standalone constraints of each mode
    * - ``clock_report.txt``
-     - insertion delay and skew by region, gate clock pins, skew across
-       levels (``make clock-report``)
+     - insertion delay and skew by region, flops behind inferred gates and
+       direct ones, the inferred gates' subtree delays, regional gate clock
+       pins, skew across levels (``make clock-report``)
    * - ``power_windows.txt``
      - standard-cell power at full load and idle (``make power-windows``)
    * - ``handoff.sha256``

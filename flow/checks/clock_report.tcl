@@ -22,14 +22,19 @@ foreach line [split [read $file] \n] {
 close $file
 file delete $written
 
-# regional gates
+# regional and inferred gates
+# The inferred gates, named by synthesis, stand at either level and belong to
+# the region whose tree clocks them.
 set gates {}
-foreach cell [get_cells -quiet -filter "is_clock_gate == 1" *] {
+set inferred {}
+foreach cell [get_cells -hierarchical -quiet -filter "is_clock_gate == 1" *] {
     set name [get_full_name $cell]
     if {[regexp {^u_gate_(port|buffer|line)(\d+)\.u_icg$} $name -> kind index]} {
         dict set gates $kind$index $cell
+    } elseif {[regexp {^(u_port\d+/)?clockgate\$_\d+$} $name]} {
+        dict set inferred $name $cell
     } else {
-        lappend failures "clock gate $name is no regional gate"
+        lappend failures "clock gate $name is neither a regional nor an inferred gate"
     }
 }
 
@@ -110,6 +115,26 @@ foreach clock [all_clocks] {
     add_region $name $name "top, free" $free
 }
 
+# registers and SRAM pins behind each inferred gate
+set banks {}
+set gated {}
+dict for {name cell} $inferred {
+    set sinks [clock_sinks [get_pins $name/GCLK]]
+    if {![llength $sinks]} {
+        lappend failures "inferred gate $name clocks no register"
+        continue
+    }
+    dict set banks $name $sinks
+    foreach pin $sinks {
+        dict lappend gated [get_full_name $pin] $name
+    }
+}
+dict for {name behind} $gated {
+    if {[llength $behind] > 1} {
+        lappend failures "$name is behind [llength $behind] inferred gates in series: [join $behind {, }]"
+    }
+}
+
 # every register and SRAM clock pin in a region
 set missing {}
 set memory_clocks {}
@@ -127,6 +152,49 @@ foreach pin [concat [all_registers -clock_pins] $memory_clocks] {
 }
 if {[llength $missing]} {
     lappend failures "[llength $missing] register or SRAM clock pins in no region, such as [lrange $missing 0 4]"
+}
+
+# registers and SRAM pins that must never be gated
+# The patterns name registers by their flat instance names.
+set registers {}
+dict for {name entry} $region_of {
+    set cell [get_property [lindex $entry 1] instance]
+    if {![get_property $cell is_memory]} {
+        lappend registers [get_full_name $cell] $name
+    }
+}
+if {![llength $::env(FLAT_CLOCK_GATE_EXCEPT)]} {
+    lappend failures "FLAT_CLOCK_GATE_EXCEPT names no register that must never be gated"
+}
+set exception_rows {}
+foreach pattern $::env(FLAT_CLOCK_GATE_EXCEPT) {
+    set named 0
+    set behind {}
+    foreach {cell name} $registers {
+        if {[string match $pattern $cell]} {
+            incr named
+            if {[dict exists $gated $name]} {
+                lappend behind "$cell behind [lindex [dict get $gated $name] 0]"
+            }
+        }
+    }
+    lappend exception_rows [format "%-36s %9d %6d" $pattern $named [llength $behind]]
+    if {!$named} {
+        lappend failures "must never be gated, $pattern: names no register"
+    } elseif {[llength $behind]} {
+        lappend failures "must never be gated, $pattern: [llength $behind] of $named registers behind inferred gates, such as [lindex $behind 0]"
+    }
+}
+set behind {}
+foreach pin $memory_clocks {
+    set name [get_full_name $pin]
+    if {[dict exists $gated $name]} {
+        lappend behind "$name behind [lindex [dict get $gated $name] 0]"
+    }
+}
+lappend exception_rows [format "%-36s %9d %6d" "SRAM clock pins" [llength $memory_clocks] [llength $behind]]
+if {[llength $behind]} {
+    lappend failures "must never be gated, SRAM clock pins: [llength $behind] of [llength $memory_clocks] behind inferred gates, such as [lindex $behind 0]"
 }
 
 # late rising arrival from the clock port
@@ -179,6 +247,72 @@ foreach region $order {
     if {$over} {
         lappend failures [format "insertion %s: %.1f ps" $region $greatest]
     }
+}
+
+# gated and direct flops by region
+# Gated flops are behind an inferred gate, direct ones on the region's tree
+# alone. The tree clocks each inferred gate early by its subtree, so that both
+# arrive together.
+set split_rows {}
+foreach region $order {
+    if {![dict exists $times $region]} {
+        continue
+    }
+    set parts [dict create gated {} direct {}]
+    foreach {name time} [dict get $times $region] {
+        if {![get_property [get_property [lindex [dict get $region_of $name] 1] instance] is_memory]} {
+            dict lappend parts [expr {[dict exists $gated $name] ? "gated" : "direct"}] $name $time
+        }
+    }
+    set row [format "%-9s" $region]
+    set means {}
+    foreach part {gated direct} {
+        set pairs [dict get $parts $part]
+        if {[llength $pairs]} {
+            lassign [spread $pairs] least mean greatest
+            append row [format "  %6d %7.1f %7.1f %8.1f" [expr {[llength $pairs] / 2}] $least $mean $greatest]
+            lappend means $mean
+        } else {
+            append row [format "  %6d %7s %7s %8s" 0 - - -]
+        }
+    }
+    if {[llength $means] == 2} {
+        append row [format " %7.1f" [expr {[lindex $means 0] - [lindex $means 1]}]]
+    }
+    lappend split_rows $row
+}
+
+# inferred gates by level
+# The subtree delay is each register's arrival less that of its gate's clock
+# pin.
+set levels [dict create $::env(FLAT_TOP_DESIGN) {} $::env(FLAT_PORT_DESIGN) {}]
+dict for {name sinks} $banks {
+    set level [expr {[string match */* $name] ? $::env(FLAT_PORT_DESIGN) : $::env(FLAT_TOP_DESIGN)}]
+    set pin [get_pins $name/CLK]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    set start [arrival $pin $clock]
+    set delays {}
+    foreach sink $sinks {
+        lappend delays $name [expr {[arrival $sink $clock] - $start}]
+    }
+    dict lappend levels $level [list [llength $sinks] $start $delays]
+}
+set inferred_rows {}
+dict for {level entries} $levels {
+    set copies [expr {$level eq $::env(FLAT_PORT_DESIGN) ? [llength $partitions] : 1}]
+    if {![llength $entries]} {
+        lappend inferred_rows [format "%-12s %6d %6d %5s %5s %7s %7s %7s %7s %8s" $level $copies 0 - - - - - - -]
+        continue
+    }
+    set sizes [lmap entry $entries { lindex $entry 0 }]
+    set starts [lmap entry $entries { lindex $entry 1 }]
+    set delays [concat {*}[lmap entry $entries { lindex $entry 2 }]]
+    lassign [spread $delays] least mean greatest
+    lappend inferred_rows [format "%-12s %6d %6d %5d %5d %7.1f %7.1f %7.1f %7.1f %8.1f" \
+                               $level $copies [llength $entries] \
+                               [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes] \
+                               [tcl::mathfunc::min {*}$starts] [tcl::mathfunc::max {*}$starts] \
+                               $least $mean $greatest]
 }
 
 # regional gate clock pins
@@ -242,12 +376,30 @@ puts $report "Clock insertion delay and skew of $::env(FLAT_TOP_DESIGN) with its
 puts $report "Corner $::env(FLAT_CORNER), constraints $::env(FLAT_SDC), late rising arrivals in ps from each clock port"
 puts $report "Parasitics of the top from $::env(FLAT_TOP_SPEF)"
 puts $report "Parasitics of [join $partitions {, }] from $::env(FLAT_PORT_SPEF)"
-puts $report "[dict size $region_of] register and SRAM clock pins in regions, [llength $missing] in none"
+puts $report "[dict size $region_of] register and SRAM clock pins in regions, [llength $missing] in none,\
+    [dict size $gated] behind [dict size $banks] inferred gates"
 puts $report ""
 puts $report "Insertion delay to every register and SRAM clock pin"
 puts $report ""
 puts $report "region    clock     content                    sinks  SRAM   least    mean greatest  limit"
 puts $report [join $insertion_rows \n]
+puts $report ""
+puts $report "Flops behind an inferred gate (gated) and on the region's tree alone (direct)"
+puts $report ""
+puts $report "           gated                            direct                             mean"
+puts $report "region     flops   least    mean greatest   flops   least    mean greatest     gap"
+puts $report [join $split_rows \n]
+puts $report ""
+puts $report "Inferred gates by level, clock pin arrival and subtree delay to their registers"
+puts $report ""
+puts $report "                            bank         clock pin           subtree"
+puts $report "level        copies  gates least  most   least    most   least    mean greatest"
+puts $report [join $inferred_rows \n]
+puts $report ""
+puts $report "Registers that must never be gated (FLAT_CLOCK_GATE_EXCEPT) and SRAM clock pins"
+puts $report ""
+puts $report "pattern                              registers  gated"
+puts $report [join $exception_rows \n]
 puts $report ""
 puts $report "Regional gate clock pins"
 puts $report ""

@@ -27,6 +27,13 @@ export CLOCK_GATE_LIMIT ?= 150
 export CLOCK_DOMAIN_SKEW_LIMIT ?= 80
 export CLOCK_SKEW_LIMIT ?= 100
 
+# registers that no inferred gate may clock, by flat instance name:
+# synchronizer stages, the regional gates' enable flops and the partition's
+# crossing FIFO pointers
+export FLAT_CLOCK_GATE_EXCEPT ?= *.stage1* *.stage2* *.line_disable_q* *.port_disable_q* *.buffer_disable_q* \
+  u_port*/u_fifo.write_count* u_port*/u_fifo.write_gray* u_port*/u_fifo.write_select* \
+  u_port*/u_fifo.read_count* u_port*/u_fifo.read_gray*
+
 # $(call flat_session,NAME,SCRIPT,MODE,CORNER,SDC,REPORT): one corner and one
 # mode of the flat design in a session of its own
 flat_session = FLAT_MODE=$(strip $(3)) FLAT_CORNER=$(strip $(4)) FLAT_SDC=$(strip $(5)) \
@@ -91,11 +98,13 @@ clock-report:
 	[ ! -f $(CLOCK_REPORT) ] || cat $(CLOCK_REPORT); \
 	exit $$status
 
-# The same report must fail with a skew limit of 1 ps, and on constraints
-# that limit the clock slew, which it does not measure.
+# The same report must fail with a skew limit of 1 ps, on constraints that
+# limit the clock slew, which it does not measure, and when the crossing
+# FIFO's storage, which sits behind inferred gates, is named as never gated.
 clock-report-bad:
 	mkdir -p $(FLAT_BAD_DIR) $(FLAT_LOG_DIR)
-	rm -f $(FLAT_BAD_DIR)/clock_tight_skew.txt $(FLAT_BAD_DIR)/clock_slew_limit.txt
+	rm -f $(FLAT_BAD_DIR)/clock_tight_skew.txt $(FLAT_BAD_DIR)/clock_slew_limit.txt \
+	  $(FLAT_BAD_DIR)/clock_gated_storage.txt
 	! CLOCK_DOMAIN_SKEW_LIMIT=1 CLOCK_SKEW_LIMIT=1 \
 	  $(call flat_session,clock_report_bad_skew,flow/checks/clock_report.tcl,func,ss,\
 	  constraints/$(FLAT_TOP_DESIGN).func.sdc,$(FLAT_BAD_DIR)/clock_tight_skew.txt)
@@ -105,4 +114,10 @@ clock-report-bad:
 	  tests/cases/clock_slew_limit.sdc,$(FLAT_BAD_DIR)/clock_slew_limit.txt)
 	grep -q '^FAIL clock slew limit that this report does not measure: ' $(FLAT_BAD_DIR)/clock_slew_limit.txt \
 	  || { echo "the clock report passed an unmeasured clock slew limit"; exit 1; }
-	@echo "clock-report-bad: both bad inputs failed as expected"
+	! FLAT_CLOCK_GATE_EXCEPT='$(FLAT_CLOCK_GATE_EXCEPT) u_port*/u_fifo.storage*' \
+	  $(call flat_session,clock_report_bad_gated,flow/checks/clock_report.tcl,func,ss,\
+	  constraints/$(FLAT_TOP_DESIGN).func.sdc,$(FLAT_BAD_DIR)/clock_gated_storage.txt)
+	grep -q '^FAIL must never be gated, u_port\*/u_fifo\.storage\*: [0-9]* of [0-9]* registers behind inferred gates' \
+	  $(FLAT_BAD_DIR)/clock_gated_storage.txt \
+	  || { echo "the clock report passed gated registers named as never gated"; exit 1; }
+	@echo "clock-report-bad: all three bad inputs failed as expected"
