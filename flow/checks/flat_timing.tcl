@@ -87,6 +87,75 @@ foreach {check delay} {setup max hold min} {
     }
 }
 
+# clock gate enables
+# The enables are timed against each gate's clock pin like register data, and
+# so also stand in the table above; here they are taken gate by gate, setup
+# at SS and hold at FF. Every gate's test enable must follow scan_en: 0 in
+# the functional mode, 1 in shift.
+set gating_check [dict get {ss setup ff hold} $corner]
+set gating_delay [dict get {setup max hold min} $gating_check]
+set scan_value [dict get {func 0 shift 1} $mode]
+set gating {inferred {} regional {}}
+foreach cell [get_cells -hierarchical -quiet -filter "is_clock_gate == 1" *] {
+    set name [get_full_name $cell]
+    if {[regexp {^u_gate_(port|buffer|line)\d+\.u_icg$} $name]} {
+        dict lappend gating regional $name
+    } elseif {[regexp {^(u_port\d+/)?clockgate\$_\d+$} $name]} {
+        dict lappend gating inferred $name
+    } else {
+        lappend failures "clock gate $name is neither a regional nor an inferred gate"
+    }
+}
+if {![llength [dict get $gating regional]]} {
+    lappend failures "no regional gate found"
+}
+set gating_rows {}
+set gating_lists {}
+dict for {kind names} $gating {
+    set slacks {}
+    set failing {}
+    set untimed {}
+    set astray {}
+    set worst -
+    set worst_gate -
+    foreach name $names {
+        set slack [get_property [get_pins $name/ENA] slack_$gating_delay]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+            lappend untimed $name
+        } else {
+            if {$worst eq "-" || $slack < $worst} {
+                set worst $slack
+                set worst_gate $name
+            }
+            lappend slacks $slack
+            if {$slack < 0} {
+                lappend failing [list $name $slack]
+            }
+        }
+        if {[sta::pin_sim_logic_value [get_pins $name/SE]] ne $scan_value} {
+            lappend astray $name
+        }
+    }
+    if {$worst ne "-"} {
+        set worst [format %.1f $worst]
+    }
+    lappend gating_rows [format "%-9s %6d %6d %9s %8d %8d  %s" $kind [llength $names] [llength $slacks] $worst \
+                             [llength $failing] [expr {[llength $names] - [llength $astray]}] $worst_gate]
+    if {[llength $untimed]} {
+        lappend failures "$kind gates $gating_check: [llength $untimed] enables not timed, such as [lindex $untimed 0]"
+    }
+    if {[llength $failing]} {
+        lappend failures [format "%s gates %s: %d of %d enables, WNS %s ps" $kind $gating_check \
+                              [llength $failing] [llength $names] $worst]
+        foreach entry [lsort -real -index 1 $failing] {
+            lappend gating_lists [format "  %-9s %-32s %9.1f" $kind {*}$entry]
+        }
+    }
+    if {[llength $astray]} {
+        lappend failures "$kind gates: test enable of [llength $astray] not at $scan_value in $mode mode, such as [lindex $astray 0]"
+    }
+}
+
 # report
 set report [open $::env(FLAT_REPORT) w]
 puts $report "Mode $mode, corner $corner, constraints $::env(FLAT_SDC)"
@@ -97,6 +166,21 @@ puts $report [join $references \n]
 puts $report ""
 puts $report "mode  cor group       check  WNS (ps)    TNS (ps)  failing  endpoints"
 puts $report [join $rows \n]
+puts $report ""
+puts $report "Clock gate enables, worst $gating_check slack at each gate's clock pin"
+if {$mode eq "shift"} {
+    puts $report "In shift mode scan_en holds every gate's test enable (SE) at 1, so each gate is open"
+    puts $report "whatever its enable does. The enable checks guard no shift path here; they are timed"
+    puts $report "all the same and fail on a negative slack, as in the table above."
+}
+puts $report ""
+puts $report "gates      count  timed  WNS (ps)  failing  SE at $scan_value  worst gate"
+puts $report [join $gating_rows \n]
+if {[llength $gating_lists]} {
+    puts $report ""
+    puts $report "  gates     failing gate                     slack (ps)"
+    puts $report [join $gating_lists \n]
+}
 puts $report ""
 foreach failure $failures {
     puts $report "FAIL $failure"

@@ -67,23 +67,28 @@ flat-timing:
 	grep -E '^(FAIL|[a-z]+ [a-z]+: )|no report|^flat timing' $(FLAT_TIMING_REPORT); \
 	exit $$status
 
-# The same check must fail on constraints that ask core_clk for 470 ps, and
-# on a partition SPEF that is not there.
+# The same check must fail on constraints that ask core_clk for 470 ps, on
+# a gating margin of 500 ps at the inferred gates, and on a partition SPEF
+# that is not there.
 FLAT_BAD_DIR = $(FLAT_REPORT_DIR)/bad
 
 flat-timing-bad:
 	mkdir -p $(FLAT_BAD_DIR) $(FLAT_LOG_DIR)
-	rm -f $(FLAT_BAD_DIR)/flat_short_period.txt
+	rm -f $(FLAT_BAD_DIR)/flat_short_period.txt $(FLAT_BAD_DIR)/flat_gating_margin.txt
 	! $(call flat_session,flat_timing_bad_period,flow/checks/flat_timing.tcl,func,ss,\
 	  tests/cases/flat_short_period.sdc,$(FLAT_BAD_DIR)/flat_short_period.txt)
 	grep -q '^FAIL core_clk setup: [0-9]* endpoints' $(FLAT_BAD_DIR)/flat_short_period.txt \
 	  || { echo "flat timing passed core_clk at 470 ps"; exit 1; }
+	! $(call flat_session,flat_timing_bad_gating,flow/checks/flat_timing.tcl,func,ss,\
+	  tests/cases/flat_gating_margin.sdc,$(FLAT_BAD_DIR)/flat_gating_margin.txt)
+	grep -q '^FAIL inferred gates setup: [0-9]* of [0-9]* enables, WNS -' $(FLAT_BAD_DIR)/flat_gating_margin.txt \
+	  || { echo "flat timing passed the inferred gates with a gating margin of 500 ps"; exit 1; }
 	! FLAT_PORT_SPEF=$(FLAT_BAD_DIR)/missing.spef \
 	  $(call flat_session,flat_timing_bad_spef,flow/checks/flat_timing.tcl,func,ss,\
 	  constraints/$(FLAT_TOP_DESIGN).func.sdc,$(FLAT_BAD_DIR)/flat_missing_spef.txt)
 	grep -q 'FLAT_PORT_SPEF: cannot read $(FLAT_BAD_DIR)/missing.spef' $(FLAT_LOG_DIR)/flat_timing_bad_spef.log \
 	  || { echo "flat timing did not stop on a missing SPEF"; exit 1; }
-	@echo "flat-timing-bad: both bad inputs failed as expected"
+	@echo "flat-timing-bad: all three bad inputs failed as expected"
 
 # insertion delay by region, gate clock pins and skew at SS, a hand-off
 # deliverable

@@ -92,7 +92,7 @@ failures.
 | `make LEVEL=athenry_odm backend` | the top's clock tree, routing, ECO stage, GDS, views, SPEF and picture |
 | `make LEVEL=NAME eco` | the repair at SS and FF on the extracted routed database, with what it changed in `reports/eco_changes.txt` |
 | `make LEVEL=NAME handoff` | after `make signoff`: a level's GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, a standalone SDC for each mode, the clock report and power windows in `build/NAME/handoff` |
-| `make flat-timing`, `make clock-report` | both levels timed flat in both modes at SS and FF; insertion and skew by region (`build/athenry_odm/reports/clock_report.txt`) |
+| `make flat-timing`, `make clock-report` | both levels timed flat in both modes at SS and FF, clock gate enables apart; insertion and skew by region, gated and direct flops, inferred gates' subtrees and the registers that must never be gated (`build/athenry_odm/reports/clock_report.txt`) |
 | `make power-windows`, `make cell-mix`, `make floorplan-measures` | idle and full-load power, SLVT share, utilization and channels |
 | `make scan-test SCAN_STAGE=final`, `make xprop-test` | the scan flush of the routed netlists and the four-state reset check |
 | `make LEVEL=odm_port equivalence` | the stitched netlist proved equal to the RTL |
