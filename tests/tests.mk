@@ -23,6 +23,10 @@ SCAN_SIMULATOR ?= four-state
 SCAN_FLUSH = $(PYTHON) tests/scan/flush.py --simulator $(SCAN_SIMULATOR) --libs $(TYPICAL_LIB_FILES) \
   --models $(SCAN_MODELS) --max-length $(SCAN_MAX_LENGTH) --scan-enable $(SCAN_ENABLE)
 
+# The buffers and inverters on each level's scan hops are counted from the
+# same netlists before the flush.
+SCAN_HOPS = $(PYTHON) tests/scan/hops.py --libs $(TYPICAL_LIB_FILES)
+
 .PHONY: scan-test scan-flush scan-test-bad
 scan-test:
 	status=0; \
@@ -36,10 +40,13 @@ scan-flush:
 	  [ -f $$netlist ] || { echo "FAIL scan-test $(LEVEL): $$netlist is missing"; exit 1; }; \
 	done
 	mkdir -p build/scan_test/$(LEVEL)
+	$(SCAN_HOPS) --top $(DESIGN_NAME) --netlists $(SCAN_NETLIST) $(SCAN_BLOCK_NETLISTS) \
+	  | tee build/scan_test/$(LEVEL)_hops.txt
 	$(SCAN_FLUSH) --top $(DESIGN_NAME) --netlists $(SCAN_NETLIST) $(SCAN_BLOCK_NETLISTS) \
 	  --clocks $(CLOCK_PORTS) --build build/scan_test/$(LEVEL) | tee build/scan_test/$(LEVEL).txt
 
-# the same flush must fail on the partition with one chain cut in its middle
+# the hop count and the flush must fail on the partition with one chain cut
+# in its middle
 SCAN_CUT_CHAIN = 5
 SCAN_CUT_DIR = build/scan_test/cut
 
@@ -47,13 +54,16 @@ scan-test-bad:
 	mkdir -p $(SCAN_CUT_DIR)
 	$(PYTHON) tests/scan/cut_chain.py build/odm_port/placed.v --top odm_port --chain $(SCAN_CUT_CHAIN) \
 	  --libs $(TYPICAL_LIB_FILES) -o $(SCAN_CUT_DIR)/odm_port.v
+	! $(SCAN_HOPS) --top odm_port --netlists $(SCAN_CUT_DIR)/odm_port.v | tee $(SCAN_CUT_DIR)_hops.txt
+	grep -q '^FAIL scan-hops odm_port: chain $(SCAN_CUT_CHAIN) not traced, open after ' $(SCAN_CUT_DIR)_hops.txt \
+	  || { echo "FAIL scan-test-bad: the hop count went on through the cut in chain $(SCAN_CUT_CHAIN)"; exit 1; }
 	! $(SCAN_FLUSH) --top odm_port --netlists $(SCAN_CUT_DIR)/odm_port.v --clocks core_clk rx_clk \
 	  --build $(SCAN_CUT_DIR) | tee $(SCAN_CUT_DIR).txt
 	grep -q '^FAIL chain $(SCAN_CUT_CHAIN): trace: open after .*; flush: pattern never out' $(SCAN_CUT_DIR).txt \
 	  || { echo "FAIL scan-test-bad: the cut in chain $(SCAN_CUT_CHAIN) went unseen"; exit 1; }
 	[ "$$(grep -c '^FAIL chain' $(SCAN_CUT_DIR).txt)" = 1 ] \
 	  || { echo "FAIL scan-test-bad: chains that were not cut failed too"; exit 1; }
-	echo "PASS scan-test-bad: chain $(SCAN_CUT_CHAIN), cut, fails both the trace and the flush"
+	echo "PASS scan-test-bad: chain $(SCAN_CUT_CHAIN), cut, fails the hop count, the trace and the flush"
 
 # control outputs after reset, in the four-state simulator from an unknown
 # start

@@ -347,6 +347,7 @@ class Chain:
     inverts: bool = False
     clocks: set = field(default_factory=set)
     error: str = ""
+    hops: list = field(default_factory=list)    # (from, to, buffers, inverters)
 
 
 def trace_chains(design, blocks=None, path=""):
@@ -359,7 +360,7 @@ def trace_chains(design, blocks=None, path=""):
         index = int(bit[bit.index("[") + 1:-1]) if "[" in bit else 0
         chain = Chain(index)
         chains.append(chain)
-        net, parity, seen = design.net(bit), False, set()
+        net, parity, seen, start = design.net(bit), False, set(), "port"
         while True:
             ends = follow(design, net, parity)
             if len(ends) != 1:
@@ -367,7 +368,9 @@ def trace_chains(design, blocks=None, path=""):
                 chain.error = (f"open after {where}" if not ends else
                                f"forks after {where} into {len(ends)} branches")
                 break
-            kind, target, parity = ends[0]
+            kind, target, parity, buffers, inverters = ends[0]
+            chain.hops.append((start, kind, buffers, inverters))
+            start = kind
             if kind == "out":
                 if target != f"scan_out[{index}]" and target != "scan_out":
                     chain.error = f"ends on {target}"
@@ -406,23 +409,26 @@ def trace_chains(design, blocks=None, path=""):
 
 def follow(design, net, parity):
     """The scan inputs, block scan inputs and scan outputs that a net reaches
-    through buffers and inverters, each with its inversion."""
-    ends, frontier, visited = [], [(net, parity)], set()
+    through buffers and inverters, each with its inversion and the number of
+    buffers and inverters on the way."""
+    ends, frontier, visited = [], [(net, parity, 0, 0)], set()
     while frontier:
-        net, parity = frontier.pop()
+        net, parity, buffers, inverters = frontier.pop()
         if net is None or net in visited:
             continue
         visited.add(net)
         if net in design.outputs and design.outputs[net].startswith("scan_out"):
-            ends.append(("out", design.outputs[net], parity))
+            ends.append(("out", design.outputs[net], parity, buffers, inverters))
         for instance, pin in design.loads.get(net, []):
             cell = design.cells.get(instance.master)
             if cell is not None:
                 if cell.is_scan_flop and pin == "SI":
-                    ends.append(("flop", instance, parity))
+                    ends.append(("flop", instance, parity, buffers, inverters))
                 elif cell.follower:
                     output = next(iter(cell.outputs))
-                    frontier.append((design.pin_net(instance, output), parity ^ cell.follower[1]))
+                    inverts = cell.follower[1]
+                    frontier.append((design.pin_net(instance, output), parity ^ inverts,
+                                     buffers + (not inverts), inverters + inverts))
             elif instance.master in design.modules and pin.startswith("scan_in"):
-                ends.append(("block", (instance, pin), parity))
+                ends.append(("block", (instance, pin), parity, buffers, inverters))
     return ends

@@ -94,7 +94,7 @@ failures.
 | `make LEVEL=NAME handoff` | after `make signoff`: a level's GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, a standalone SDC for each mode, the clock report and power windows in `build/NAME/handoff` |
 | `make flat-timing`, `make clock-report` | both levels timed flat in both modes at SS and FF, clock gate enables apart; insertion and skew by region, gated and direct flops, inferred gates' subtrees and the registers that must never be gated (`build/athenry_odm/reports/clock_report.txt`) |
 | `make power-windows`, `make cell-mix`, `make floorplan-measures` | idle and full-load power, SLVT share, utilization and channels |
-| `make scan-test SCAN_STAGE=final`, `make xprop-test` | the scan flush of the routed netlists and the four-state reset check |
+| `make scan-test SCAN_STAGE=final`, `make xprop-test` | the buffers on each level's scan hops and the scan flush of the routed netlists; the four-state reset check |
 | `make LEVEL=odm_port equivalence` | the stitched netlist proved equal to the RTL |
 | `make check-targets` | the placed level held to its floorplan and scan targets |
 | `make unit`, `make model-tests` | the unit tests and the reference model's tests |
