@@ -282,10 +282,10 @@ foreach region $order {
     lappend split_rows $row
 }
 
-# inferred gates by level
+# inferred gates by level and clock
 # The subtree delay is each register's arrival less that of its gate's clock
-# pin.
-set levels [dict create $::env(FLAT_TOP_DESIGN) {} $::env(FLAT_PORT_DESIGN) {}]
+# pin. The partitions' line clocks share a row.
+set groups {}
 dict for {name sinks} $banks {
     set level [expr {[string match */* $name] ? $::env(FLAT_PORT_DESIGN) : $::env(FLAT_TOP_DESIGN)}]
     set pin [get_pins $name/CLK]
@@ -295,24 +295,30 @@ dict for {name sinks} $banks {
     foreach sink $sinks {
         lappend delays $name [expr {[arrival $sink $clock] - $start}]
     }
-    dict lappend levels $level [list [llength $sinks] $start $delays]
+    if {$level eq $::env(FLAT_PORT_DESIGN)} {
+        regsub {\d+$} $clock "" clock
+    }
+    dict lappend groups [list $level $clock] [list [llength $sinks] $start $delays]
 }
 set inferred_rows {}
-dict for {level entries} $levels {
+foreach level [list $::env(FLAT_TOP_DESIGN) $::env(FLAT_PORT_DESIGN)] {
     set copies [expr {$level eq $::env(FLAT_PORT_DESIGN) ? [llength $partitions] : 1}]
-    if {![llength $entries]} {
-        lappend inferred_rows [format "%-12s %6d %6d %5s %5s %7s %7s %7s %7s %8s" $level $copies 0 - - - - - - -]
-        continue
+    set keys [lsort [lsearch -all -inline -index 0 -exact [dict keys $groups] $level]]
+    if {![llength $keys]} {
+        lappend inferred_rows [format "%-12s %-9s %6d %6d %5s %5s %7s %7s %7s %7s %8s" $level - $copies 0 - - - - - - -]
     }
-    set sizes [lmap entry $entries { lindex $entry 0 }]
-    set starts [lmap entry $entries { lindex $entry 1 }]
-    set delays [concat {*}[lmap entry $entries { lindex $entry 2 }]]
-    lassign [spread $delays] least mean greatest
-    lappend inferred_rows [format "%-12s %6d %6d %5d %5d %7.1f %7.1f %7.1f %7.1f %8.1f" \
-                               $level $copies [llength $entries] \
-                               [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes] \
-                               [tcl::mathfunc::min {*}$starts] [tcl::mathfunc::max {*}$starts] \
-                               $least $mean $greatest]
+    foreach key $keys {
+        set entries [dict get $groups $key]
+        set sizes [lmap entry $entries { lindex $entry 0 }]
+        set starts [lmap entry $entries { lindex $entry 1 }]
+        set delays [concat {*}[lmap entry $entries { lindex $entry 2 }]]
+        lassign [spread $delays] least mean greatest
+        lappend inferred_rows [format "%-12s %-9s %6d %6d %5d %5d %7.1f %7.1f %7.1f %7.1f %8.1f" \
+                                   {*}$key $copies [llength $entries] \
+                                   [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes] \
+                                   [tcl::mathfunc::min {*}$starts] [tcl::mathfunc::max {*}$starts] \
+                                   $least $mean $greatest]
+    }
 }
 
 # regional gate clock pins
@@ -390,10 +396,10 @@ puts $report "           gated                            direct                
 puts $report "region     flops   least    mean greatest   flops   least    mean greatest     gap"
 puts $report [join $split_rows \n]
 puts $report ""
-puts $report "Inferred gates by level, clock pin arrival and subtree delay to their registers"
+puts $report "Inferred gates by level and clock, clock pin arrival and subtree delay to their registers"
 puts $report ""
-puts $report "                            bank         clock pin           subtree"
-puts $report "level        copies  gates least  most   least    most   least    mean greatest"
+puts $report "                                      bank         clock pin           subtree"
+puts $report "level        clock     copies  gates least  most   least    most   least    mean greatest"
 puts $report [join $inferred_rows \n]
 puts $report ""
 puts $report "Registers that must never be gated (FLAT_CLOCK_GATE_EXCEPT) and SRAM clock pins"
