@@ -33,14 +33,16 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # inferred clock gates
 # A gate's clock pin is clocked ahead of its registers by the gate and the
-# buffers behind it, so its enable is timed with that delay as a margin.
+# buffers behind it. The layout estimate times each enable against that
+# earlier edge, by the tree it counts behind the gate. A clock-gating setup
+# margin does not reach the library's checks of integrated gates, here or in
+# layout, so none is set.
 set gating_options [list -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS) \
                         -max_bits $::env(CLOCK_GATE_MAX_BITS)]
 if {[llength $::env(CLOCK_GATE_EXCEPT)]} {
     lappend gating_options -except $::env(CLOCK_GATE_EXCEPT)
 }
 set_clock_gating {*}$gating_options
-set_clock_gating_check -setup $::env(CLOCK_GATE_SETUP_MARGIN)
 
 synthesize -stages $::env(SYNTH_STAGES)
 
