@@ -34,13 +34,11 @@ export DONT_USE_CELLS = $(BARRED_CELLS) ICGx*DC_*
 export SCAN_FLOP_MAP = DFFHQNx1_:SDFHx1_ DFFHQNx2_:SDFHx2_ DFFHQNx3_:SDFHx3_
 # inferred clock gates
 # The regional gates' cell, 0.262 um2, replaces the enable multiplexers of a
-# bank (AO32x1, 0.117 um2 a bit) from three bits up. A bank of at most 32
-# flops needs at most one level of buffers behind its gate, so the margin for
-# the gate's own delay and that level covers every bank size.
+# bank (AO32x1, 0.117 um2 a bit) from three bits up. Banks of at most 32
+# flops keep each gate's subtree to a buffer level or two.
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_BITS = 3
 export CLOCK_GATE_MAX_BITS = 32
-export CLOCK_GATE_SETUP_MARGIN = 50
 export CLOCK_GATE_PATTERN = ICG*
 
 # rows and taps

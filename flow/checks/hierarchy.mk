@@ -31,6 +31,7 @@ export CLOCK_SKEW_LIMIT ?= 100
 # synchronizer stages, the regional gates' enable flops and the partition's
 # crossing FIFO pointers
 export FLAT_CLOCK_GATE_EXCEPT ?= *.stage1* *.stage2* *.line_disable_q* *.port_disable_q* *.buffer_disable_q* \
+  u_clock_control* u_line_monitor* u_*reset_sync* \
   u_port*/u_fifo.write_count* u_port*/u_fifo.write_gray* u_port*/u_fifo.write_select* \
   u_port*/u_fifo.read_count* u_port*/u_fifo.read_gray*
 
