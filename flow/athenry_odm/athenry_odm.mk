@@ -163,7 +163,10 @@ export REGIONAL_GATE_PATTERN = u_gate_*
 # before. The target leaves 40 ps of the 150 ps budget to routing.
 export GATE_ARRIVAL_TARGET = 110
 export GATE_STAGE_DELAY = 20
-export HOLD_MARGIN = 5
+# Flat timing reads the line inputs' hold at the top's free rx_clk registers
+# about 6 ps worse than the top alone, since there the budget's reference is
+# the whole domain's mean, so the top keeps 10 ps at FF.
+export HOLD_MARGIN = 10
 export CTS_WNS_TARGETS = core_clk 0 rx_clk0 0 rx_clk1 0 rx_clk2 0 rx_clk3 0
 
 # routing

@@ -92,9 +92,12 @@ export CTS_MAX_SLEW = 60
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # the regional gates stand at the top
 export REGIONAL_GATE_PATTERN =
-# Flat timing at the top reads hold inside a block a few ps worse than the
-# block alone, so the partition keeps 10 ps at FF.
-export HOLD_MARGIN = 10
+# The partition keeps 8 ps of hold at FF. Every ps more costs the conf_
+# inputs, whose hold buffers serve the budget's minimum of 0 ps, about two
+# of setup at SS, and at 10 ps they missed sign-off's setup by 0.2 ps. Flat
+# timing of the whole hierarchy reads the partition's own paths with 15 ps
+# of hold or more.
+export HOLD_MARGIN = 8
 export CTS_WNS_TARGETS = core_clk 0 rx_clk 0
 
 # routing
