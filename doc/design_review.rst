@@ -143,6 +143,71 @@ runs of the top-level testbench (``+test=NAME``) or unit tests under
        tributary and no 2 Cm term (3,400 cells fewer).
      - ``tests/unit/sigma_delta`` against the model, ts 8 to 40
 
+Release 1.1
+-----------
+
+Release 1.1 infers clock gates in synthesis at both levels, with the RTL
+frozen. Its plan was read against the requirements in the same way, and no
+functional fault was found, since equivalence holds each netlist to the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A region's tree balanced to a list that holds the inferred gates'
+       clock pins beside the free flops brings both to one arrival, so each
+       gated flop comes later by its gate and subtree. That is skew against
+       the free flops of its region and hold at FF on every path from a free
+       flop to a gated one, and the SRAM clock pins could no longer hang on
+       the register tree.
+     - high
+     - Each inferred gate's subtree is built first, and the region's tree
+       then clocks the gate's pin earlier by that subtree's delay. The SRAM
+       clock pins hang on leaves that drive flops, never on a net that
+       drives only gates. Insertion and skew are measured at flops and SRAM
+       pins through every gate.
+     - clock report with gated and free flops of each region apart, flat
+       hold at FF (run R14)
+   * - C2
+     - The partition outline was sized for 52% with the enable
+       multiplexers. Without them the placed partition would stand at
+       about 49.9%, outside the target.
+     - medium
+     - The outline is derived again from the release 1.1 synthesis by the
+       52% rule, with the allowance for the tree raised for the gates'
+       subtrees, and the row, channels, band and die follow.
+     - floorplan measures and the target check in CI (run R14)
+   * - C3
+     - Chains stitched by location alone cross between gate subtrees at
+       almost every hop, so shift-mode hold at FF needs a buffer on many
+       hops.
+     - medium
+     - The flops behind one inferred gate are consecutive in their chain,
+       banks are walked by location, and the domain and length rules stay.
+     - shift-mode hold at FF in sign-off, the scan flush of every chain and
+       the count of buffers on scan hops (run R14)
+   * - C4
+     - Synthesis times an enable against a whole ideal period, but after
+       the tree the gate's clock pin is early by its subtree, so a cone
+       that passes synthesis can fail at sign-off.
+     - low
+     - Synthesis times each enable against a gate clock pin that its layout
+       estimate places earlier than the gate's registers by the tree behind
+       the gate, 86 ps for the worst enable of the partition. A
+       clock-gating setup margin was tried first and found to reach no
+       integrated gate's check. Banks of at most 32 flops keep each subtree
+       to one or two buffer levels (17 to 87 ps measured). A bank whose
+       enable still fails is fixed at its cause or left ungated on a list
+       with its reason.
+     - clock-gating checks at SS and FF in both modes in flat timing
+       (run R14); no bank needed the ungated list
+
 Known weaknesses
 ----------------
 

@@ -40,7 +40,9 @@ about 15,000 flops, each with an inverter for its true output and most with
 an enable multiplexer, and the planned size follows that synthesis. The
 partition came to 20,821 cells at run S2, under its plan. The sign-off
 limits plan each level at twice these counts (48,000 and 130,000 cells), and
-the size check allows 1.5 times that.
+the size check allows 1.5 times that. From release 1.1 synthesis infers clock
+gates in place of most enable multiplexers, and the partition synthesizes to
+18,390 cells and the top to 49,169.
 
 ``TRIBUTARIES`` is the number of tributary contexts in each port. It is 4 and is
 never overridden at instantiation. A 25GE client over ODUflex(IMP) takes 20
@@ -440,6 +442,40 @@ side lock, forced to 0 while ``conf_line_up`` is 0 or the line side is in
 reset. Each fall of that view, including the one at line down, toggles
 ``stat_lock_loss_toggle`` once and restarts every tributary of the port.
 
+Inferred clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, synthesis puts an integrated clock gate (the kit's ICG) in
+front of each bank of 3 to 32 flops that share an enable, at both levels,
+instead of the enable multiplexer in front of each flop. The gate's enable
+covers every term that loads the bank, a synchronous reset included, so a
+gated bank still resets. Equivalence holds each netlist to the frozen RTL.
+A gate costs 0.262 um2 against 0.117 um2 for the multiplexer of one bit, so
+banks of two bits keep their multiplexers. Banks of at most 32 flops keep a
+gate's own subtree to one or two buffer levels.
+
+No inferred gate clocks a synchronizer stage, the crossing FIFO's pointers,
+the clock control with the regional gates' enable flops, the line monitors,
+the reset synchronizers or an SRAM clock pin. These run on the free clocks
+beside the regional gates, whose behaviour they decide. The test enable of
+every inferred gate is ``scan_en``, so every flop is clocked in the shift
+mode.
+
+The inferred gates are leaves below the regional gates. Each gate's subtree
+is built first, and the region's tree then clocks the gate's pin earlier by
+the subtree's delay, so that the gated and free flops of a region arrive
+together. The SRAM clock pins hang on the part of the ``bufferN`` tree that
+drives flops, never behind an inferred gate. Insertion delay and skew are
+measured at the flops and SRAM pins through every gate, and the budgets
+below hold there.
+
+An inferred gate's enable is due earlier than a flop's data by the gate's
+subtree. Synthesis times the enables against a gate clock pin placed that
+much earlier by its estimate of the tree behind the gate, and the layout
+times them against the built tree at SS and FF in both modes. A bank whose
+enable fails is fixed at its cause, a shorter cone or the gate placed beside
+its bank, or left ungated on a list with its reason. No bank is on that list.
+
 Clock budgets
 ~~~~~~~~~~~~~
 
@@ -484,31 +520,40 @@ Floorplan
 
 The partition's core holds its scan-mapped cells (each flop 25% larger than
 the plain one) and taps, with 4% for what placement adds (port buffers 1.5%,
-repair 2.5%) and 4% for the clock tree and hold cells (0.05 BUFx4 and
-0.3 BUFx2 a flop), so that the placed partition is at 52%. From the first
-synthesis this gives a square core of 86.3 um and a die of 88.5 um, with
-line inputs and ``rx_clk`` on the south edge and ``core_clk``, ``word_``,
-``conf_`` and ``stat_`` on the north edge, ``word_`` in the middle under its
-SRAM pair.
+repair 2.5%) and 8% for the clock tree and hold cells, so that the placed
+partition is at 52%. Of the 8%, 4% is a tree without inferred gates
+(0.05 BUFx4 and 0.3 BUFx2 a flop) and 4% the inferred gates' subtrees, whose
+buffers and gates, sized up by the tree builder, took 3.8% of the scan-mapped
+cells in the first layout with them. The release 1.1 synthesis (18,390 cells
+with 151 inferred gates) has 3,272.2 um2 of scan-mapped cells and 36.5 um2 of
+taps, which gives a square core of 84.51 um and a die of 86.67 um
+(7,511.7 um2). Release 1.0, with an enable multiplexer in front of each held
+flop, had a core of 86.3 um and a die of 88.5 um. Line inputs and ``rx_clk``
+are on the south edge and ``core_clk``, ``word_``, ``conf_`` and ``stat_`` on
+the north edge, ``word_`` in the middle under its SRAM pair.
 
 The four partitions stand in a row along the south edge, ``u_port0`` at the
-west, on a pitch of 98.5 um, which leaves channels of 10.0 um. Blocks sit on
-a grid of 1.728 um by 8.64 um, a common multiple of the site and every
+west, on a pitch of 96.768 um, which leaves channels of 10.098 um. Blocks sit
+on a grid of 1.728 um by 8.64 um, a common multiple of the site and every
 routing pitch up to M7, so that the partitions' pins lie on the top's
 tracks. A south strip of 6.5 um of top rows holds the line input buffers and
 the four ``line`` gates, each under its partition's ``rx_clk`` pin with its
 enable flop abutting it. The strip and the channels hold only the line logic
 and buffers, and soft blockages keep placement's spreading out of the
-channels. The northern band, 62.6 um high, holds each port's SRAM pair
-centred over its partition's ``word_`` pins and 12.96 um above them, which
-leaves room under the macros for the word registers. The two pin edges face
-each other across a gap of 7.5 um, which leaves room for about five hold
-buffers on each of the 82 driven macro inputs. The band grows until the top's
-scan-mapped cells, with the same allowances, fill no more than 55% of the
-band's own rows. The eight ``core_clk`` gates and their enable flops form a
-column by the ``core_clk`` pin on the west edge, beside the register block,
-and the west pins stay on the band's part of that edge. This gives a die of
-398.1 x 162.0 um.
+channels. The northern band holds each port's SRAM pair centred over its
+partition's ``word_`` pins and 12.96 um above them, which leaves room under
+the macros for the word registers, and at least 6.48 um of rows over the
+macros. The two pin edges face each other across a gap of 7.5 um, which
+leaves room for about five hold buffers on each of the 82 driven macro
+inputs. The band would grow until the top's scan-mapped cells, with the same
+allowances, fill no more than 55% of the band's own rows. In release 1.1 the
+top synthesizes to 49,169 cells, which fill 42% of the rows of the smallest
+band, so the band is set by the macros and their margins at 57.51 um from
+the partitions' north edge to the core's. The eight ``core_clk`` gates and
+their enable flops form a column by the ``core_clk`` pin on the west edge,
+beside the register block, and the west pins stay on the band's part of that
+edge. This gives a die of 391.230 x 154.980 um (60,632.8 um2), against
+398.1 x 162.0 um in release 1.0.
 
 The partitions route on M1 to M6 with their supply pins on M6 straps, and the
 top routes on M1 to M7 and joins the partitions' M6 straps from M7. The static
@@ -521,7 +566,10 @@ Scan
 
 Scan flops are swapped in after the floorplan and stitched by location after
 the first global placement. A chain holds one clock domain and at most 500
-flops, and never ends on the first stage of a synchronizer. The partition has
+flops, and never ends on the first stage of a synchronizer. The flops behind
+one inferred gate are consecutive in their chain, and the banks are walked by
+location, so that few scan hops cross from one gate's subtree to another's
+and shift-mode hold at FF needs few buffers. The partition has
 16 chains (12 on ``core_clk`` and 4 on ``rx_clk``) and the top 40 of its
 own (35 on ``core_clk``, one on ``reg_clk`` and one on each ``rx_clkN``), since
 the top holds about 15,000 flops. The scan ports stand in the RTL with
