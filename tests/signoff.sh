@@ -24,6 +24,7 @@ step() {
 step backend-odm_port make LEVEL=odm_port backend
 step signoff-odm_port signoff run signoff/odm_port.toml --out build/signoff/odm_port --record
 step top-placement make top
+step feed-points make LEVEL=athenry_odm feed-points-check
 step xprop make xprop-test
 
 step backend-athenry_odm make LEVEL=athenry_odm backend

@@ -140,6 +140,14 @@ power-grid: $(REPORT_DIR)/feed_points.toml
 feed-points: $(REPORT_DIR)/feed_points.toml
 	cp $< signoff/athenry_odm.feed_points.toml
 
+# The committed copy must be that of the placed top: a point off the straps
+# of a changed floorplan stops the sign-off's IR check after 40 minutes.
+.PHONY: feed-points-check
+feed-points-check: $(REPORT_DIR)/feed_points.toml
+	cmp -s $< signoff/athenry_odm.feed_points.toml \
+	  && echo "PASS feed-points: signoff/athenry_odm.feed_points.toml is that of the placed top" \
+	  || { echo "FAIL feed-points: signoff/athenry_odm.feed_points.toml differs from $<; run make LEVEL=athenry_odm feed-points"; exit 1; }
+
 endif
 
 ifeq ($(LEVEL),athenry_odm)
