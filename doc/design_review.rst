@@ -225,19 +225,24 @@ These cases were found by reasoning or by the testbench and are not fixed.
 - Two mutants of the partition and three of the top survive the testbench
   (run M2). None changes a port's behaviour in a way that the specification
   decides, and each is listed there with its reason.
-- Hold margins are thin in the flat timing of the whole hierarchy: 6.5 ps on
-  ``core_clk`` and 6.6 ps on ``rx_clk2`` at FF (run R12). The top's free
-  ``rx_clk`` registers are moved on their tree by removing whole buffer
-  levels of 15 to 34 ps, so they land 7 ps before to 12 ps after the
-  partition's least line-side insertion rather than on it.
-- The top's setup margin is +11.5 ps at SS (run R12). Its worst paths run
-  from ``cli_readyN`` into the client output through hold buffers. The port
-  budget counts from a reference register in another region, which shares
-  only the root of the tree with the capture register, so the 5% derates on
-  about 330 ps of insertion count against these paths in setup and in hold.
-- The ECO stage, run in a session of its own, counts about 8,900 pins at or
-  over their limits on nets over the partitions where the route stage
-  counted 36, and puts in about 1,900 buffers for them (run R11). The
-  sign-off limits are met either way, at a cost in setup margin.
+- The partition's setup margin is +0.8 ps at SS (run R14), on its
+  ``conf_`` inputs. Their budget leaves the partition 150 ps of the period,
+  and the hold buffers that the minimum input delay of 0 ps calls for at FF
+  cost about twice their delay at SS, so setup and hold share a window of
+  about 9 ps there. The partition keeps 8 ps of hold at FF for it.
+- The top's free ``rx_clk`` registers are moved on their tree by removing
+  whole buffer levels of 15 to 34 ps, so they land up to 26 ps after the
+  partition's least line-side insertion (``rx_clk3`` in run R14). The top
+  keeps 10 ps of hold at FF, and flat hold at FF is +13.7 ps on ``rx_clk``.
+- The ECO stage at the top puts in about 2,000 buffers on nets into or over
+  the partitions, for the router's own rule on edges that switching
+  neighbours in a hardened block may slow, which no sign-off limit asks
+  for. The route and ECO sessions count the same pins on the same database
+  (run R14's record), and the buffers cost the top setup margin.
+- Inferred gates' subtrees measure 17 to 87 ps, and synthesis times the
+  enables against an estimate of the tree behind each gate rather than a
+  stated margin, since a clock-gating setup margin reaches no integrated
+  gate's check. After the tree every enable meets its setup at SS with
+  161 ps in hand and its hold at FF with 33 ps (run R14).
 - The SRAM's abstract is the flow's copy with its supply rails clipped to its
   obstruction. A real memory's abstract must allow the same pin access.

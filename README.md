@@ -98,6 +98,7 @@ failures.
 | `make LEVEL=odm_port equivalence` | the stitched netlist proved equal to the RTL |
 | `make check-targets` | the placed level held to its floorplan and scan targets |
 | `make unit`, `make model-tests` | the unit tests and the reference model's tests |
+| `make clock-gate-models` | the simulation models of the kit's clock gates in `tb/cells`, written from its Liberty |
 | `python3 -m model.cases` | the unit cases in `tests/cases`, regenerated |
 
 Required tools: the sign-off command `signoff`, which judges every level
