@@ -5,14 +5,55 @@ Athenry-ODM is one of four identical blocks of the chip, each serving four OTU4
 lines. It is handed over as the routed top ``athenry_odm`` with its four
 copies of the hardened partition ``odm_port``, and these notes give what chip
 integration must provide and what it can rely on. Ports, registers and reset
-behaviour are specified in the interface page. Every figure below is from
-run R12 at commit ``f2f5cd8`` unless it names another run.
+behaviour are specified in the interface page. These notes describe release
+1.1, and every figure below is from run R14 at commit ``6718c38`` unless it
+names another run or release.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 infers clock gates in synthesis at both levels. The RTL, ports,
+registers, clocks, resets and port budgets are those of release 1.0, and
+integration sees the following changes.
+
+Outline and pins
+   The partition outline was derived again from the smaller netlist. A
+   partition is now 86.670 x 86.670 um (88.398 x 88.560 um in release 1.0)
+   and the top 391.230 x 154.980 um (398.142 x 162.000 um). Every pin keeps
+   its edge, layer and width, but the pins moved along their edges, and
+   their order along an edge changed with them, bit order within buses
+   included.
+
+Views
+   The partition's Liberty views hold the timing of its release 1.1 layout,
+   whose clock paths now pass through the inferred gates, and its LEF holds
+   the new outline and pins. The top's views change in the same way, and
+   the views of release 1.0 must not be used with release 1.1.
+
+Power
+   Standard-cell power at TT is 80.05 mW at full load and 5.55 mW idle,
+   against 98.64 mW and 8.94 mW in release 1.0 (estimates). The feed points
+   changed with the outline (see Power).
+
+Clock tree
+   The 1,347 inferred gates are leaves inside each region's tree, below its
+   regional gate (see Regional clock gates). Insertion at SS now reaches
+   353.8 ps on ``core_clk`` (341.7 ps in release 1.0). Skew within each
+   partition domain is 24.9 ps on ``core_clk`` and 12.1 ps on ``rx_clk``
+   (7.2 and 4.0 ps), and 51.1 ps on ``core_clk`` across both levels
+   (38.4 ps), within unchanged limits. The regional gates' clock pins arrive
+   4.0 to 89.4 ps after their clock pin (3.9 to 91.0 ps).
+
+Scan
+   The 104 chains keep their ports and clocks, but their lengths changed.
+   The flops behind one inferred gate are consecutive in their chain, and
+   the buffers on the scan hops are given in Scan.
 
 Outline and pins
 ----------------
 
-The top is 398.142 x 162.000 um and routes on M1 to M7. The partitions are
-88.398 x 88.560 um each and route on M1 to M6. Every signal pin of the top
+The top is 391.230 x 154.980 um and routes on M1 to M7. The partitions are
+86.670 x 86.670 um each and route on M1 to M6. Every signal pin of the top
 is 24 nm wide. Pins on the west edge are on M4 and those on the south and
 north edges on M5, all on the routing grid. Positions run from the south
 west corner, along the edge. The table is written by ``flow/pin_table.py``
@@ -30,267 +71,267 @@ from the final DEF.
      - 1
      - west
      - M4
-     - 98.316
+     - 96.396
    * - ``rx_rst_n1``
      - 1
      - west
      - M4
-     - 98.412
+     - 96.492
    * - ``rx_rst_n2``
      - 1
      - west
      - M4
-     - 98.508
+     - 96.588
    * - ``rx_rst_n3``
      - 1
      - west
      - M4
-     - 98.604
+     - 96.684
    * - ``scan_in``
      - 104
      - west
      - M4
-     - 98.700 to 126.828
-   * - ``scan_en``
-     - 1
-     - west
-     - M4
-     - 98.796
+     - 96.780 to 152.556
    * - ``core_clk``
      - 1
      - west
      - M4
-     - 99.372
+     - 97.452
+   * - ``scan_en``
+     - 1
+     - west
+     - M4
+     - 99.660
    * - ``scan_out``
      - 104
      - west
      - M4
-     - 105.036 to 122.988
+     - 103.116 to 120.972
    * - ``cfg_rdata``
      - 32
      - west
      - M4
-     - 105.804 to 113.196
+     - 104.556 to 110.796
    * - ``cfg_wdata``
      - 32
      - west
      - M4
-     - 108.012 to 114.348
+     - 106.668 to 113.676
    * - ``cfg_addr``
      - 16
      - west
      - M4
-     - 109.164 to 127.020
-   * - ``cfg_write``
-     - 1
-     - west
-     - M4
-     - 114.444
-   * - ``reg_rst_n``
-     - 1
-     - west
-     - M4
-     - 114.732
-   * - ``cfg_req``
-     - 1
-     - west
-     - M4
-     - 115.212
+     - 106.956 to 152.748
    * - ``cfg_ack``
      - 1
      - west
      - M4
-     - 115.404
-   * - ``core_rst_n``
+     - 111.276
+   * - ``cfg_req``
      - 1
      - west
      - M4
-     - 115.884
+     - 111.564
+   * - ``cfg_write``
+     - 1
+     - west
+     - M4
+     - 111.756
+   * - ``reg_rst_n``
+     - 1
+     - west
+     - M4
+     - 111.948
    * - ``reg_clk``
      - 1
      - west
      - M4
-     - 116.268
+     - 112.140
+   * - ``core_rst_n``
+     - 1
+     - west
+     - M4
+     - 124.044
    * - ``line_data0``
      - 128
      - south
      - M5
-     - 27.468 to 85.068
-   * - ``rx_clk0``
-     - 1
-     - south
-     - M5
-     - 57.132
+     - 30.540 to 78.156
    * - ``line_frame0``
      - 1
      - south
      - M5
-     - 75.276
+     - 48.588
    * - ``line_valid0``
      - 1
      - south
      - M5
-     - 77.388
+     - 53.484
+   * - ``rx_clk0``
+     - 1
+     - south
+     - M5
+     - 55.020
    * - ``line_data1``
      - 128
      - south
      - M5
-     - 125.964 to 183.564
-   * - ``rx_clk1``
-     - 1
-     - south
-     - M5
-     - 155.628
+     - 127.308 to 174.924
    * - ``line_frame1``
      - 1
      - south
      - M5
-     - 173.772
+     - 145.356
    * - ``line_valid1``
      - 1
      - south
      - M5
-     - 175.884
+     - 150.252
+   * - ``rx_clk1``
+     - 1
+     - south
+     - M5
+     - 151.788
    * - ``line_data2``
      - 128
      - south
      - M5
-     - 224.460 to 282.060
-   * - ``rx_clk2``
-     - 1
-     - south
-     - M5
-     - 254.124
+     - 224.076 to 271.692
    * - ``line_frame2``
      - 1
      - south
      - M5
-     - 272.268
+     - 242.124
    * - ``line_valid2``
      - 1
      - south
      - M5
-     - 274.380
+     - 247.020
+   * - ``rx_clk2``
+     - 1
+     - south
+     - M5
+     - 248.556
    * - ``line_data3``
      - 128
      - south
      - M5
-     - 322.956 to 380.556
-   * - ``rx_clk3``
-     - 1
-     - south
-     - M5
-     - 352.620
+     - 320.844 to 368.460
    * - ``line_frame3``
      - 1
      - south
      - M5
-     - 370.764
+     - 338.892
    * - ``line_valid3``
      - 1
      - south
      - M5
-     - 372.876
-   * - ``cli_ready0``
+     - 343.788
+   * - ``rx_clk3``
      - 1
-     - north
+     - south
      - M5
-     - 65.772
-   * - ``cli_valid0``
-     - 1
-     - north
-     - M5
-     - 65.964
+     - 345.324
    * - ``cli_data0``
      - 132
      - north
      - M5
-     - 67.500 to 100.428
+     - 46.476 to 98.700
    * - ``cli_tag0``
      - 3
      - north
      - M5
-     - 82.476 to 97.548
+     - 50.028 to 69.516
+   * - ``cli_ready0``
+     - 1
+     - north
+     - M5
+     - 64.716
+   * - ``cli_valid0``
+     - 1
+     - north
+     - M5
+     - 65.004
    * - ``cli_empty0``
      - 1
      - north
      - M5
-     - 97.452
+     - 68.364
    * - ``cli_data1``
      - 132
      - north
      - M5
-     - 135.564 to 198.924
-   * - ``cli_empty1``
-     - 1
-     - north
-     - M5
-     - 141.036
-   * - ``cli_tag1``
-     - 3
-     - north
-     - M5
-     - 143.244 to 197.964
+     - 139.212 to 195.468
    * - ``cli_ready1``
      - 1
      - north
      - M5
-     - 150.924
+     - 146.796
    * - ``cli_valid1``
      - 1
      - north
      - M5
-     - 151.116
+     - 146.988
+   * - ``cli_tag1``
+     - 3
+     - north
+     - M5
+     - 166.668 to 193.644
+   * - ``cli_empty1``
+     - 1
+     - north
+     - M5
+     - 171.468
    * - ``cli_data2``
      - 132
      - north
      - M5
-     - 209.100 to 255.852
+     - 205.644 to 237.324
    * - ``cli_tag2``
      - 3
      - north
      - M5
-     - 211.884 to 228.108
+     - 209.772 to 211.308
    * - ``cli_empty2``
      - 1
      - north
      - M5
-     - 220.332
-   * - ``cli_valid2``
-     - 1
-     - north
-     - M5
-     - 245.388
+     - 213.036
    * - ``cli_ready2``
      - 1
      - north
      - M5
-     - 245.484
+     - 235.020
+   * - ``cli_valid2``
+     - 1
+     - north
+     - M5
+     - 235.308
    * - ``cli_tag3``
      - 3
      - north
      - M5
-     - 307.596 to 313.260
+     - 302.892 to 324.972
    * - ``cli_data3``
      - 132
      - north
      - M5
-     - 307.692 to 377.196
+     - 309.900 to 372.012
    * - ``cli_empty3``
      - 1
      - north
      - M5
-     - 318.924
-   * - ``cli_valid3``
-     - 1
-     - north
-     - M5
-     - 325.356
+     - 310.956
    * - ``cli_ready3``
      - 1
      - north
      - M5
-     - 325.548
+     - 324.012
+   * - ``cli_valid3``
+     - 1
+     - north
+     - M5
+     - 324.108
 
 Each partition has its pins as below, on M4 at its west edge and on M5 at
 its south and north edges, from its own final DEF.
@@ -307,77 +348,77 @@ its south and north edges, from its own final DEF.
      - 16
      - west
      - M4
-     - 3.564 to 84.972
+     - 3.468 to 83.148
    * - ``scan_out``
      - 16
      - west
      - M4
-     - 40.428 to 50.700
+     - 39.564 to 56.556
    * - ``scan_en``
      - 1
      - west
      - M4
-     - 42.540
+     - 41.676
    * - ``line_data``
      - 128
      - south
      - M5
-     - 15.372 to 72.972
-   * - ``rx_reset``
-     - 1
-     - south
-     - M5
-     - 43.308
-   * - ``rx_clk``
-     - 1
-     - south
-     - M5
-     - 45.036
+     - 18.444 to 66.060
    * - ``line_frame``
      - 1
      - south
      - M5
-     - 63.180
+     - 36.492
    * - ``line_valid``
      - 1
      - south
      - M5
-     - 65.292
-   * - ``conf_slot_tributary``
-     - 240
-     - north
+     - 41.388
+   * - ``rx_reset``
+     - 1
+     - south
      - M5
-     - 0.972 to 31.788
+     - 41.772
+   * - ``rx_clk``
+     - 1
+     - south
+     - M5
+     - 42.924
    * - ``conf_slot_valid``
      - 80
      - north
      - M5
-     - 7.692 to 30.540
-   * - ``conf_trib_slots``
-     - 28
+     - 0.876 to 31.596
+   * - ``conf_slot_tributary``
+     - 240
      - north
      - M5
-     - 32.268 to 38.700
-   * - ``conf_trib_enable``
-     - 4
-     - north
-     - M5
-     - 37.164 to 38.220
+     - 1.068 to 30.444
    * - ``conf_enable``
      - 1
      - north
      - M5
-     - 37.452
-   * - ``core_reset``
-     - 1
+     - 16.620
+   * - ``conf_trib_enable``
+     - 4
      - north
      - M5
-     - 38.412
+     - 31.692 to 31.980
+   * - ``conf_trib_slots``
+     - 28
+     - north
+     - M5
+     - 32.076 to 36.492
    * - ``conf_trib_last_slot``
      - 28
      - north
      - M5
-     - 38.796 to 41.484
+     - 35.724 to 40.620
+   * - ``core_reset``
+     - 1
+     - north
+     - M5
+     - 39.852
    * - ``conf_line_up``
      - 1
      - north
@@ -387,72 +428,72 @@ its south and north edges, from its own final DEF.
      - 1
      - north
      - M5
-     - 42.348
+     - 40.812
    * - ``word_data``
      - 128
      - north
      - M5
-     - 42.444 to 58.284
+     - 41.676 to 57.132
    * - ``word_restart``
      - 1
      - north
      - M5
-     - 46.380
+     - 46.764
    * - ``word_tributary``
      - 3
      - north
      - M5
-     - 46.476 to 50.700
+     - 46.860 to 50.124
    * - ``word_valid``
      - 1
      - north
      - M5
-     - 46.668
+     - 47.052
    * - ``stat_align_loss_toggle``
      - 4
      - north
      - M5
-     - 59.244 to 59.532
-   * - ``stat_crc_error_toggle``
-     - 4
-     - north
-     - M5
-     - 59.628 to 60.204
-   * - ``stat_trib_aligned``
-     - 4
-     - north
-     - M5
-     - 59.820 to 60.300
-   * - ``stat_trib_cm_valid``
-     - 4
-     - north
-     - M5
-     - 60.396 to 60.684
+     - 58.092 to 58.380
    * - ``stat_busy``
      - 1
      - north
      - M5
-     - 64.812
-   * - ``stat_multiframe_locked``
-     - 1
+     - 58.476
+   * - ``stat_crc_error_toggle``
+     - 4
      - north
      - M5
-     - 65.868
-   * - ``stat_lock_loss_toggle``
-     - 1
-     - north
-     - M5
-     - 66.348
+     - 58.572 to 58.860
    * - ``stat_frame_locked``
      - 1
      - north
      - M5
-     - 66.828
+     - 58.956
+   * - ``stat_lock_loss_toggle``
+     - 1
+     - north
+     - M5
+     - 59.052
+   * - ``stat_multiframe_locked``
+     - 1
+     - north
+     - M5
+     - 59.148
+   * - ``stat_trib_aligned``
+     - 4
+     - north
+     - M5
+     - 59.244 to 59.532
+   * - ``stat_trib_cm_valid``
+     - 4
+     - north
+     - M5
+     - 59.628 to 59.916
    * - ``stat_trib_cm``
      - 56
      - north
      - M5
-     - 67.980 to 85.356
+     - 66.924 to 81.804
 
 Line inputs and ``rx_clkN`` enter on the south edge under partition ``N``,
 client streams leave on the north edge above it, and the clocks, resets,
@@ -488,8 +529,11 @@ asynchronous to each other, and no phase relation between them is assumed.
 Hold uncertainty is 8 ps on every clock.
 
 The block's clock trees start at its clock pins. The table gives the clock
-arrival after each pin, at SS and FF, as the late arrival at the clock pins
-of the registers of each region (per-region clock report of run R12).
+arrival after each pin as the late arrival at the clock pins of the
+registers of each region, measured at the flops and SRAM pins through every
+gate (per-region clock report of run R14). The last column is still that of
+release 1.0, from the hand-off SDC of run R13. For release 1.1 it is written
+into the hand-off SDC by run R15.
 
 .. list-table::
    :header-rows: 1
@@ -497,23 +541,23 @@ of the registers of each region (per-region clock report of run R12).
    * - Clock
      - Clock pins of registers and SRAMs
      - Insertion at SS, least to greatest
-     - Mean at the top's own registers, SS and FF
+     - Mean at the top's own registers, SS and FF (release 1.0)
    * - ``core_clk``
      - 31,111 (16 SRAM)
-     - 303.3 to 341.7 ps
+     - 302.8 to 353.8 ps
      - 305.4 ps, 187.3 ps
    * - ``rx_clkN``
      - 1,423 each (1,383 in the partition)
-     - 138.4 to 157.3 ps
+     - 143.8 to 163.2 ps
      - 129.7 to 145.3 ps, 76.2 to 84.2 ps
    * - ``reg_clk``
      - 89
-     - 84.8 to 89.2 ps
+     - 94.4 to 97.9 ps
      - 80.2 ps, 50.3 ps
 
-Every insertion is within the 595 ps budget. Skew is 7.2 ps on ``core_clk``
-and 4.0 ps on ``rx_clk`` within each partition domain, against 80 ps, and
-38.4 ps on ``core_clk`` across both levels, against 100 ps.
+Every insertion is within the 595 ps budget. Skew is 24.9 ps on ``core_clk``
+and 12.1 ps on ``rx_clk`` within each partition domain, against 80 ps, and
+51.1 ps on ``core_clk`` across both levels, against 100 ps.
 
 Port budgets count from the mean clock arrival at the registers on each
 clock's tree, not from the clock pin. An input with a 515 ps budget may
@@ -541,9 +585,21 @@ A ``portN`` or ``bufferN`` gate opens within 4 ``core_clk`` cycles of the
 register write that enables it, and a ``lineN`` gate within 4 ``rx_clkN``
 cycles of the enable reaching its synchronizer. A unit test
 (``tests/unit/gate_open``) checks the opening of a gate in every cycle
-offset. The gate clock pins are 3.9 to 91.0 ps after their clock pin,
-against the 150 ps budget. In the shift mode ``scan_en`` holds every gate
-open through its test enable.
+offset. The gate clock pins are 4.0 to 89.4 ps after their clock pin,
+against the 150 ps budget.
+
+Below the regional gates, synthesis puts an integrated clock gate of the
+kit's ICG family, sized by the tree builder, in front of every bank of 3 to
+32 flops that share an enable. There are 743 such gates at the top and 151
+in each partition, with 20,534 flops behind them. Each gate's subtree is
+built first, and the region's tree then clocks the gate earlier by that
+subtree's delay (17.2 to 91.9 ps), so that the mean arrivals of the gated
+and the directly clocked flops of a region differ by at most 6.5 ps. The
+synchronizers, the crossing FIFO's pointers, the clock control with the
+regional gates' enable flops, the line monitors, the reset synchronizers and
+the SRAM clock pins are never behind an inferred gate. In the shift mode
+``scan_en`` holds every gate open through its test enable, the inferred
+ones included.
 
 Resets
 ------
@@ -611,7 +667,7 @@ clock at 100 MHz with ``scan_en`` at 1.
    * - 0 to 34
      - top
      - ``core_clk``
-     - 421 to 428
+     - 405 to 446
    * - 35
      - top
      - ``reg_clk``
@@ -623,18 +679,22 @@ clock at 100 MHz with ``scan_en`` at 1.
    * - 40 + 16N to 51 + 16N
      - partition ``N``
      - ``core_clk``
-     - 332 to 337
+     - 317 to 356
    * - 52 + 16N to 55 + 16N
      - partition ``N``
      - ``rx_clkN``
-     - 345 to 346
+     - 326 to 363
 
 The scan flops are ``SDFHx1``, whose only output is inverted, so every
 chain inverts between two flops. No chain ends on the first stage of a
-synchronizer. The shift mode (``constraints/athenry_odm.shift.sdc``) runs
-every clock at 100 MHz with ``scan_en`` at 1 by case analysis. A simulation
-of the routed netlists (``make scan-test SCAN_STAGE=final``) shifts a pattern
-through every chain of both levels.
+synchronizer. The flops behind one inferred gate are consecutive in their
+chain, and the banks are walked by location. The routed top has 2,287
+buffers on 1,354 of its 15,148 hops from flop to flop, and each partition
+218 buffers on 210 of its 5,406 hops. The shift mode
+(``constraints/athenry_odm.shift.sdc``) runs every clock at 100 MHz with
+``scan_en`` at 1 by case analysis. A simulation of the routed netlists
+(``make scan-test SCAN_STAGE=final``) shifts a pattern through every chain
+of both levels.
 
 Power
 -----
@@ -642,10 +702,14 @@ Power
 The block has one supply, VDD at 0.7 V nominal, with VSS. The top joins the
 partitions' M6 straps from M7. The static IR drop limit of 3% per rail is
 split 1% to the partitions and 2% to the top, since their drops add. The
-chip's grid must feed the block's M7 straps at the points that
-``signoff/athenry_odm.feed_points.toml`` lists: 252 points on VDD and 269
-on VSS, on every M7 strap every 21.6 um along it, where the chip's M8
-straps are assumed to cross. Each SRAM macro is assumed to draw 2.5 mW.
+chip's grid must feed the block's M7 straps every 21.6 um along each strap,
+where the chip's M8 straps are assumed to cross. On the release 1.1 top
+these are 256 points on the 37 VDD straps and 252 on the 36 VSS straps,
+written from the placed top of run R14
+(``make LEVEL=athenry_odm feed-points``). The sign-off of run R14 read the
+list of release 1.0 (252 points on VDD and 269 on VSS), not all of whose VSS
+points lie on the release 1.1 top's straps, so it measured the drop on VDD
+only and failed its VSS check. Each SRAM macro is assumed to draw 2.5 mW.
 
 .. list-table::
    :header-rows: 1
@@ -655,16 +719,16 @@ straps are assumed to cross. Each SRAM macro is assumed to draw 2.5 mW.
      - Measured
    * - IR drop, partition
      - 1%
-     - 0.086%
+     - 0.085%
    * - IR drop, top
      - 2%
-     - 1.00%
+     - 1.01% on VDD, VSS not measured
    * - Standard-cell power, full load (TT)
      -
-     - 98.64 mW (estimate)
+     - 80.05 mW (estimate)
    * - Standard-cell power, idle (TT)
      - 15% of full load
-     - 8.94 mW, 9.06% of full load (estimate)
+     - 5.55 mW, 6.93% of full load (estimate)
 
 Full load is the testbench's workload with all four lines at one word every
 ``rx_clk`` cycle and every tributary provisioned; idle is a window with every
@@ -708,14 +772,14 @@ tree is built, and keeps the driving cells of the project's constraints.
 The top's SDC is meant for the top with its partitions as timing views, so
 each clock's mean is taken over the top's own registers (the last column of
 the clock table). Timed flat, the mean takes in the partitions' registers
-as well and lies within 10 ps of it.
+as well, and in release 1.0 it lay within 10 ps of it.
 
 Hand-off set
 ------------
 
 ``make LEVEL=NAME handoff`` gathers each level's set in ``build/NAME/handoff``
-with a checksum file. The sets of release 1.0 (run R13) were made from the
-build of ``make signoff`` in run R12, at commit ``f2f5cd8``.
+with a checksum file. The sets of release 1.1 are built in run R15 from the
+build of ``make signoff`` in run R14, at commit ``6718c38``.
 
 .. list-table::
    :header-rows: 1
