@@ -6,7 +6,7 @@ lines. It is handed over as the routed top ``athenry_odm`` with its four
 copies of the hardened partition ``odm_port``, and these notes give what chip
 integration must provide and what it can rely on. Ports, registers and reset
 behaviour are specified in the interface page. These notes describe release
-1.1, and every figure below is from run R14 at commit ``6718c38`` unless it
+1.1, and every figure below is from run R15 at commit ``2f3b846`` unless it
 names another run or release.
 
 Changes in release 1.1
@@ -42,7 +42,7 @@ Clock tree
    partition domain is 24.9 ps on ``core_clk`` and 12.1 ps on ``rx_clk``
    (7.2 and 4.0 ps), and 51.1 ps on ``core_clk`` across both levels
    (38.4 ps), within unchanged limits. The regional gates' clock pins arrive
-   4.0 to 89.4 ps after their clock pin (3.9 to 91.0 ps).
+   4.0 to 89.4 ps after their clock port (3.9 to 91.0 ps).
 
 Scan
    The 104 chains keep their ports and clocks, but their lengths changed.
@@ -531,9 +531,9 @@ Hold uncertainty is 8 ps on every clock.
 The block's clock trees start at its clock pins. The table gives the clock
 arrival after each pin as the late arrival at the clock pins of the
 registers of each region, measured at the flops and SRAM pins through every
-gate (per-region clock report of run R14). The last column is still that of
+gate (per-region clock report of run R15). The last column is still that of
 release 1.0, from the hand-off SDC of run R13. For release 1.1 it is written
-into the hand-off SDC by run R15.
+into the hand-off SDC by run R16.
 
 .. list-table::
    :header-rows: 1
@@ -705,11 +705,9 @@ split 1% to the partitions and 2% to the top, since their drops add. The
 chip's grid must feed the block's M7 straps every 21.6 um along each strap,
 where the chip's M8 straps are assumed to cross. On the release 1.1 top
 these are 256 points on the 37 VDD straps and 252 on the 36 VSS straps,
-written from the placed top of run R14
-(``make LEVEL=athenry_odm feed-points``). The sign-off of run R14 read the
-list of release 1.0 (252 points on VDD and 269 on VSS), not all of whose VSS
-points lie on the release 1.1 top's straps, so it measured the drop on VDD
-only and failed its VSS check. Each SRAM macro is assumed to draw 2.5 mW.
+written from the placed top (``make LEVEL=athenry_odm feed-points``). The
+die of release 1.1 moved the straps, so the points of release 1.0 do not
+serve it. Each SRAM macro is assumed to draw 2.5 mW.
 
 .. list-table::
    :header-rows: 1
@@ -722,7 +720,7 @@ only and failed its VSS check. Each SRAM macro is assumed to draw 2.5 mW.
      - 0.085%
    * - IR drop, top
      - 2%
-     - 1.01% on VDD, VSS not measured
+     - 1.01% on VDD, 0.99% on VSS (estimate)
    * - Standard-cell power, full load (TT)
      -
      - 80.05 mW (estimate)
@@ -778,8 +776,8 @@ Hand-off set
 ------------
 
 ``make LEVEL=NAME handoff`` gathers each level's set in ``build/NAME/handoff``
-with a checksum file. The sets of release 1.1 are built in run R15 from the
-build of ``make signoff`` in run R14, at commit ``6718c38``.
+with a checksum file. The sets of release 1.1 are built in run R16 from the
+build of ``make signoff`` in run R15, at commit ``2f3b846``.
 
 .. list-table::
    :header-rows: 1
