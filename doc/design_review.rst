@@ -173,7 +173,7 @@ functional fault was found, since equivalence holds each netlist to the RTL.
        drives only gates. Insertion and skew are measured at flops and SRAM
        pins through every gate.
      - clock report with gated and free flops of each region apart, flat
-       hold at FF (run R14)
+       hold at FF (run R15)
    * - C2
      - The partition outline was sized for 52% with the enable
        multiplexers. Without them the placed partition would stand at
@@ -182,7 +182,7 @@ functional fault was found, since equivalence holds each netlist to the RTL.
      - The outline is derived again from the release 1.1 synthesis by the
        52% rule, with the allowance for the tree raised for the gates'
        subtrees, and the row, channels, band and die follow.
-     - floorplan measures and the target check in CI (run R14)
+     - floorplan measures and the target check in CI (run R15)
    * - C3
      - Chains stitched by location alone cross between gate subtrees at
        almost every hop, so shift-mode hold at FF needs a buffer on many
@@ -191,7 +191,7 @@ functional fault was found, since equivalence holds each netlist to the RTL.
      - The flops behind one inferred gate are consecutive in their chain,
        banks are walked by location, and the domain and length rules stay.
      - shift-mode hold at FF in sign-off, the scan flush of every chain and
-       the count of buffers on scan hops (run R14)
+       the count of buffers on scan hops (run R15)
    * - C4
      - Synthesis times an enable against a whole ideal period, but after
        the tree the gate's clock pin is early by its subtree, so a cone
@@ -202,11 +202,11 @@ functional fault was found, since equivalence holds each netlist to the RTL.
        the gate, 86 ps for the worst enable of the partition. A
        clock-gating setup margin was tried first and found to reach no
        integrated gate's check. Banks of at most 32 flops keep each subtree
-       to one or two buffer levels (17 to 87 ps measured). A bank whose
+       to one or two buffer levels (17 to 92 ps measured). A bank whose
        enable still fails is fixed at its cause or left ungated on a list
        with its reason.
      - clock-gating checks at SS and FF in both modes in flat timing
-       (run R14); no bank needed the ungated list
+       (run R15); no bank needed the ungated list
 
 Known weaknesses
 ----------------
@@ -225,24 +225,24 @@ These cases were found by reasoning or by the testbench and are not fixed.
 - Two mutants of the partition and three of the top survive the testbench
   (run M2). None changes a port's behaviour in a way that the specification
   decides, and each is listed there with its reason.
-- The partition's setup margin is +0.8 ps at SS (run R14), on its
+- The partition's setup margin is +0.8 ps at SS (run R15), on its
   ``conf_`` inputs. Their budget leaves the partition 150 ps of the period,
   and the hold buffers that the minimum input delay of 0 ps calls for at FF
   cost about twice their delay at SS, so setup and hold share a window of
   about 9 ps there. The partition keeps 8 ps of hold at FF for it.
 - The top's free ``rx_clk`` registers are moved on their tree by removing
-  whole buffer levels of 15 to 34 ps, so they land up to 26 ps after the
-  partition's least line-side insertion (``rx_clk3`` in run R14). The top
+  whole buffer levels of 15 to 34 ps, so they land up to 18 ps after the
+  partition's least line-side insertion (``rx_clk0`` in run R15). The top
   keeps 10 ps of hold at FF, and flat hold at FF is +13.7 ps on ``rx_clk``.
 - The ECO stage at the top puts in about 2,000 buffers on nets into or over
   the partitions, for the router's own rule on edges that switching
   neighbours in a hardened block may slow, which no sign-off limit asks
   for. The route and ECO sessions count the same pins on the same database
-  (run R14's record), and the buffers cost the top setup margin.
-- Inferred gates' subtrees measure 17 to 87 ps, and synthesis times the
+  (run R15's record), and the buffers cost the top setup margin.
+- Inferred gates' subtrees measure 17 to 92 ps, and synthesis times the
   enables against an estimate of the tree behind each gate rather than a
   stated margin, since a clock-gating setup margin reaches no integrated
   gate's check. After the tree every enable meets its setup at SS with
-  161 ps in hand and its hold at FF with 33 ps (run R14).
+  161 ps in hand and its hold at FF with 33 ps (run R15).
 - The SRAM's abstract is the flow's copy with its supply rails clipped to its
   obstruction. A real memory's abstract must allow the same pin access.

@@ -234,3 +234,33 @@ finding or a failing test, and names it in its commit.
      - 0
      - 0
      - as R12
+   * - ``R14``
+     - both
+     - ``6718c38``
+     - ``make signoff`` of release 1.1 from a clean checkout (partition PASS; top FAIL, IR check on the old feed points; 13 of 14 steps)
+     - +0.8 (SS), +31.9 (SS); flat +15.2
+     - 0
+     - +8.3 (FF), +11.0 (FF); flat +10.1
+     - 0
+     - 0
+     - 21,734 and 61,682 placed cells
+   * - ``R15``
+     - both
+     - ``2f3b846``
+     - ``make signoff`` of release 1.1 from a clean checkout (PASS at both levels, 15 of 15 steps)
+     - +0.8 (SS), +31.9 (SS); flat +15.2
+     - 0
+     - +8.3 (FF), +11.0 (FF); flat +10.1
+     - 0
+     - 0
+     - 21,734 and 61,682 placed cells
+   * - ``R16``
+     - both
+     - ``2f3b846``
+     - ``signoff run --release``, hand-off sets of release 1.1
+     - as R15
+     - 0
+     - as R15
+     - 0
+     - 0
+     - as R15

@@ -10,49 +10,61 @@ them, removes idle blocks and drives four valid/ready client streams. Twelve
 regional clock gates stop every region of a port whose line is down or that
 has nothing provisioned.
 
-![Routed top level with its four partitions, run R12](runs/athenry_odm_routed.png)
+![Routed top level with its four partitions, run R15](runs/athenry_odm_routed.png)
 
-This is release 1.0, commit `f2f5cd8`. One `make signoff` from a clean
-checkout of that commit (run R12) rebuilt both levels from the RTL to GDS
-and gave SIGNOFF PASS at the partition and at the top, and every project
-check passed: the scan flush of every chain, the four-state reset check,
-flat timing across the hierarchy, the per-region clock report, the idle and
-full-load power windows, cell mix and floorplan measures. `signoff run
---release` then passed on both levels, and both hand-off sets were built
-from that build (run R13). Nothing stands in `signoff/pending`. The RTL is
-frozen at commit `c2d8ec3`; a later RTL change needs a reason from a report,
-a review finding or a failing test.
+This is release 1.1, commit `2f3b846`. Synthesis infers a clock gate for
+each bank of 3 to 32 flops that share an enable, at both levels, in place of
+an enable multiplexer in front of each flop, and the outline, clock tree and
+scan follow the smaller netlist. One `make signoff` from a clean checkout of
+that commit (run R15) rebuilt both levels from the RTL to GDS and gave
+SIGNOFF PASS at the partition and at the top, and every project check
+passed: the feed points of the placed top, the buffers on scan hops and the
+scan flush of every chain, the four-state reset check, flat timing across
+the hierarchy with the clock gates' enables, the per-region clock report,
+the idle and full-load power windows, cell mix and floorplan measures.
+`signoff run --release` then passed on both levels, and both hand-off sets
+were built from that build (run R16). Nothing stands in `signoff/pending`.
+The RTL is frozen at commit `c2d8ec3`; a later RTL change needs a reason
+from a report, a review finding or a failing test.
+
+Release 1.0, commit `f2f5cd8` (runs R12 and R13), had the same RTL without
+inferred gates. It is replaced by release 1.1 and stays buildable from its
+commit.
 
 ## Targets and results
 
-Every figure is from run R12 at commit `f2f5cd8`, the release build.
+Every figure is from run R15 at commit `2f3b846`, the release build.
 
 | Target | Specification | Measured |
 |---|---|---|
-| `core_clk` setup at SS, 5% OCV | 1.0 GHz, 30 ps uncertainty | partition +9.3 ps; top +11.5 ps; flat across both levels +14.6 ps |
-| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +78.3 ps worst (`rx_clk3`) |
-| Hold at SS and FF | 8 ps uncertainty | partition +9.7 ps; top +7.4 ps; flat +6.5 ps (`core_clk`, FF) and +6.6 ps (`rx_clk2`, FF) |
-| Insertion delay | 595 ps port to flop or SRAM | 341.7 ps worst |
-| Regional gates | clock pins within 150 ps of their source | 3.9 to 91.0 ps |
-| Skew | 80 ps in a partition domain, 100 ps on `core_clk` across levels | 7.2 ps (`core_clk`), 4.0 ps (`rx_clk`); 38.4 ps across levels |
+| `core_clk` setup at SS, 5% OCV | 1.0 GHz, 30 ps uncertainty | partition +0.8 ps; top +31.9 ps; flat across both levels +15.2 ps |
+| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +53.7 ps worst (`rx_clk3`) |
+| Hold at SS and FF | 8 ps uncertainty | partition +8.3 ps; top +11.0 ps; flat +10.1 ps (`core_clk`, FF) and +13.7 ps (`rx_clk`, FF) |
+| Clock gate enables | setup and hold of every gate at SS and FF | 1,347 inferred gates: +161.5 ps setup, +33.6 ps hold; regional gates +419.5 ps and +114.2 ps |
+| Insertion delay | 595 ps port to flop or SRAM | 353.8 ps worst |
+| Regional gates | clock pins within 150 ps of their source | 4.0 to 89.4 ps |
+| Skew | 80 ps in a partition domain, 100 ps on `core_clk` across levels | 24.9 ps (`core_clk`), 12.1 ps (`rx_clk`); 51.1 ps across levels |
 | Throughput | 100% of mapped client blocks | 100.00% (testbench `workload`) |
-| Idle power | standard cells at most 15% of full load | 8.94 mW idle, 98.64 mW full load: 9.06% (estimate) |
-| SLVT share | at most 28% of cells | partition 4.7%, top 1.6% |
-| Partition utilization | 52% | 52.1% |
+| Full-load power | below release 1.0's 98.64 mW, same workload at TT | 80.05 mW (estimate) |
+| Idle power | standard cells at most 15% of full load | 5.55 mW idle: 6.93% (estimate) |
+| SLVT share | at most 28% of cells | partition 6.4%, top 2.0% |
+| Partition utilization | 52% | 51.0% |
 | Top channels | at most 12 um | 10.098 um widest |
-| Outline | partition at most 7,900 um2, top at most 65,200 um2 | 7,828.5 um2 (88.398 x 88.560 um); 64,499.0 um2 (398.142 x 162.000 um) |
+| Outline | partition at most 7,900 um2 and below 7,828.5 um2, top at most 65,200 um2 and below 64,499 um2 | 7,511.7 um2 (86.670 x 86.670 um); 60,632.8 um2 (391.230 x 154.980 um) |
 | Routing layers | M1 to M6 partition, M1 to M7 top | within them, no router marker at either level |
-| Static IR drop | 1% partition, 2% top, 2.5 mW a SRAM | partition 0.086%; top 1.00% (estimate) |
+| Static IR drop | 1% partition, 2% top, 2.5 mW a SRAM | partition 0.085%; top 1.01% (estimate) |
 | DRC, LVS | clean | clean at both levels |
 | Mutants caught | 85% of all, 70% in control logic | partition 28 of 30 (control 85%), top 27 of 30 (control 90%) |
 | Coverage | 90% of lines and branches | partition 98.6% and 99.1%; top 98.8% and 98.4% |
-| Cells | 24,000 partition; 65,000 top from its first synthesis S3 (first estimate 14,000) | 20,781 partition; 64,388 top (logic cells, buffers and ties aside) |
+| Cells | partition below 20,781, top at most 52,000 of its own (planned 24,000 and 65,000) | 18,373 partition; 49,061 top (logic cells, buffers and ties aside) |
+| Placed cells of the block | first estimated at 110,000 | 148,618 (four partitions of 21,734 and the top's 61,682); 177,936 in release 1.0 |
 
 The power, IR drop, SRAM read and SRAM hold figures rest on the macro's
 typical-only timing view and its assumed 2.5 mW, and are estimates. The
-top's setup margin is thin (+11.5 ps alone, +14.6 ps flat); run R12's
-record names its worst path. Known weaknesses are listed in
-`doc/design_review.rst` and in the run records.
+partition's setup margin is thin (+0.8 ps), on its `conf_` inputs, whose
+hold buffers share a window of about 9 ps with setup; run R15's record
+names the path. Known weaknesses are listed in `doc/design_review.rst` and
+in the run records.
 
 ## Changes after release
 
