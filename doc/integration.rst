@@ -531,9 +531,8 @@ Hold uncertainty is 8 ps on every clock.
 The block's clock trees start at its clock pins. The table gives the clock
 arrival after each pin as the late arrival at the clock pins of the
 registers of each region, measured at the flops and SRAM pins through every
-gate (per-region clock report of run R15). The last column is still that of
-release 1.0, from the hand-off SDC of run R13. For release 1.1 it is written
-into the hand-off SDC by run R16.
+gate (per-region clock report of run R15). The last column is from the
+hand-off SDC of run R16.
 
 .. list-table::
    :header-rows: 1
@@ -541,19 +540,19 @@ into the hand-off SDC by run R16.
    * - Clock
      - Clock pins of registers and SRAMs
      - Insertion at SS, least to greatest
-     - Mean at the top's own registers, SS and FF (release 1.0)
+     - Mean at the top's own registers, SS and FF
    * - ``core_clk``
      - 31,111 (16 SRAM)
      - 302.8 to 353.8 ps
-     - 305.4 ps, 187.3 ps
+     - 307.0 ps, 187.9 ps
    * - ``rx_clkN``
      - 1,423 each (1,383 in the partition)
      - 143.8 to 163.2 ps
-     - 129.7 to 145.3 ps, 76.2 to 84.2 ps
+     - 134.7 to 149.6 ps, 79.4 to 86.3 ps
    * - ``reg_clk``
      - 89
      - 94.4 to 97.9 ps
-     - 80.2 ps, 50.3 ps
+     - 88.9 ps, 52.1 ps
 
 Every insertion is within the 595 ps budget. Skew is 24.9 ps on ``core_clk``
 and 12.1 ps on ``rx_clk`` within each partition domain, against 80 ps, and
@@ -770,7 +769,8 @@ tree is built, and keeps the driving cells of the project's constraints.
 The top's SDC is meant for the top with its partitions as timing views, so
 each clock's mean is taken over the top's own registers (the last column of
 the clock table). Timed flat, the mean takes in the partitions' registers
-as well, and in release 1.0 it lay within 10 ps of it.
+as well, and in run R15 it lay within 9 ps of it (305.8 ps on ``core_clk``
+and 142.7 to 142.9 ps on ``rx_clkN`` at SS).
 
 Hand-off set
 ------------

@@ -8,7 +8,36 @@ old feed points. Synthesis now infers a clock gate for each bank of 3 to
 tree, scan and power scripts follow it. The RTL is still that of commit
 ``c2d8ec3``.
 
-@VERDICTS@
+.. code-block:: text
+
+   SIGNOFF PASS odm_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS athenry_odm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS feed-points: signoff/athenry_odm.feed_points.toml is that of the placed top
+   PASS xprop-test: no control output unknown after the minimum resets
+   PASS scan-hops odm_port: 218 buffers on 210 of 5406 hops from flop to flop
+   PASS scan-test odm_port: 16 chains of 317 to 363 flops, 5422 flops, 3 s
+   PASS scan-hops athenry_odm: 2287 buffers on 1354 of 15148 hops from flop to flop
+   PASS scan-test athenry_odm: 104 chains of 40 to 446 flops, 36876 flops, 7 s
+   flat timing: PASS
+   flat-timing-bad: all three bad inputs failed as expected
+   clock report: PASS
+   clock-report-bad: all three bad inputs failed as expected
+   PASS power-windows athenry_odm: idle 6.93% of full load
+   PASS cell-mix odm_port: SLVT 6.4% of cells (1381 of 21734), at most 28%
+   PASS cell-mix athenry_odm: SLVT 2.0% of cells (1206 of 61682), at most 28%
+   PASS floorplan-measures odm_port: utilization 51.0%, at most 53.5% (52% and 1.5 tolerance)
+   PASS floorplan-measures athenry_odm: 4 partitions, widest channel 10.098 um, at most 12 um
+   15 passed, 0 failed
+
+The run took 93 minutes 39 seconds: the partition 53 s to its views and
+7 min 58 s of sign-off, the top 25 s to placement, 13 min 42 s from the tree
+to its views and 39 min 16 s of sign-off, and the project scripts 31 min
+22 s, of which the power windows took 15 min 53 s while the release runs of
+run R16 shared the machine. The final DEFs of both levels have the hashes of
+run R14's. The sign-off runs wrote ``runs/signoff.csv`` anew. Equivalence
+with the RTL (``equiv`` and ``rtl``) passed at both levels on netlists with
+the inferred gates, as did the gate-level runs of the testbench.
+
 
 Release 1.0 against release 1.1
 -------------------------------
