@@ -217,12 +217,12 @@ one database both sessions read the same Liberty files in the same order,
 the same constraints, wire settings, dont-use list, layers and hold margin,
 and count the same pins: replayed on release 1.0's clock tree database, the
 route session counted 8,349 and put in 1,829 buffers, the ECO session 8,897
-and 1,930. Neither session reports a slew, capacitance or fanout violation
-of the Liberty or the SDC. The pins are those of the router's own rule for
-nets into or over hardened blocks, whose edges switching neighbours inside a
-block may slow (``Among hardened blocks, switching neighbours may throw
-wires with edges over 71.263``), which the route stage only warns about and
-the ECO stage's repair acts on.
+and 1,930. Neither session reports a slew, capacitance or fanout violation of the
+Liberty or the SDC. The pins are those of the router's own rule for nets
+into or over hardened blocks, whose edges switching neighbours inside a
+block may slow past a bound that it derives (113.2 ps in this run), which
+the route stage only warns about and the ECO stage's repair acts on. The
+tools' README quotes the messages.
 
 One real difference was found and fixed: the SDC picks each port budget's
 reference register when it is read, and the route session read it on the
