@@ -6,6 +6,21 @@ if {![info exists sdc_mode]} {
 if {![info exists sdc_views]} {
     set sdc_views 0
 }
+
+# speed grade
+# The core clock's grade in MHz comes from the sign-off configuration or the
+# flow (CORE_GRADE), and the layout is built for the faster one.
+if {[info exists CORE_GRADE]} {
+    set core_grade $CORE_GRADE
+} elseif {[info exists ::env(CORE_GRADE)]} {
+    set core_grade $::env(CORE_GRADE)
+} else {
+    set core_grade 1100
+}
+set core_grade_periods {1000 1000 1100 909}
+if {![dict exists $core_grade_periods $core_grade]} {
+    error "core_clk has no grade $core_grade (grades: [dict keys $core_grade_periods])"
+}
 set lines {0 1 2 3}
 
 # clocks
@@ -13,7 +28,7 @@ if {$sdc_mode eq "shift"} {
     set core_period 10000
     set rx_period 10000
 } else {
-    set core_period 1000
+    set core_period [dict get $core_grade_periods $core_grade]
     set rx_period 1144.7
 }
 set reg_period 10000
@@ -80,14 +95,48 @@ foreach line $lines {
 }
 
 # client interfaces
-# The ready input gets the budget of the outputs, so that the MAC keeps the
-# same share of the period in both directions.
+# Each port's budgets count from one of its own client output registers, the
+# one whose clock arrives nearest the register that is nearest the mean of
+# core_clk. It sits on the port's buffer branch with the registers that the
+# ready input reaches, so that launch and capture share most of their clock
+# path. The ready input gets the budget of the outputs, so that the MAC keeps
+# the same share of the period in both directions.
+proc clock_middle {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+proc client_arrival {clock line} {
+    # a hand-off file names the pins that the layout gave
+    if {[info exists ::client_arrival_pins]} {
+        return [list -clock $clock -reference_pin [get_pins [dict get $::client_arrival_pins $line]]]
+    }
+    set words [at_mean_arrival $clock]
+    if {![dict exists $words -reference_pin]} {
+        return $words
+    }
+    set target [clock_middle [dict get $words -reference_pin]]
+    set best ""
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {![string match "u_path$line.u_client_out.*" [get_full_name [get_property $pin instance]]]} {
+            continue
+        }
+        set gap [expr {abs([clock_middle $pin] - $target)}]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $pin
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} {
+        error "port $line has no client output register on $clock"
+    }
+    list -clock $clock -reference_pin $best
+}
 foreach line $lines {
+    set client_reference [client_arrival core_clk $line]
     set client_outputs [get_ports [list cli_valid$line cli_data$line\[*\] cli_tag$line\[*\] cli_empty$line]]
-    set_output_delay {*}$core_arrival -max 400 $client_outputs
-    set_output_delay {*}$core_arrival -min 0 $client_outputs
-    set_input_delay {*}$core_arrival -max 400 [get_ports cli_ready$line]
-    set_input_delay {*}$core_arrival -min 0 [get_ports cli_ready$line]
+    set_output_delay {*}$client_reference -max 400 $client_outputs
+    set_output_delay {*}$client_reference -min 0 $client_outputs
+    set_input_delay {*}$client_reference -max 400 [get_ports cli_ready$line]
+    set_input_delay {*}$client_reference -min 0 [get_ports cli_ready$line]
 }
 
 # register port
@@ -136,7 +185,7 @@ foreach {chain clock} $scan_clocks {
 # its synchronizer. The bound keeps the pin's arrival within one core_clk
 # period less skew and setup margin, as on the crossings.
 set reset_ports [get_ports {core_rst_n reg_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
-set crossing_bound 800
+set crossing_bound [expr {[dict get $core_grade_periods $core_grade] - 200}]
 # asynchronous reset pins: bounded delay to their synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 # asynchronous reset pins: no hold against any clock

@@ -7,12 +7,27 @@ if {![info exists sdc_views]} {
     set sdc_views 0
 }
 
+# speed grade
+# The core clock's grade in MHz comes from the sign-off configuration or the
+# flow (CORE_GRADE), and the layout is built for the faster one.
+if {[info exists CORE_GRADE]} {
+    set core_grade $CORE_GRADE
+} elseif {[info exists ::env(CORE_GRADE)]} {
+    set core_grade $::env(CORE_GRADE)
+} else {
+    set core_grade 1100
+}
+set core_grade_periods {1000 1000 1100 909}
+if {![dict exists $core_grade_periods $core_grade]} {
+    error "core_clk has no grade $core_grade (grades: [dict keys $core_grade_periods])"
+}
+
 # clocks
 if {$sdc_mode eq "shift"} {
     set core_period 10000
     set rx_period 10000
 } else {
-    set core_period 1000
+    set core_period [dict get $core_grade_periods $core_grade]
     set rx_period 1144.7
 }
 set core_setup_uncertainty 30
@@ -58,11 +73,17 @@ set core_arrival [at_mean_arrival core_clk]
 set rx_arrival [at_mean_arrival rx_clk]
 
 # Every signal between the partition and the top logic runs from flop to flop,
-# each within 150 ps of the pin, so the partition keeps 150 ps of each period
-# after uncertainty and the top gets the rest.
-set boundary_share 150
-set core_boundary [expr {$core_period - $core_setup_uncertainty - $boundary_share}]
-set rx_boundary [expr {$rx_period - $rx_setup_uncertainty - $boundary_share}]
+# each within 150 ps of the pin. The partition's share of each path after
+# uncertainty is fixed in ps and the top gets the rest, so a faster grade
+# shortens only the top's side, a flop and a channel. The provisioning and
+# core reset inputs get 300 ps, since their flops sit on early leaves and
+# the hold buffers for the 0 ps minimum cost about twice their FF delay at SS.
+set output_share 150
+set input_share 300
+set rx_share 150
+set core_input_boundary [expr {$core_period - $core_setup_uncertainty - $input_share}]
+set core_output_boundary [expr {$core_period - $core_setup_uncertainty - $output_share}]
+set rx_boundary [expr {$rx_period - $rx_setup_uncertainty - $rx_share}]
 
 # line interface
 # The line inputs pass the top through an input buffer and the south strip
@@ -77,12 +98,12 @@ set_input_delay {*}$rx_arrival -min 0 [get_ports rx_reset]
 
 # core side reset and provisioning
 set core_inputs [get_ports {core_reset conf_*}]
-set_input_delay {*}$core_arrival -max $core_boundary $core_inputs
+set_input_delay {*}$core_arrival -max $core_input_boundary $core_inputs
 set_input_delay {*}$core_arrival -min 0 $core_inputs
 
 # words and status
 set core_outputs [get_ports {word_* stat_*}]
-set_output_delay {*}$core_arrival -max $core_boundary $core_outputs
+set_output_delay {*}$core_arrival -max $core_output_boundary $core_outputs
 set_output_delay {*}$core_arrival -min 0 $core_outputs
 
 # scan
@@ -114,7 +135,7 @@ set_output_delay {*}$rx_arrival -min 0 $rx_scan_out
 # Gray pointers, synchronized lock and reset levels, and FIFO entries read only
 # after their pointer has passed two synchronizer stages. The bound keeps the
 # bits of one pointer within one core_clk period less skew and setup margin.
-set crossing_bound 800
+set crossing_bound [expr {[dict get $core_grade_periods $core_grade] - 200}]
 # rx_clk to core_clk: bounded data path, no hold between unrelated clocks
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # core_clk to rx_clk: bounded data path, no hold between unrelated clocks

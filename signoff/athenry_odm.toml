@@ -10,10 +10,12 @@ gds = "build/athenry_odm/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/athenry_odm.func.sdc"]
+vars = { CORE_GRADE = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/athenry_odm.shift.sdc"]
+vars = { CORE_GRADE = "1000" }
 
 # the flow's copy of the abstract, rails clipped to the obstruction
 [[macro]]

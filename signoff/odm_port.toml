@@ -14,22 +14,25 @@ model = ["models/fakeregfile_128x64.v"]
 [[mode]]
 name = "func"
 sdc = ["constraints/odm_port.func.sdc"]
+vars = { CORE_GRADE = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/odm_port.shift.sdc"]
+vars = { CORE_GRADE = "1000" }
 
-# partition budgets: the top keeps all but 150 ps of each period after uncertainty
+# partition budgets: after uncertainty the partition keeps 300 ps of each path
+# from the top and 150 ps of each path to it, and the top gets the rest
 [[timing.port]]
 name = "conf_*"
 modes = ["func"]
-input_ns = [0.0, 0.82]
+input_ns = [0.0, 0.67]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "core_reset"
 modes = ["func"]
-input_ns = [0.0, 0.82]
+input_ns = [0.0, 0.67]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -70,13 +73,13 @@ load_ff = 3
 [[timing.port]]
 name = "conf_*"
 modes = ["shift"]
-input_ns = [0.0, 9.82]
+input_ns = [0.0, 9.67]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "core_reset"
 modes = ["shift"]
-input_ns = [0.0, 9.82]
+input_ns = [0.0, 9.67]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
