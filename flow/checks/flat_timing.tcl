@@ -158,7 +158,7 @@ dict for {kind names} $gating {
 
 # report
 set report [open $::env(FLAT_REPORT) w]
-puts $report "Mode $mode, corner $corner, constraints $::env(FLAT_SDC)"
+puts $report "Mode $mode, corner $corner, core_clk at $::env(CORE_GRADE) MHz, constraints $::env(FLAT_SDC)"
 puts $report "Partitions [join $partitions {, }] read with $::env(FLAT_PORT_SPEF)"
 puts $report "Top read with $::env(FLAT_TOP_SPEF)"
 puts $report "Port budgets count from the register nearest each clock's mean arrival:"
@@ -185,7 +185,7 @@ puts $report ""
 foreach failure $failures {
     puts $report "FAIL $failure"
 }
-puts $report [format "%s %s: %s" $mode $corner [expr {[llength $failures] ? "FAIL" : "PASS"}]]
+puts $report [format "%s %s at %s MHz: %s" $mode $corner $::env(CORE_GRADE) [expr {[llength $failures] ? "FAIL" : "PASS"}]]
 close $report
 
 if {[llength $failures]} {

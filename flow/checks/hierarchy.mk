@@ -35,16 +35,20 @@ export FLAT_CLOCK_GATE_EXCEPT ?= *.stage1* *.stage2* *.line_disable_q* *.port_di
   u_port*/u_fifo.write_count* u_port*/u_fifo.write_gray* u_port*/u_fifo.write_select* \
   u_port*/u_fifo.read_count* u_port*/u_fifo.read_gray*
 
-# $(call flat_session,NAME,SCRIPT,MODE,CORNER,SDC,REPORT): one corner and one
-# mode of the flat design in a session of its own
-flat_session = FLAT_MODE=$(strip $(3)) FLAT_CORNER=$(strip $(4)) FLAT_SDC=$(strip $(5)) \
-  FLAT_REPORT=$(strip $(6)) $(call layout,$(strip $(1)),$(strip $(2)))
+# $(call flat_session,NAME,SCRIPT,MODE,CORNER,SDC,REPORT[,GRADE]): one corner
+# and one mode of the flat design in a session of its own, with core_clk at
+# GRADE MHz (the faster grade unless named)
+FLAT_GRADE ?= 1100
+flat_session = CORE_GRADE=$(or $(strip $(7)),$(FLAT_GRADE)) FLAT_MODE=$(strip $(3)) FLAT_CORNER=$(strip $(4)) \
+  FLAT_SDC=$(strip $(5)) FLAT_REPORT=$(strip $(6)) $(call layout,$(strip $(1)),$(strip $(2)))
 
 # flat_timing.txt joins the reports of every mode and corner. Each session
 # fails on a negative slack, an unclocked register or an input that it
 # cannot read.
 FLAT_TIMING_REPORT = $(FLAT_REPORT_DIR)/flat_timing.txt
-FLAT_TIMING_PARTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+# Both grades of core_clk are timed on the one layout.
+FLAT_GRADES ?= 1000 1100
+FLAT_TIMING_PARTS = $(foreach grade,$(FLAT_GRADES),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)_$(grade))))
 
 .PHONY: flat-timing flat-timing-bad clock-report clock-report-bad
 flat-timing flat-timing-bad clock-report clock-report-bad: LOG_DIR = $(FLAT_LOG_DIR)
@@ -53,10 +57,10 @@ flat-timing:
 	mkdir -p $(FLAT_REPORT_DIR) $(FLAT_LOG_DIR)
 	rm -f $(FLAT_TIMING_REPORT) $(foreach part,$(FLAT_TIMING_PARTS),$(FLAT_REPORT_DIR)/flat_timing_$(part).txt)
 	pids=""; \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	  ( $(call flat_session,flat_timing_$(mode)_$(corner),flow/checks/flat_timing.tcl,$(mode),$(corner),\
-	    constraints/$(FLAT_TOP_DESIGN).$(mode).sdc,$(FLAT_REPORT_DIR)/flat_timing_$(mode)_$(corner).txt) ) & \
-	  pids="$$pids $$!";)) \
+	$(foreach grade,$(FLAT_GRADES),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  ( $(call flat_session,flat_timing_$(mode)_$(corner)_$(grade),flow/checks/flat_timing.tcl,$(mode),$(corner),\
+	    constraints/$(FLAT_TOP_DESIGN).$(mode).sdc,$(FLAT_REPORT_DIR)/flat_timing_$(mode)_$(corner)_$(grade).txt,$(grade)) ) & \
+	  pids="$$pids $$!";))) \
 	status=0; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for part in $(FLAT_TIMING_PARTS); do \
@@ -65,10 +69,10 @@ flat-timing:
 	  echo; \
 	done > $(FLAT_TIMING_REPORT); \
 	echo "flat timing: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $(FLAT_TIMING_REPORT); \
-	grep -E '^(FAIL|[a-z]+ [a-z]+: )|no report|^flat timing' $(FLAT_TIMING_REPORT); \
+	grep -E '^(FAIL|[a-z]+ [a-z]+ at [0-9]+ MHz: )|no report|^flat timing' $(FLAT_TIMING_REPORT); \
 	exit $$status
 
-# The same check must fail on constraints that ask core_clk for 470 ps, on
+# The same check must fail on constraints that take 530 ps from core_clk, on
 # a gating margin of 500 ps at the inferred gates, and on a partition SPEF
 # that is not there.
 FLAT_BAD_DIR = $(FLAT_REPORT_DIR)/bad
@@ -79,7 +83,7 @@ flat-timing-bad:
 	! $(call flat_session,flat_timing_bad_period,flow/checks/flat_timing.tcl,func,ss,\
 	  tests/cases/flat_short_period.sdc,$(FLAT_BAD_DIR)/flat_short_period.txt)
 	grep -q '^FAIL core_clk setup: [0-9]* endpoints' $(FLAT_BAD_DIR)/flat_short_period.txt \
-	  || { echo "flat timing passed core_clk at 470 ps"; exit 1; }
+	  || { echo "flat timing passed core_clk 530 ps short"; exit 1; }
 	! $(call flat_session,flat_timing_bad_gating,flow/checks/flat_timing.tcl,func,ss,\
 	  tests/cases/flat_gating_margin.sdc,$(FLAT_BAD_DIR)/flat_gating_margin.txt)
 	grep -q '^FAIL inferred gates setup: [0-9]* of [0-9]* enables, WNS -' $(FLAT_BAD_DIR)/flat_gating_margin.txt \
@@ -127,3 +131,30 @@ clock-report-bad:
 	  $(FLAT_BAD_DIR)/clock_gated_storage.txt \
 	  || { echo "the clock report passed gated registers named as never gated"; exit 1; }
 	@echo "clock-report-bad: all three bad inputs failed as expected"
+
+# failing paths by class, of each level alone and flat, at one grade of
+# core_clk (a measure for the run records, not a check)
+PATH_GRADE ?= 1100
+PATH_DIR = $(FLAT_REPORT_DIR)/path_classes_$(PATH_GRADE)
+PATH_TOP_LIB_FILES = build/odm_port/views/odm_port_$(1).lib
+path_scope_env = $(if $(filter odm_port,$(1)),PATH_NETLIST=$(FLAT_PORT_NETLIST) PATH_SPEF=$(FLAT_PORT_SPEF) \
+    PATH_LIB_FILES="$(FLAT_$(call upper,$(2))_LIB_FILES)",\
+  $(if $(filter athenry_odm,$(1)),PATH_NETLIST=$(FLAT_TOP_NETLIST) PATH_SPEF=$(FLAT_TOP_SPEF) \
+    PATH_LIB_FILES="$(FLAT_$(call upper,$(2))_LIB_FILES) $(PATH_PORT_VIEW_DIR)/odm_port_$(2).lib",))
+upper = $(if $(filter ss,$(1)),SS,FF)
+PATH_PORT_VIEW_DIR ?= build/odm_port/views
+
+.PHONY: path-classes
+path-classes: LOG_DIR = $(FLAT_LOG_DIR)
+path-classes:
+	mkdir -p $(PATH_DIR) $(FLAT_LOG_DIR)
+	pids=""; \
+	$(foreach scope,odm_port athenry_odm flat,$(foreach mode,func shift,$(foreach corner,ss ff,\
+	  ( PATH_SCOPE=$(scope) $(call path_scope_env,$(scope),$(corner)) \
+	    $(call flat_session,path_classes_$(PATH_GRADE)_$(scope)_$(mode)_$(corner),flow/checks/path_classes.tcl,$(mode),$(corner),\
+	    constraints/$(if $(filter flat,$(scope)),$(FLAT_TOP_DESIGN),$(scope)).$(mode).sdc,$(PATH_DIR)/$(scope)_$(mode)_$(corner).txt,$(PATH_GRADE)) ) & \
+	  pids="$$pids $$!";))) \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(PATH_DIR)/*.txt; \
+	exit $$status

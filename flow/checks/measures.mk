@@ -98,7 +98,10 @@ floorplan-measures-bad:
 # inside its instance, and activity is written only within each window that
 # the testbench prints, so that stopped clocks count. Power is taken at the
 # typical corner with the extracted wires of both levels.
-POWER_DIR = $(MEASURE_TO)/athenry_odm/power
+# Each grade of core_clk runs the workload at its own period.
+POWER_GRADE ?= 1100
+POWER_PERIOD_NS = $(if $(filter 1000,$(POWER_GRADE)),1.0,0.909)
+POWER_DIR = $(MEASURE_TO)/athenry_odm/power_$(POWER_GRADE)
 POWER_TOP_NETLIST ?= $(MEASURE_FROM)/athenry_odm/final.v
 POWER_PARTITION_NETLIST ?= $(MEASURE_FROM)/odm_port/final.v
 POWER_TOP_SPEF ?= $(MEASURE_FROM)/athenry_odm/views/athenry_odm.spef
@@ -114,7 +117,7 @@ POWER_NETLISTS = $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST)
 POWER_SDC = constraints/athenry_odm.func.sdc
 POWER_WINDOWS = $(POWER_DIR)/windows.txt
 POWER_OUT = $(POWER_DIR)
-POWER_REPORT = $(MEASURE_TO)/athenry_odm/reports/power_windows.txt
+POWER_REPORT = $(MEASURE_TO)/athenry_odm/reports/power_windows_$(POWER_GRADE).txt
 
 # one session for each window, then the verdict; $(1) names the logs
 power_steps = rm -f $(POWER_REPORT); \
@@ -124,23 +127,36 @@ power_steps = rm -f $(POWER_REPORT); \
 	  POWER_TOP_SPEF=$(POWER_TOP_SPEF) POWER_PARTITION_SPEF=$(POWER_PARTITION_SPEF) \
 	  POWER_LIBS="$(POWER_LIBS)" PARTITION_MASTER=$(PARTITION_MASTER) POWER_SCOPE=$(POWER_SCOPE) \
 	  POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) POWER_MIN_EXTRACTED=$(POWER_MIN_EXTRACTED) \
-	  IDLE_LIMIT=$(IDLE_POWER_LIMIT) \
+	  IDLE_LIMIT=$(IDLE_POWER_LIMIT) CORE_GRADE=$(POWER_GRADE) \
 	  $(call layout,$(1)_$$step,flow/checks/power_windows.tcl); \
 	done
 
-.PHONY: power-activity power-windows power-windows-bad
-power-activity power-windows: LOG_DIR = $(MEASURE_LOGS)
+.PHONY: power-activity power-windows power-windows-grade power-windows-bad
+power-activity power-windows-grade: LOG_DIR = $(MEASURE_LOGS)
 
 power-activity:
 	mkdir -p $(LOG_DIR) $(POWER_DIR)
 	$(PYTHON) tb/power/activity.py --netlists $(POWER_NETLISTS) --libs $(TYPICAL_LIB_FILES) \
 	  --models $(POWER_MODELS) --bench $(POWER_BENCH) --bench-top $(POWER_BENCH_TOP) \
-	  --plusargs +test=workload --windows full idle --build $(POWER_DIR) \
-	  | tee $(LOG_DIR)/power_activity.log
+	  --plusargs +test=workload +period_ns=$(POWER_PERIOD_NS) --windows full idle --build $(POWER_DIR) \
+	  | tee $(LOG_DIR)/power_activity_$(POWER_GRADE).log
 
-power-windows: power-activity
-	$(call power_steps,power_windows)
+power-windows-grade: power-activity
+	$(call power_steps,power_windows_$(POWER_GRADE))
 	grep -E '^(full load|PASS|FAIL)' $(POWER_REPORT)
+
+# both grades side by side, each with a bench of its own
+power-windows:
+	mkdir -p $(MEASURE_LOGS)
+	pids=""; \
+	for grade in 1000 1100; do \
+	  $(MAKE) --no-print-directory power-windows-grade POWER_GRADE=$$grade > $(MEASURE_LOGS)/power_windows_$$grade.out 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(MEASURE_LOGS)/power_windows_1000.out $(MEASURE_LOGS)/power_windows_1100.out; \
+	exit $$status
 
 # the same steps must fail on a small design of two blocks whose idle
 # window has the full-load activity, on the same design whose idle activity

@@ -84,8 +84,8 @@ if {$step eq "verdict"} {
         set ratio [expr {100.0 * $idle / $full}]
     }
     set limit $::env(IDLE_LIMIT)
-    puts $report [format "full load %.4f mW, idle %.4f mW, idle %.2f%% of full load, at most %g%%" \
-                      $full $idle $ratio $limit]
+    puts $report [format "full load %.4f mW, idle %.4f mW, idle %.2f%% of full load, at most %g%%, core_clk at %s MHz" \
+                      $full $idle $ratio $limit $::env(CORE_GRADE)]
     if {$ratio > $limit} {
         lappend failures [format "idle %.4f mW is %.2f%% of full load %.4f mW, over %g%%" $idle $ratio $full $limit]
     }
@@ -94,8 +94,8 @@ if {$step eq "verdict"} {
         puts "FAIL power-windows $design: $text"
     }
     if {[llength $failures] == 0} {
-        puts $report [format "PASS power-windows %s: idle %.2f%% of full load" $design $ratio]
-        puts [format "PASS power-windows %s: idle %.2f%% of full load" $design $ratio]
+        puts $report [format "PASS power-windows %s at %s MHz: idle %.2f%% of full load" $design $::env(CORE_GRADE) $ratio]
+        puts [format "PASS power-windows %s at %s MHz: idle %.2f%% of full load" $design $::env(CORE_GRADE) $ratio]
     }
     close $report
     exit [expr {[llength $failures] ? 1 : 0}]
