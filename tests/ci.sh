@@ -40,8 +40,12 @@ step power-windows-bad make power-windows-bad
 step cell-mix-bad make cell-mix-bad
 step floorplan-measures-bad make floorplan-measures-bad
 step top-synthesis make LEVEL=athenry_odm synth
-step early-odm_port signoff run signoff/odm_port.toml --early build/odm_port/placed.def --out build/signoff/odm_port.early
-step early-athenry_odm signoff run signoff/athenry_odm.toml --early build/athenry_odm/synth.v --out build/signoff/athenry_odm.early
+for grade in "" _1100; do
+  step early-odm_port$grade signoff run signoff/odm_port$grade.toml --early build/odm_port/placed.def \
+    --out build/signoff/odm_port$grade.early
+  step early-athenry_odm$grade signoff run signoff/athenry_odm$grade.toml --early build/athenry_odm/synth.v \
+    --out build/signoff/athenry_odm$grade.early
+done
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

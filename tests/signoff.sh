@@ -21,23 +21,71 @@ step() {
   echo "=== $name: $((SECONDS - start)) s"
 }
 
+# a step that ran in the background: name, process, start time, log
+joined() {
+  local name=$1
+  echo "=== $name"
+  if wait "$2"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+  cat "$4"
+  echo "=== $name: $((SECONDS - $3)) s"
+}
+
+# The release configuration and the 1.1 GHz grade's judge the same layout,
+# side by side on a pinned number of cores each.
+both_grades() {
+  local level=$1
+  local cores=$2
+  local pids=()
+  local status=0
+  for name in "$level" "${level}_1100"; do
+    signoff run "signoff/$name.toml" --out "build/signoff/$name" --record -j "$cores" > "build/signoff_$name.log" 2>&1 &
+    pids+=($!)
+  done
+  for pid in "${pids[@]}"; do
+    wait "$pid" || status=1
+  done
+  cat "build/signoff_$level.log" "build/signoff_${level}_1100.log"
+  return $status
+}
+
 step backend-odm_port make LEVEL=odm_port backend
-step signoff-odm_port signoff run signoff/odm_port.toml --out build/signoff/odm_port --record
+
+# The partition's sign-off runs on four cores a grade while the top is laid
+# out on six.
+both_grades odm_port 4 > build/signoff_odm_port_both.log 2>&1 &
+partition_pid=$!
+partition_start=$SECONDS
+
 step top-placement make top
 step feed-points make LEVEL=athenry_odm feed-points-check
 step xprop make xprop-test
-
 step backend-athenry_odm make LEVEL=athenry_odm backend
-step signoff-athenry_odm signoff run signoff/athenry_odm.toml --out build/signoff/athenry_odm --record
+
+joined signoff-odm_port $partition_pid $partition_start build/signoff_odm_port_both.log
+
+step signoff-athenry_odm both_grades athenry_odm 7
 
 step scan make scan-test SCAN_STAGE=final
 step flat-timing make flat-timing
+
+# The power windows build a gate-level bench for each grade, on four cores
+# each, beside the checks that follow.
+make power-windows > build/power_windows.log 2>&1 &
+power_pid=$!
+power_start=$SECONDS
+
 step flat-timing-bad make flat-timing-bad
 step clock-report make clock-report
 step clock-report-bad make clock-report-bad
-step power-windows make power-windows
 step cell-mix make cell-mix
 step floorplan-measures make floorplan-measures
+
+joined power-windows $power_pid $power_start build/power_windows.log
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
