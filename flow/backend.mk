@@ -95,7 +95,9 @@ runs/athenry_odm_routed.png: build/athenry_odm/final.def flow/picture.tcl | $(LO
 # corner, netlist, SPEF, a standalone SDC for each mode, and the per-region
 # clock report and power windows of the whole block
 HANDOFF_DIR = $(BUILD_DIR)/handoff
-HANDOFF_REPORTS = build/athenry_odm/reports/clock_report.txt build/athenry_odm/reports/power_windows.txt
+HANDOFF_REPORTS = build/athenry_odm/reports/clock_report.txt \
+  build/athenry_odm/reports/power_windows_1000.txt build/athenry_odm/reports/power_windows_1100.txt
+HANDOFF_GRADES = 1000 1100
 
 .PHONY: handoff
 handoff: $(BUILD_DIR)/views.txt $(VIEW_DIR)/$(DESIGN_NAME).spef
@@ -103,16 +105,19 @@ handoff: $(BUILD_DIR)/views.txt $(VIEW_DIR)/$(DESIGN_NAME).spef
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(VIEW_DIR)/$(DESIGN_NAME).lef \
 	  $(VIEW_DIR)/$(DESIGN_NAME)_ss.lib $(VIEW_DIR)/$(DESIGN_NAME)_tt.lib $(VIEW_DIR)/$(DESIGN_NAME)_ff.lib \
 	  $(VIEW_DIR)/$(DESIGN_NAME).spef $(HANDOFF_REPORTS) $(HANDOFF_DIR)/
-	for mode in func shift; do \
-	  for role in write check; do \
-	    HANDOFF_ROLE=$$role HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME).$$mode.sdc \
-	    HANDOFF_SLACKS=$(REPORT_DIR)/handoff_$$mode STAGE_INPUT=$(BUILD_DIR)/final.odb \
-	      $(call layout,handoff_sdc_$${mode}_$$role,flow/handoff_sdc.tcl); \
+	for grade in $(HANDOFF_GRADES); do \
+	  for mode in func shift; do \
+	    name=$$mode.$$grade; \
+	    for role in write check; do \
+	      CORE_GRADE=$$grade HANDOFF_ROLE=$$role HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME).$$name.sdc \
+	      HANDOFF_SLACKS=$(REPORT_DIR)/handoff_$$name STAGE_INPUT=$(BUILD_DIR)/final.odb \
+	        $(call layout,handoff_sdc_$${mode}_$${grade}_$$role,flow/handoff_sdc.tcl); \
+	    done; \
+	    cmp $(REPORT_DIR)/handoff_$$name.project.txt $(REPORT_DIR)/handoff_$$name.handoff.txt \
+	      || { echo "handoff: the $$name SDC times the ports otherwise than the project's"; exit 1; }; \
+	    if grep -n 'signoff\|^ *source' $(HANDOFF_DIR)/$(DESIGN_NAME).$$name.sdc; then \
+	      echo "handoff: the $$name SDC reads another file"; exit 1; fi; \
 	  done; \
-	  cmp $(REPORT_DIR)/handoff_$$mode.project.txt $(REPORT_DIR)/handoff_$$mode.handoff.txt \
-	    || { echo "handoff: the $$mode SDC times the ports otherwise than the project's"; exit 1; }; \
-	  if grep -n 'signoff\|^ *source' $(HANDOFF_DIR)/$(DESIGN_NAME).$$mode.sdc; then \
-	    echo "handoff: the $$mode SDC reads another file"; exit 1; fi; \
 	done
 	cd $(HANDOFF_DIR) && sha256sum * > ../handoff.sha256 && mv ../handoff.sha256 .
 	ls $(HANDOFF_DIR)

@@ -45,6 +45,15 @@ if {$::env(HANDOFF_ROLE) eq "write"} {
                            [mean_clock_arrival $clock ss] [mean_clock_arrival $clock ff] $pin]
     }
 
+    # each port's client reference pin, where the constraints choose one
+    set client_pins {}
+    if {[llength [info procs client_arrival]]} {
+        foreach line $::lines {
+            set words [client_arrival core_clk $line]
+            lappend client_pins $line [get_full_name [dict get $words -reference_pin]]
+        }
+    }
+
     # the base constraints without the sign-off tool's procedures
     set stream [open constraints/$design.sdc]
     set base [read $stream]
@@ -66,9 +75,10 @@ if {$::env(HANDOFF_ROLE) eq "write"} {
     }
 
     set stream [open $output w]
-    puts $stream "# $design, $mode mode, written by flow/handoff_sdc.tcl from $::env(STAGE_INPUT)"
+    puts $stream "# $design, $mode mode, core_clk at $::env(CORE_GRADE) MHz, written by flow/handoff_sdc.tcl from $::env(STAGE_INPUT)"
     puts $stream "set sdc_mode $mode"
     puts $stream "set sdc_views 0"
+    puts $stream "set CORE_GRADE $::env(CORE_GRADE)"
     puts $stream ""
     puts $stream "# Port budgets count from the mean clock arrival at the port registers of"
     puts $stream "# this layout. Each clock's reference pin is the register clock pin nearest"
@@ -82,6 +92,15 @@ if {$::env(HANDOFF_ROLE) eq "write"} {
     puts $stream "proc at_mean_arrival {clock} {"
     puts $stream "    list -clock \$clock -reference_pin \[get_pins \[dict get \$::mean_arrival_pins \$clock\]\]"
     puts $stream "}"
+    if {[llength $client_pins]} {
+        puts $stream ""
+        puts $stream "# Each port's client budgets count from its own client output register:"
+        puts $stream "set client_arrival_pins {"
+        foreach {line pin} $client_pins {
+            puts $stream "    $line {$pin}"
+        }
+        puts $stream "}"
+    }
     puts $stream ""
     puts $stream [string trimright [join $kept \n]]
     puts $stream ""
