@@ -133,6 +133,58 @@ foreach {title groups} [list added $added resized $resized removed $removed] {
 }
 close $changes
 
+# edge buffers
+# The repair buffers nets into or over hardened blocks for the router's own
+# edge rule (the load_slew cells), which no sign-off limit asks for. Each
+# costs its delay on the paths through it, so every such path must still
+# meet setup at the period that the layout is built for.
+set edge_names {}
+dict for {master names} $added {
+    foreach name $names {
+        if {[string match load_slew* $name]} {
+            lappend edge_names $name
+        }
+    }
+}
+set edge_delays {}
+set edge_worst {}
+set edge_failing {}
+foreach name $edge_names {
+    set input [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set delay 0.0
+    foreach edge {rise fall} {
+        set late [get_property $output arrival_max_$edge]
+        set early [get_property $input arrival_max_$edge]
+        if {[string is double -strict $late] && [string is double -strict $early] && abs($late) < 1e6 && abs($early) < 1e6} {
+            set delay [expr {max($delay, $late - $early)}]
+        }
+    }
+    set slack [get_property $output slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        continue
+    }
+    lappend edge_delays $delay
+    if {$edge_worst eq "" || $slack < $edge_worst} {
+        set edge_worst $slack
+    }
+    if {$slack < 0} {
+        lappend edge_failing $name
+    }
+}
+set edges [open $::env(REPORT_DIR)/eco_edge_buffers.txt w]
+if {[llength $edge_delays]} {
+    puts $edges [format "edge buffers %d, %d timed, delay mean %.1f ps, largest %.1f ps, worst setup slack through one %.1f ps, %d on failing paths" \
+                     [llength $edge_names] [llength $edge_delays] [expr {[tcl::mathop::+ {*}$edge_delays] / [llength $edge_delays]}] \
+                     [tcl::mathfunc::max {*}$edge_delays] $edge_worst [llength $edge_failing]]
+} else {
+    puts $edges "edge buffers [llength $edge_names], none timed"
+}
+close $edges
+if {[llength $edge_failing]} {
+    error "eco: [llength $edge_failing] edge buffers sit on paths that miss setup, such as [lindex $edge_failing 0]"
+}
+
 # every changed cell by name
 set cells [open $::env(REPORT_DIR)/eco_cells.txt w]
 foreach {title groups} [list added $added resized $resized removed $removed] {
