@@ -6,9 +6,10 @@ proc align_tracks_to_rows {} {
 }
 
 # Repair at every loaded corner on extracted wires. Each round routes only
-# the nets that it touched, extracts again and is taken back if it lost.
-proc repair_on_extracted_wires {hold_margin extraction} {
-    repair_routed_timing -hold_margin $hold_margin -extract_args $extraction
+# the nets that it touched, extracts again and is taken back if it lost, and
+# none may leave setup below the margin.
+proc repair_on_extracted_wires {hold_margin setup_margin extraction} {
+    repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin -extract_args $extraction
 }
 
 # opens and dangling wires that the router left
