@@ -104,21 +104,17 @@ foreach line $lines {
 proc clock_middle {pin} {
     expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
 }
-proc client_arrival {clock line} {
+proc client_arrival {words line} {
     # a hand-off file names the pins that the layout gave
     if {[info exists ::client_arrival_pins]} {
-        return [list -clock $clock -reference_pin [get_pins [dict get $::client_arrival_pins $line]]]
+        return [list -clock [dict get $words -clock] -reference_pin [get_pins [dict get $::client_arrival_pins $line]]]
     }
-    set words [at_mean_arrival $clock]
     if {![dict exists $words -reference_pin]} {
         return $words
     }
     set target [clock_middle [dict get $words -reference_pin]]
     set best ""
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        if {![string match "u_path$line.u_client_out.*" [get_full_name [get_property $pin instance]]]} {
-            continue
-        }
+    foreach pin [get_pins -quiet "u_path$line.u_client_out.*/CLK"] {
         set gap [expr {abs([clock_middle $pin] - $target)}]
         if {$best eq "" || $gap < $best_gap} {
             set best $pin
@@ -126,12 +122,12 @@ proc client_arrival {clock line} {
         }
     }
     if {$best eq ""} {
-        error "port $line has no client output register on $clock"
+        error "port $line has no client output register"
     }
-    list -clock $clock -reference_pin $best
+    list -clock [dict get $words -clock] -reference_pin $best
 }
 foreach line $lines {
-    set client_reference [client_arrival core_clk $line]
+    set client_reference [client_arrival $core_arrival $line]
     set client_outputs [get_ports [list cli_valid$line cli_data$line\[*\] cli_tag$line\[*\] cli_empty$line]]
     set_output_delay {*}$client_reference -max 400 $client_outputs
     set_output_delay {*}$client_reference -min 0 $client_outputs

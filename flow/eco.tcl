@@ -48,7 +48,7 @@ report_corners eco_before
 lassign [layout_state] cells_before wires_before
 
 # repair
-repair_on_extracted_wires $::env(HOLD_MARGIN) $extraction
+repair_on_extracted_wires $::env(HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $extraction
 lassign [layout_state] cells_after wires_after
 
 # antennas

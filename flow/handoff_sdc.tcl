@@ -48,8 +48,9 @@ if {$::env(HANDOFF_ROLE) eq "write"} {
     # each port's client reference pin, where the constraints choose one
     set client_pins {}
     if {[llength [info procs client_arrival]]} {
+        set core_words [at_mean_arrival core_clk]
         foreach line $::lines {
-            set words [client_arrival core_clk $line]
+            set words [client_arrival $core_words $line]
             lappend client_pins $line [get_full_name [dict get $words -reference_pin]]
         }
     }

@@ -182,6 +182,11 @@ export ROUTING_ADJUSTMENT = 0.25
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export ROUTE_WNS_TARGETS = core_clk 0 rx_clk0 0 rx_clk1 0 rx_clk2 0 rx_clk3 0
+# The ECO stage's buffers on nets into or over the partitions, for the
+# router's edge rule, cost 55 ps each on average at SS. With no margin they
+# took the worst path from +103.3 ps to +0.7 ps, so no round may leave less
+# than 15 ps.
+export ECO_SETUP_MARGIN = 15
 
 # finishing
 # The partitions' GDS joins the kit's cells. The SRAM macros have no layout.

@@ -36,6 +36,10 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
+
+# setup repair, threshold swaps first, then sizing, then every move
+repair_timing -setup -sequence vt_swap
+repair_timing -setup -sequence {vt_swap size}
 repair_timing -setup
 detailed_placement
 check_placement

@@ -108,6 +108,8 @@ export ROUTING_ADJUSTMENT = 0.25
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export ROUTE_WNS_TARGETS = core_clk 0 rx_clk 0
+# no block lies inside the partition, so its ECO adds no edge buffers
+export ECO_SETUP_MARGIN = 0
 
 # finishing
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
