@@ -267,12 +267,13 @@ foreach entry $::env(SCAN_CHAINS) {
 }
 
 # A synchronizer's first stage is followed by its own second stage, so that
-# its output reaches no other flop and no chain ends on it.
+# its output reaches no other flop and no chain ends on it. The database
+# keeps a bus bit's brackets escaped (stage1\[0\]) in the name.
 set second_of {}
 dict for {index order} $chains {
     foreach inst $order {
         set name [$inst getName]
-        if {[regexp "\\.${first_stage}(\\\[|\\\$)" $name]} {
+        if {[regexp "\\.${first_stage}(\\\\?\\\[|\\\$)" $name]} {
             set partner [$block findInst [string map [list .$first_stage .$second_stage] $name]]
             if {$partner eq "NULL"} {
                 error "scan: no second stage for $name"
