@@ -9,8 +9,14 @@ export FLAT_TOP_DESIGN = athenry_odm
 export FLAT_PORT_DESIGN = odm_port
 export FLAT_TOP_NETLIST ?= build/athenry_odm/final.v
 export FLAT_PORT_NETLIST ?= build/odm_port/final.v
-export FLAT_TOP_SPEF ?= build/athenry_odm/views/athenry_odm.spef
-export FLAT_PORT_SPEF ?= build/odm_port/views/odm_port.spef
+# Parasitics are those that the sign-off command extracted from each level's
+# final layout, one file a corner. The flow's own extraction for the views
+# gives long nets about 10% more capacitance than sign-off's, which put six
+# register-map paths of the top 16 ps short flat at 1.1 GHz where sign-off
+# timed the same paths of the top with 30 ps to spare.
+FLAT_TOP_PARASITICS ?= build/signoff/athenry_odm/parasitics
+FLAT_PORT_PARASITICS ?= build/signoff/odm_port/parasitics
+flat_spef = $(1)/$(if $(filter ff,$(2)),FF,SS).spef
 export FLAT_SS_LIB_FILES = $(SLOW_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib
 export FLAT_FF_LIB_FILES = $(FAST_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib
 FLAT_MODES ?= func shift
@@ -35,11 +41,14 @@ export FLAT_CLOCK_GATE_EXCEPT ?= *.stage1* *.stage2* *.line_disable_q* *.port_di
   u_port*/u_fifo.write_count* u_port*/u_fifo.write_gray* u_port*/u_fifo.write_select* \
   u_port*/u_fifo.read_count* u_port*/u_fifo.read_gray*
 
-# $(call flat_session,NAME,SCRIPT,MODE,CORNER,SDC,REPORT[,GRADE]): one corner
-# and one mode of the flat design in a session of its own, with core_clk at
-# GRADE MHz (the faster grade unless named)
+# $(call flat_session,NAME,SCRIPT,MODE,CORNER,SDC,REPORT[,GRADE[,PARASITICS]]):
+# one corner and one mode of the flat design in a session of its own, with
+# core_clk at GRADE MHz (the faster grade unless named) and the partition's
+# parasitics from the folder PARASITICS if named
 FLAT_GRADE ?= 1100
 flat_session = CORE_GRADE=$(or $(strip $(7)),$(FLAT_GRADE)) FLAT_MODE=$(strip $(3)) FLAT_CORNER=$(strip $(4)) \
+  FLAT_TOP_SPEF=$(call flat_spef,$(FLAT_TOP_PARASITICS),$(strip $(4))) \
+  FLAT_PORT_SPEF=$(call flat_spef,$(or $(strip $(8)),$(FLAT_PORT_PARASITICS)),$(strip $(4))) \
   FLAT_SDC=$(strip $(5)) FLAT_REPORT=$(strip $(6)) $(call layout,$(strip $(1)),$(strip $(2)))
 
 # flat_timing.txt joins the reports of every mode and corner. Each session
@@ -88,10 +97,9 @@ flat-timing-bad:
 	  tests/cases/flat_gating_margin.sdc,$(FLAT_BAD_DIR)/flat_gating_margin.txt)
 	grep -q '^FAIL inferred gates setup: [0-9]* of [0-9]* enables, WNS -' $(FLAT_BAD_DIR)/flat_gating_margin.txt \
 	  || { echo "flat timing passed the inferred gates with a gating margin of 500 ps"; exit 1; }
-	! FLAT_PORT_SPEF=$(FLAT_BAD_DIR)/missing.spef \
-	  $(call flat_session,flat_timing_bad_spef,flow/checks/flat_timing.tcl,func,ss,\
-	  constraints/$(FLAT_TOP_DESIGN).func.sdc,$(FLAT_BAD_DIR)/flat_missing_spef.txt)
-	grep -q 'FLAT_PORT_SPEF: cannot read $(FLAT_BAD_DIR)/missing.spef' $(FLAT_LOG_DIR)/flat_timing_bad_spef.log \
+	! $(call flat_session,flat_timing_bad_spef,flow/checks/flat_timing.tcl,func,ss,\
+	  constraints/$(FLAT_TOP_DESIGN).func.sdc,$(FLAT_BAD_DIR)/flat_missing_spef.txt,,$(FLAT_BAD_DIR)/missing)
+	grep -q 'FLAT_PORT_SPEF: cannot read $(FLAT_BAD_DIR)/missing/SS.spef' $(FLAT_LOG_DIR)/flat_timing_bad_spef.log \
 	  || { echo "flat timing did not stop on a missing SPEF"; exit 1; }
 	@echo "flat-timing-bad: all three bad inputs failed as expected"
 
@@ -137,9 +145,9 @@ clock-report-bad:
 PATH_GRADE ?= 1100
 PATH_DIR = $(FLAT_REPORT_DIR)/path_classes_$(PATH_GRADE)
 PATH_TOP_LIB_FILES = build/odm_port/views/odm_port_$(1).lib
-path_scope_env = $(if $(filter odm_port,$(1)),PATH_NETLIST=$(FLAT_PORT_NETLIST) PATH_SPEF=$(FLAT_PORT_SPEF) \
+path_scope_env = $(if $(filter odm_port,$(1)),PATH_NETLIST=$(FLAT_PORT_NETLIST) PATH_SPEF=$(call flat_spef,$(FLAT_PORT_PARASITICS),$(2)) \
     PATH_LIB_FILES="$(FLAT_$(call upper,$(2))_LIB_FILES)",\
-  $(if $(filter athenry_odm,$(1)),PATH_NETLIST=$(FLAT_TOP_NETLIST) PATH_SPEF=$(FLAT_TOP_SPEF) \
+  $(if $(filter athenry_odm,$(1)),PATH_NETLIST=$(FLAT_TOP_NETLIST) PATH_SPEF=$(call flat_spef,$(FLAT_TOP_PARASITICS),$(2)) \
     PATH_LIB_FILES="$(FLAT_$(call upper,$(2))_LIB_FILES) $(PATH_PORT_VIEW_DIR)/odm_port_$(2).lib",))
 upper = $(if $(filter ss,$(1)),SS,FF)
 PATH_PORT_VIEW_DIR ?= build/odm_port/views
