@@ -42,6 +42,7 @@ both_grades() {
   local cores=$2
   local pids=()
   local status=0
+  local name
   for name in "$level" "${level}_1100"; do
     signoff run "signoff/$name.toml" --out "build/signoff/$name" --record -j "$cores" > "build/signoff_$name.log" 2>&1 &
     pids+=($!)
