@@ -208,6 +208,62 @@ functional fault was found, since equivalence holds each netlist to the RTL.
      - clock-gating checks at SS and FF in both modes in flat timing
        (run R15); no bank needed the ungated list
 
+Release 1.2
+-----------
+
+Release 1.2 signs off one layout at two speed grades of ``core_clk``,
+1.0 GHz and 1.1 GHz, on the same RTL. Its plan was read against the
+requirements and the release 1.1 run records, and its budgets were
+recomputed at 0.909 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``cli_readyN`` reaches the client output's fill, pop and output
+       enables through logic. All four ports' client budgets counted from one
+       reference register in port 1's client output, which shares only the
+       root with a capture register behind port 0's gate. Release 1.0's worst
+       top path met by +11.5 ps at 1.0 GHz with 52.6 ps lost between the
+       reference's late arrival and the capture's early one, and would miss
+       by about 80 ps at 0.909 ns.
+     - high
+     - Each port's client budgets count from one of its own client output
+       registers, on its ``buffer`` branch. The timer credits no common
+       clock path between a ``-reference_pin`` launch and its capture
+       register, so that change alone moved the worst ready path of release
+       1.1's layout at 0.909 ns only from -27.7 to -26.6 ps. The layout
+       built for 0.909 ns closes the ready paths by synthesis, placement and
+       sizing, so no RTL change was made.
+     - timing of release 1.1's layout at 0.909 ns (run R17), ready paths at
+       SS and FF in both grades' sign-off (run R20)
+   * - D2
+     - A positive minimum input delay on the ``conf_`` inputs, taken from the
+       top's flop and wire, would drop hold padding that flat timing then
+       misses, and exceeds the 0 ps minimum of the release configuration.
+     - medium
+     - Minimum input delays stay 0 ps. The partition's share of each path
+       across its pins is fixed in ps, 300 ps for ``conf_*`` and
+       ``core_reset`` and 150 ps for the outputs, and the top's side takes
+       the shorter period.
+     - ``conf_`` setup at SS and hold at FF in both grades' sign-off of the
+       partition, flat hold at FF (run R20)
+   * - D3
+     - The gate enable budget counted the gate's latest clock arrival. The
+       bound is the earliest, 909 - 595 = 314 ps before setup and
+       uncertainty (284 ps after), and 405 ps at 1.0 GHz, not 555 ps.
+     - low
+     - The specification states the bound from the earliest gate arrival.
+       No path changes, since each enable flop drives its gate directly.
+     - regional gate enable setup at SS in both grades' flat timing
+       (run R20)
+
 Known weaknesses
 ----------------
 
@@ -225,20 +281,24 @@ These cases were found by reasoning or by the testbench and are not fixed.
 - Two mutants of the partition and three of the top survive the testbench
   (run M2). None changes a port's behaviour in a way that the specification
   decides, and each is listed there with its reason.
-- The partition's setup margin is +0.8 ps at SS (run R15), on its
-  ``conf_`` inputs. Their budget leaves the partition 150 ps of the period,
-  and the hold buffers that the minimum input delay of 0 ps calls for at FF
-  cost about twice their delay at SS, so setup and hold share a window of
-  about 9 ps there. The partition keeps 8 ps of hold at FF for it.
 - The top's free ``rx_clk`` registers are moved on their tree by removing
   whole buffer levels of 15 to 34 ps, so they land up to 18 ps after the
   partition's least line-side insertion (``rx_clk0`` in run R15). The top
   keeps 10 ps of hold at FF, and flat hold at FF is +13.7 ps on ``rx_clk``.
-- The ECO stage at the top puts in about 2,000 buffers on nets into or over
-  the partitions, for the router's own rule on edges that switching
-  neighbours in a hardened block may slow, which no sign-off limit asks
-  for. The route and ECO sessions count the same pins on the same database
-  (run R15's record), and the buffers cost the top setup margin.
+- The ECO stage at the top puts in about 1,300 to 1,700 buffers on nets
+  into or over the partitions, for the router's own rule on edges that
+  switching neighbours in a hardened block may slow, which no sign-off limit
+  asks for. They cost about 56 ps each at SS on the paths through them, and
+  the stage keeps 15 ps of setup against them (runs R18 and R20).
+- Readings of the top's register-map paths at 1.1 GHz disagree. The ECO
+  stage read them at +16.4 ps or more on its own extraction. The layout
+  tool's timer reads ``u_registers.g_port[3].group_count[3][3]`` at -2.2 ps
+  on sign-off's parasitics and at -16.2 ps on the views SPEF, whose long
+  nets carry about 10% more capacitance. OpenSTA reads the same path of the
+  top alone at +54.5 ps on sign-off's parasitics, and sign-off passed the
+  top with +30.3 ps. The path runs through a chain of full adders behind two
+  edge buffers. The flat check runs in the layout tool and fails on it at
+  1.1 GHz (runs R20 and R21).
 - Inferred gates' subtrees measure 17 to 92 ps, and synthesis times the
   enables against an estimate of the tree behind each gate rather than a
   stated margin, since a clock-gating setup margin reaches no integrated

@@ -9,6 +9,55 @@ behaviour are specified in the interface page. These notes describe release
 1.1, and every figure below is from run R15 at commit ``2f3b846`` unless it
 names another run or release.
 
+Release 1.2, not yet signed off
+-------------------------------
+
+Release 1.2 is one layout of the same RTL, built for ``core_clk`` at 1.1 GHz
+and judged at both 1.0 GHz and 1.1 GHz (runs R17 to R21). It passes the
+sign-off command in all four configurations, but the project's flat timing
+at 1.1 GHz still misses on six register-map paths of the top, so release
+1.1 stays the hand-off. Once it is signed off, a chip may run the block's
+core clock at either frequency, or anywhere between them, and integration
+will see the changes below; figures are from run R20. ``rx_clkN``,
+``reg_clk`` and the shift mode are unchanged.
+
+Clocks
+   ``core_clk`` may run at up to 1.1 GHz (0.909 ns), with the same 30 ps of
+   setup uncertainty. The hand-off SDC comes in one file for each grade and
+   mode (``NAME.func.1000.sdc``, ``NAME.func.1100.sdc`` and so on), which
+   differ in the core period and in the figures that follow it: the
+   crossing bound, 200 ps less than the period, and the scan budgets of the
+   functional mode.
+
+Port budgets
+   The client ports of each port now count their 400 ps budgets from one of
+   that port's own client output registers, in place of one register for
+   all four ports. Each is the register whose clock arrives nearest the
+   register nearest the mean, so the budgets seen at the pins stay where
+   they were. The hand-off SDC names these four registers.
+
+Partition budgets
+   A partition's ``conf_*`` and ``core_reset`` inputs keep 300 ps of each
+   path for the partition, in place of 150 ps, and its outputs 150 ps. This
+   concerns only those who time a partition alone. Its Liberty views are
+   timed from its layout as before.
+
+Outline and pins
+   The outline was derived again from the synthesis for 1.1 GHz. A
+   partition is 86.940 x 86.940 um (86.670 x 86.670 um in release 1.1)
+   and the top 391.500 x 155.250 um (391.230 x 154.980 um). Every pin keeps
+   its edge, layer and width, and the pins moved along their edges.
+
+Views
+   The Liberty views hold the timing of the release 1.2 layout, and serve
+   both grades. The views of release 1.1 must not be used with release 1.2.
+
+Power
+   Standard-cell power at TT is 80.71 mW at full load and 5.70 mW idle at
+   1.0 GHz, and 85.63 mW and 6.21 mW at 1.1 GHz (estimates), against
+   80.05 mW and 5.55 mW in release 1.1. The feed points follow the new
+   die, 257 on the VDD straps and 252 on the VSS straps.
+
 Changes in release 1.1
 ----------------------
 

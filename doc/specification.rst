@@ -392,7 +392,7 @@ Clocks
      - Source
      - Gated regions
    * - ``core_clk``
-     - 1.000 ns
+     - 1.000 ns, or 0.909 ns in the 1.1 GHz grade
      - core PLL, west edge
      - ``port0`` to ``port3``, ``buffer0`` to ``buffer3``
    * - ``rx_clk0`` to ``rx_clk3``
@@ -408,6 +408,14 @@ The six clocks are asynchronous to each other. In the shift mode every clock
 runs at 100 MHz, ``scan_en`` is 1 and every clock gate is open through its test
 enable.
 
+One layout serves two speed grades of ``core_clk``, 1.0 GHz and 1.1 GHz, and
+is built for the faster one. The constraints of each level and mode take the
+grade from one setting (``CORE_GRADE``, 1000 or 1100, in MHz), and every figure
+that follows from the core period follows it: the top's share of each
+boundary path, the crossing bound (the period less 200 ps) and the scan
+budgets of the functional mode. Uncertainties, port delays and the other
+clocks are the same in both grades.
+
 Line monitor
 ~~~~~~~~~~~~
 
@@ -419,8 +427,10 @@ Gate enables
 ~~~~~~~~~~~~
 
 Each enable comes from its own flop placed beside its gate. The flop launches
-near full insertion and the gate captures within 150 ps of the root, so that
-path has about 1000 - 595 + 150 = 555 ps before setup and uncertainty.
+at up to full insertion, 595 ps, and the gate's clock pin may be as early as
+the root, so the enable path is bounded by the gate's earliest arrival. It has
+1000 - 595 = 405 ps before the gate's setup and the uncertainty at 1.0 GHz,
+and 909 - 595 = 314 ps at 1.1 GHz, 284 ps after the uncertainty.
 
 Busy covers every valid bit of a region. In the partition it is the crossing
 FIFO, the pipeline, the word queue, ``word_valid`` and an unfinished line-down.
@@ -502,16 +512,46 @@ the northern band at matched delay, and each partition's ``core_clk`` pin is
 on its north edge. The top's flops and SRAM clock pins are balanced to the
 partitions' flops, with the SRAM clock pins hung on the register tree rather
 than a macro tree of their own. Port budgets count from the mean clock
-arrival at the port registers, so insertion delay does not reduce them.
+arrival at the port registers, so insertion delay does not reduce them. The
+client ports of each port count from one of that port's own client output
+registers, the one whose clock arrives nearest the register nearest the mean
+of ``core_clk``. It sits on the port's ``buffer`` branch with the registers
+that ``cli_readyN`` reaches.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
 Every signal between a partition and the top logic starts and ends on a flop
-placed within 150 ps of its pin. The partition's constraints therefore give
-its side 150 ps of each period after uncertainty and the outside the rest:
-1000 - 30 - 150 = 820 ps on ``core_clk`` and 1144.7 - 35 - 150 = 959.7 ps on
-``rx_clk``. The line inputs pass the top through an input buffer and the
+placed within 150 ps of its pin. The partition's share of each path after
+uncertainty is fixed in ps from what its side needs, and the outside gets the
+rest, so a faster grade shortens only the top's side, a flop and a channel of
+at most 12 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Partition's share
+     - Outside at 1.0 GHz
+     - Outside at 1.1 GHz
+   * - ``conf_*``, ``core_reset`` (inputs)
+     - 300 ps
+     - 670 ps
+     - 579 ps
+   * - ``word_*``, ``stat_*`` (outputs)
+     - 150 ps
+     - 820 ps
+     - 729 ps
+   * - ``rx_reset`` (input, ``rx_clk``)
+     - 150 ps
+     - 959.7 ps
+     - 959.7 ps
+
+The inputs get the larger share because their flops sit on early leaves of
+the partition's tree, about 25 ps before its mean arrival at SS, and their
+minimum input delay of 0 ps calls for hold buffers at FF that cost about twice
+their FF delay at SS. With 150 ps, setup and hold shared a window of about
+9 ps on these inputs (run R15). The minimum input delays stay 0 ps. The line inputs pass the top through an input buffer and the
 south strip only, which adds 35 ps to the 515 ps budget at the die's pins, so
 the partition sees 550 ps.
 
@@ -524,16 +564,17 @@ repair 2.5%) and 8% for the clock tree and hold cells, so that the placed
 partition is at 52%. Of the 8%, 4% is a tree without inferred gates
 (0.05 BUFx4 and 0.3 BUFx2 a flop) and 4% the inferred gates' subtrees, whose
 buffers and gates, sized up by the tree builder, took 3.8% of the scan-mapped
-cells in the first layout with them. The release 1.1 synthesis (18,390 cells
-with 151 inferred gates) has 3,272.2 um2 of scan-mapped cells and 36.5 um2 of
-taps, which gives a square core of 84.51 um and a die of 86.67 um
-(7,511.7 um2). Release 1.0, with an enable multiplexer in front of each held
-flop, had a core of 86.3 um and a die of 88.5 um. Line inputs and ``rx_clk``
+cells in the first layout with them. The synthesis for the 1.1 GHz grade
+(18,579 cells with 151 inferred gates) has 3,293.2 um2 of scan-mapped cells
+and 36.6 um2 of taps, which gives a square core of 84.78 um and a die of
+86.94 um (7,558.6 um2). Release 1.1, synthesized for 1.0 GHz, had a core of
+84.51 um and a die of 86.67 um, and release 1.0, with an enable multiplexer
+in front of each held flop, a core of 86.3 um and a die of 88.5 um. Line inputs and ``rx_clk``
 are on the south edge and ``core_clk``, ``word_``, ``conf_`` and ``stat_`` on
 the north edge, ``word_`` in the middle under its SRAM pair.
 
 The four partitions stand in a row along the south edge, ``u_port0`` at the
-west, on a pitch of 96.768 um, which leaves channels of 10.098 um. Blocks sit
+west, on a pitch of 96.768 um, which leaves channels of 9.828 um. Blocks sit
 on a grid of 1.728 um by 8.64 um, a common multiple of the site and every
 routing pitch up to M7, so that the partitions' pins lie on the top's
 tracks. A south strip of 6.5 um of top rows holds the line input buffers and
@@ -546,14 +587,14 @@ the macros for the word registers, and at least 6.48 um of rows over the
 macros. The two pin edges face each other across a gap of 7.5 um, which
 leaves room for about five hold buffers on each of the 82 driven macro
 inputs. The band would grow until the top's scan-mapped cells, with the same
-allowances, fill no more than 55% of the band's own rows. In release 1.1 the
-top synthesizes to 49,169 cells, which fill 42% of the rows of the smallest
-band, so the band is set by the macros and their margins at 57.51 um from
-the partitions' north edge to the core's. The eight ``core_clk`` gates and
+allowances, fill no more than 55% of the band's own rows. For the 1.1 GHz
+grade the top synthesizes to 49,245 cells, which fill 42% of the rows of the
+smallest band, so the band is set by the macros and their margins at
+57.51 um from the partitions' north edge to the core's. The eight ``core_clk`` gates and
 their enable flops form a column by the ``core_clk`` pin on the west edge,
 beside the register block, and the west pins stay on the band's part of that
-edge. This gives a die of 391.230 x 154.980 um (60,632.8 um2), against
-398.1 x 162.0 um in release 1.0.
+edge. This gives a die of 391.500 x 155.250 um (60,780.4 um2), against
+391.230 x 154.980 um in release 1.1 and 398.1 x 162.0 um in release 1.0.
 
 The partitions route on M1 to M6 with their supply pins on M6 straps, and the
 top routes on M1 to M7 and joins the partitions' M6 straps from M7. The static
@@ -566,7 +607,8 @@ Scan
 
 Scan flops are swapped in after the floorplan and stitched by location after
 the first global placement. A chain holds one clock domain and at most 500
-flops, and never ends on the first stage of a synchronizer. The flops behind
+flops. Each synchronizer's first stage is followed by its own second stage,
+so that its output reaches no other flop and no chain ends on it. The flops behind
 one inferred gate are consecutive in their chain, and the banks are walked by
 location, so that few scan hops cross from one gate's subtree to another's
 and shift-mode hold at FF needs few buffers. The partition has

@@ -264,3 +264,53 @@ finding or a failing test, and names it in its commit.
      - 0
      - 0
      - as R15
+   * - ``R17``
+     - both
+     - ``2f3b846`` (layout), ``357a7ae`` (grade setting)
+     - release 1.1's routed databases timed at 1.1 GHz, failing paths by class
+     - -50.1 (SS), -42.8 (SS); flat -68.6
+     - \-
+     - +8.3 (FF), +10.4 (FF); flat +10.1
+     - 0
+     - 0
+     - as R15
+   * - ``R18``
+     - both
+     - ``357a7ae`` to ``c9c1713``
+     - layouts built for 1.1 GHz, through the ECO stage (flow figures of layout B with the ECO margin)
+     - +12.8 (SS), +18.2 (SS)
+     - 0
+     - +8.3 (FF), +10.8 (FF)
+     - 0
+     - 0
+     - top 59,274 placed cells before the tree
+   * - ``R19``
+     - both
+     - ``c9c1713``
+     - ``make signoff`` from a clean checkout (partition PASS at both grades; top FAIL at both, crossings: chain 35 ended on a synchronizer's first stage; stopped)
+     - +24.5 (SS), \-
+     - 0
+     - +9.4 (FF), \-
+     - 0
+     - 0
+     - 22,094 partition placed cells
+   * - ``R20``
+     - both
+     - ``f009b98``
+     - ``make signoff`` from a clean checkout (SIGNOFF PASS in all four configurations; 14 of 15 steps, flat timing FAIL at 1.1 GHz)
+     - 1.0 GHz: +24.8 (SS), +121.3 (SS), flat +74.8; 1.1 GHz: +24.8, +30.3, flat -16.2
+     - flat 1.1 GHz: -50.3 (6 endpoints)
+     - +9.6 (FF), +10.3 (FF); flat +9.8
+     - 0
+     - 0
+     - 21,855 and 61,742 placed cells
+   * - ``R21``
+     - both
+     - ``a788a08`` on R20's build
+     - flat timing and clock report on sign-off's parasitics
+     - see its record
+     - \-
+     - see its record
+     - 0
+     - 0
+     - as R20

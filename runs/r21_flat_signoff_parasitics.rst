@@ -1,0 +1,48 @@
+Run R21: flat timing of R20's layout on sign-off's parasitics
+=============================================================
+
+The flat check of commit ``a788a08`` reads each level's parasitics from the
+sign-off command's own extraction, one file a corner, in place of the flow's
+views SPEF. It ran on run R20's build, with its reports in a folder of their
+own, followed by its bad-input cases and the clock report.
+
+.. code-block:: text
+
+   func ss at 1000 MHz: PASS      (and func ff, shift ss, shift ff at 1000 MHz: PASS)
+   FAIL core_clk setup: 1 endpoints, WNS -2.2 ps
+   func ss at 1100 MHz: FAIL      (func ff, shift ss, shift ff at 1100 MHz: PASS)
+   flat timing: FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - ``core_clk`` setup at SS
+     - +88.8 ps
+     - -2.2 ps, ``u_registers.g_port[3].group_count[3][3]``
+   * - ``rx_clk`` setup at SS, worst
+     - +129.3 ps (``rx_clk3``)
+     - +129.3 ps
+   * - hold at FF, ``core_clk`` and ``rx_clk``
+     - +9.5 and +13.7 ps
+     - +9.5 and +13.7 ps
+   * - inferred gate enables, setup SS and hold FF
+     - +214.4 and +16.6 ps
+     - +123.4 and +16.6 ps
+   * - regional gate enables, setup SS and hold FF
+     - +449.8 and +111.6 ps
+     - +358.8 and +111.6 ps
+
+The miss fell from six endpoints at -16.2 ps to one at -2.2 ps. The path
+is the top's own and stays in the layout tool's timer, which reads its full
+adders slower than OpenSTA does (+54.5 ps for the same path of the top
+alone, run R20's record). It stands in ``signoff/pending``.
+
+What can close it: the top's ECO stage timed this path at +16.4 ps or more
+on its own extraction, which gives long nets less capacitance than either
+file here, so the stage should repair on the extraction that sign-off
+uses, with the same margin; or the register map's group counts, whose
+full-adder chain sits behind two edge buffers, should be kept off the nets
+over the partitions. Either needs a new layout and a clean ``make signoff``.

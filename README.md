@@ -10,61 +10,65 @@ them, removes idle blocks and drives four valid/ready client streams. Twelve
 regional clock gates stop every region of a port whose line is down or that
 has nothing provisioned.
 
-![Routed top level with its four partitions, run R15](runs/athenry_odm_routed.png)
+![Routed top level with its four partitions, run R20](runs/athenry_odm_routed.png)
 
-This is release 1.1, commit `2f3b846`. Synthesis infers a clock gate for
-each bank of 3 to 32 flops that share an enable, at both levels, in place of
-an enable multiplexer in front of each flop, and the outline, clock tree and
-scan follow the smaller netlist. One `make signoff` from a clean checkout of
-that commit (run R15) rebuilt both levels from the RTL to GDS and gave
-SIGNOFF PASS at the partition and at the top, and every project check
-passed: the feed points of the placed top, the buffers on scan hops and the
-scan flush of every chain, the four-state reset check, flat timing across
-the hierarchy with the clock gates' enables, the per-region clock report,
-the idle and full-load power windows, cell mix and floorplan measures.
-`signoff run --release` then passed on both levels, and both hand-off sets
-were built from that build (run R16). Nothing stands in `signoff/pending`.
-The RTL is frozen at commit `c2d8ec3`; a later RTL change needs a reason
-from a report, a review finding or a failing test.
+Release 1.1, commit `2f3b846` (runs R15 and R16), is the release: the RTL
+frozen at commit `c2d8ec3`, with inferred clock gates, signed off at 1.0 GHz
+and handed over. Release 1.0, commit `f2f5cd8` (runs R12 and R13), had no
+inferred gates; it stays buildable from its commit.
 
-Release 1.0, commit `f2f5cd8` (runs R12 and R13), had the same RTL without
-inferred gates. It is replaced by release 1.1 and stays buildable from its
-commit.
+Release 1.2, a speed grade at 1.1 GHz, is not signed off yet. Its layout,
+commit `f009b98`, is built for `core_clk` at 0.909 ns and judged against the
+release limits at 1.0 GHz (`signoff/odm_port.toml`,
+`signoff/athenry_odm.toml`) and against the grade's limits at 1.1 GHz
+(`signoff/odm_port_1100.toml`, `signoff/athenry_odm_1100.toml`). One
+`make signoff` from a clean checkout of that commit (run R20) gave SIGNOFF
+PASS in all four configurations, and every project check passed at both
+grades but one: flat timing across the hierarchy at 1.1 GHz misses by
+16.2 ps on six register-map paths of the top, in the layout tool's timer.
+Sign-off passed the same top alone at 1.1 GHz with +30.3 ps, and OpenSTA
+reads the worst of the six at +54.5 ps; run R20's record gives the three
+readings. Read on sign-off's parasitics (run R21), one path misses by
+2.2 ps. That miss stands in `signoff/pending`, so release 1.1 stays the
+release and `signoff run --release` and the hand-off sets of release 1.2
+were not run. The flat check now reads sign-off's parasitics (commit
+`a788a08`); a layout that closes this path, and a clean `make signoff` of
+it, are what release 1.2 still needs.
 
 ## Targets and results
 
-Every figure is from run R15 at commit `2f3b846`, the release build.
+Release 1.2's layout, every figure from run R20 at commit `f009b98` unless
+it names run R21. Where one figure serves both grades, it stands in both
+columns.
 
-| Target | Specification | Measured |
-|---|---|---|
-| `core_clk` setup at SS, 5% OCV | 1.0 GHz, 30 ps uncertainty | partition +0.8 ps; top +31.9 ps; flat across both levels +15.2 ps |
-| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +53.7 ps worst (`rx_clk3`) |
-| Hold at SS and FF | 8 ps uncertainty | partition +8.3 ps; top +11.0 ps; flat +10.1 ps (`core_clk`, FF) and +13.7 ps (`rx_clk`, FF) |
-| Clock gate enables | setup and hold of every gate at SS and FF | 1,347 inferred gates: +161.5 ps setup, +33.6 ps hold; regional gates +419.5 ps and +114.2 ps |
-| Insertion delay | 595 ps port to flop or SRAM | 353.8 ps worst |
-| Regional gates | clock pins within 150 ps of their source | 4.0 to 89.4 ps |
-| Skew | 80 ps in a partition domain, 100 ps on `core_clk` across levels | 24.9 ps (`core_clk`), 12.1 ps (`rx_clk`); 51.1 ps across levels |
-| Throughput | 100% of mapped client blocks | 100.00% (testbench `workload`) |
-| Full-load power | below release 1.0's 98.64 mW, same workload at TT | 80.05 mW (estimate) |
-| Idle power | standard cells at most 15% of full load | 5.55 mW idle: 6.93% (estimate) |
-| SLVT share | at most 28% of cells | partition 6.4%, top 2.0% |
-| Partition utilization | 52% | 51.0% |
-| Top channels | at most 12 um | 10.098 um widest |
-| Outline | partition at most 7,900 um2 and below 7,828.5 um2, top at most 65,200 um2 and below 64,499 um2 | 7,511.7 um2 (86.670 x 86.670 um); 60,632.8 um2 (391.230 x 154.980 um) |
-| Routing layers | M1 to M6 partition, M1 to M7 top | within them, no router marker at either level |
-| Static IR drop | 1% partition, 2% top, 2.5 mW a SRAM | partition 0.085%; top 1.01% (estimate) |
-| DRC, LVS | clean | clean at both levels |
-| Mutants caught | 85% of all, 70% in control logic | partition 28 of 30 (control 85%), top 27 of 30 (control 90%) |
-| Coverage | 90% of lines and branches | partition 98.6% and 99.1%; top 98.8% and 98.4% |
-| Cells | partition below 20,781, top at most 52,000 of its own (planned 24,000 and 65,000) | 18,373 partition; 49,061 top (logic cells, buffers and ties aside) |
-| Placed cells of the block | first estimated at 110,000 | 148,618 (four partitions of 21,734 and the top's 61,682); 177,936 in release 1.0 |
+| Target | Specification | 1.0 GHz | 1.1 GHz |
+|---|---|---|---|
+| `core_clk` setup at SS, 5% OCV | 30 ps uncertainty, 1.0 ns or 0.909 ns | partition +24.8 ps; top +121.3 ps; flat +74.8 ps | partition +24.8 ps; top +30.3 ps; flat -16.2 ps on 6 endpoints (-2.2 ps on sign-off's parasitics, run R21), open |
+| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +106.9 ps worst (`rx_clk3`) | as at 1.0 GHz |
+| Hold at SS and FF | 8 ps uncertainty | partition +9.6 ps; top +10.3 ps; flat +9.8 ps (`core_clk`, FF) and +13.8 ps (`rx_clk`, FF) | as at 1.0 GHz |
+| Clock gate enables | setup and hold of every gate at SS and FF | 1,347 inferred gates: +207.9 ps setup, +17.9 ps hold; regional gates +447.8 ps and +112.3 ps | inferred +116.9 ps and +17.9 ps; regional +356.8 ps and +112.3 ps |
+| Insertion delay | 595 ps port to flop or SRAM | 374.3 ps worst | as at 1.0 GHz |
+| Regional gates | clock pins within 150 ps of their source | 4.0 to 101.0 ps | as at 1.0 GHz |
+| Skew | 80 ps in a partition domain, 100 ps on `core_clk` across levels | 26.4 ps (`core_clk`), 20.4 ps (`rx_clk`); 56.8 ps across levels | as at 1.0 GHz |
+| Throughput | 100% of mapped client blocks | 100.00% (testbench `workload`) | as at 1.0 GHz |
+| Full-load power | reported against release 1.1's 80.05 mW, same workload at TT | 80.71 mW (estimate) | 85.63 mW (estimate) |
+| Idle power | standard cells at most 15% of full load | 5.70 mW: 7.06% (estimate) | 6.21 mW: 7.25% (estimate) |
+| SLVT share | at most 28% of cells | partition 6.7%, top 4.8% | as at 1.0 GHz |
+| Partition utilization | 52% | 50.9% | as at 1.0 GHz |
+| Top channels | at most 12 um | 9.936 um widest | as at 1.0 GHz |
+| Outline | partition at most 7,900 um2, top at most 65,200 um2 | 7,558.6 um2 (86.940 x 86.940 um); 60,780.4 um2 (391.500 x 155.250 um) | as at 1.0 GHz |
+| Routing layers | M1 to M6 partition, M1 to M7 top | within them, no router marker at either level | as at 1.0 GHz |
+| Static IR drop | 1% partition, 2% top, 2.5 mW a SRAM | partition 0.104%; top 1.007% (estimate) | partition 0.113%; top 1.058% (estimate) |
+| DRC, LVS | clean | clean at both levels | as at 1.0 GHz |
+| Mutants caught | 85% of all, 70% in control logic | partition 28 of 30 (control 85%), top 27 of 30 (control 90%) | as at 1.0 GHz |
+| Coverage | 90% of lines and branches | partition 98.6% and 99.1%; top 98.8% and 98.4% | as at 1.0 GHz |
+| Cells | partition below 20,781, top at most 52,000 of its own | 18,562 partition; 49,263 top (logic cells, buffers and ties aside) | as at 1.0 GHz |
+| Placed cells of the block | first estimated at 110,000 | 149,162 (four partitions of 21,855 and the top's 61,742) | as at 1.0 GHz |
 
 The power, IR drop, SRAM read and SRAM hold figures rest on the macro's
-typical-only timing view and its assumed 2.5 mW, and are estimates. The
-partition's setup margin is thin (+0.8 ps), on its `conf_` inputs, whose
-hold buffers share a window of about 9 ps with setup; run R15's record
-names the path. Known weaknesses are listed in `doc/design_review.rst` and
-in the run records.
+typical-only timing view and its assumed 2.5 mW, and are estimates. Known
+weaknesses are listed in `doc/design_review.rst` and in the run records.
+Release 1.1's own figures are in run R15's record.
 
 ## Changes after release
 
@@ -86,15 +90,21 @@ the unit tests, the four-state reset check, the sign-off command's function
 checks with coverage and mutants on both levels, the partition's flow through
 placement with its constraint, floorplan, scan and equivalence checks, the
 bad-input cases of the project's own checks, the top's synthesis and the
-sign-off command's early checks on both levels.
+sign-off command's early checks of all four configurations.
 
 `make signoff` builds both levels to GDS and their views, runs the sign-off
-command on each, and then the project's own checks on the routed databases:
+command on each in both configurations, the two grades of a level side by
+side, and then the project's own checks on the routed databases, at both
+grades where the core period matters:
 the scan flush of every chain, the four-state reset check, flat timing across
 the hierarchy, the per-region clock report, the idle and full-load power
 windows, the SLVT share, and the partition's utilization with the top's
 channel widths. It prints the time of each step and ends with a count of passes and
 failures.
+
+The constraints of both levels take the speed grade of `core_clk` from
+`CORE_GRADE`, 1000 or 1100 (MHz), which each sign-off configuration sets
+for its modes. The flow leaves it unset and so builds for 1100.
 
 | Command | Result |
 |---|---|
@@ -103,9 +113,10 @@ failures.
 | `make top` | the routed partition's views, then the top through placement, its picture and power grid, in `build/athenry_odm` |
 | `make LEVEL=athenry_odm backend` | the top's clock tree, routing, ECO stage, GDS, views, SPEF and picture |
 | `make LEVEL=NAME eco` | the repair at SS and FF on the extracted routed database, with what it changed in `reports/eco_changes.txt` |
-| `make LEVEL=NAME handoff` | after `make signoff`: a level's GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, a standalone SDC for each mode, the clock report and power windows in `build/NAME/handoff` |
-| `make flat-timing`, `make clock-report` | both levels timed flat in both modes at SS and FF, clock gate enables apart; insertion and skew by region, gated and direct flops, inferred gates' subtrees and the registers that must never be gated (`build/athenry_odm/reports/clock_report.txt`) |
-| `make power-windows`, `make cell-mix`, `make floorplan-measures` | idle and full-load power, SLVT share, utilization and channels |
+| `make LEVEL=NAME handoff` | after `make signoff`: a level's GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, a standalone SDC for each grade and mode, the clock report and the power windows of both grades in `build/NAME/handoff` |
+| `make flat-timing`, `make clock-report` | both levels timed flat at both grades in both modes at SS and FF, clock gate enables apart; insertion and skew by region, gated and direct flops, inferred gates' subtrees and the registers that must never be gated (`build/athenry_odm/reports/clock_report.txt`) |
+| `make power-windows`, `make cell-mix`, `make floorplan-measures` | idle and full-load power at both grades, SLVT share, utilization and channels |
+| `make path-classes PATH_GRADE=1100` | every endpoint within 150 ps of failing, of each level alone and flat, sorted by path class (`build/athenry_odm/reports/path_classes_1100`) |
 | `make scan-test SCAN_STAGE=final`, `make xprop-test` | the buffers on each level's scan hops and the scan flush of the routed netlists; the four-state reset check |
 | `make LEVEL=odm_port equivalence` | the stitched netlist proved equal to the RTL |
 | `make check-targets` | the placed level held to its floorplan and scan targets |
@@ -114,7 +125,9 @@ failures.
 | `python3 -m model.cases` | the unit cases in `tests/cases`, regenerated |
 
 Required tools: the sign-off command `signoff`, which judges every level
-through `signoff/odm_port.toml` and `signoff/athenry_odm.toml`, and the
+through `signoff/odm_port.toml` and `signoff/athenry_odm.toml` at 1.0 GHz
+and `signoff/odm_port_1100.toml` and `signoff/athenry_odm_1100.toml` at
+1.1 GHz, and the
 synthesis, layout, simulation and equivalence tools named in `tools/`, whose
 README gives their versions and which step each runs. The flow also uses
 OpenROAD for pictures, Verilator, Python 3.11 with pytest, and the ASAP7
