@@ -12,6 +12,8 @@ own, followed by its bad-input cases and the clock report.
    FAIL core_clk setup: 1 endpoints, WNS -2.2 ps
    func ss at 1100 MHz: FAIL      (func ff, shift ss, shift ff at 1100 MHz: PASS)
    flat timing: FAIL
+   flat-timing-bad: all three bad inputs failed as expected
+   clock report: PASS
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,11 @@ own, followed by its bad-input cases and the clock report.
      - +449.8 and +111.6 ps
      - +358.8 and +111.6 ps
 
-The miss fell from six endpoints at -16.2 ps to one at -2.2 ps. The path
+On sign-off's parasitics the clock report gives 375.8 ps of insertion at
+most and 46.8 ps of ``core_clk`` skew across levels (374.3 and 56.8 ps on
+the views SPEF). The bad-input case of a missing partition SPEF now names a
+missing folder of sign-off's parasitics. The miss fell from six endpoints
+at -16.2 ps to one at -2.2 ps. The path
 is the top's own and stays in the layout tool's timer, which reads its full
 adders slower than OpenSTA does (+54.5 ps for the same path of the top
 alone, run R20's record). It stands in ``signoff/pending``.
