@@ -46,9 +46,12 @@ is the top's own and stays in the layout tool's timer, which reads its full
 adders slower than OpenSTA does (+54.5 ps for the same path of the top
 alone, run R20's record). It stands in ``signoff/pending``.
 
-What can close it: the top's ECO stage timed this path at +16.4 ps or more
-on its own extraction, which gives long nets less capacitance than either
-file here, so the stage should repair on the extraction that sign-off
-uses, with the same margin; or the register map's group counts, whose
-full-adder chain sits behind two edge buffers, should be kept off the nets
-over the partitions. Either needs a new layout and a clean ``make signoff``.
+The top's ECO stage timed this path at +16.4 ps or more. A trial of that
+stage on R20's routed top with the flow's plain extraction in place of
+``-for_timing`` repaired exactly as before and reported +16.4 ps again, so
+the gap does not lie in the stage's extraction but between a session on the
+database and one that reads the same layout's SPEF files, about 19 ps here
+on sign-off's parasitics and 33 ps on the views SPEF. What can close it:
+an ECO setup margin at the top that covers that gap (about 50 ps in place
+of 15 ps), or a register map whose group counts are kept off the nets over
+the partitions. Either needs a new layout and a clean ``make signoff``.
