@@ -291,7 +291,7 @@ These cases were found by reasoning or by the testbench and are not fixed.
   asks for. They cost about 56 ps each at SS on the paths through them, and
   the stage keeps 15 ps of setup against them (runs R18 and R20).
 - Readings of the top's register-map paths at 1.1 GHz disagree. The ECO
-  stage read them at +16.4 ps or more on its own extraction. The layout
+  stage read them at +16.4 ps or more in its session on the database. The layout
   tool's timer reads ``u_registers.g_port[3].group_count[3][3]`` at -2.2 ps
   on sign-off's parasitics and at -16.2 ps on the views SPEF, whose long
   nets carry about 10% more capacitance. OpenSTA reads the same path of the

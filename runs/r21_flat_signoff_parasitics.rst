@@ -50,7 +50,7 @@ The top's ECO stage timed this path at +16.4 ps or more. A trial of that
 stage on R20's routed top with the flow's plain extraction in place of
 ``-for_timing`` repaired exactly as before and reported +16.4 ps again, so
 the gap does not lie in the stage's extraction but between a session on the
-database and one that reads the same layout's SPEF files, about 19 ps here
+database and one that reads the same layout's SPEF files, at least 19 ps here
 on sign-off's parasitics and 33 ps on the views SPEF. What can close it:
 an ECO setup margin at the top that covers that gap (about 50 ps in place
 of 15 ps), or a register map whose group counts are kept off the nets over
