@@ -184,9 +184,11 @@ export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_7
 export ROUTE_WNS_TARGETS = core_clk 0 rx_clk0 0 rx_clk1 0 rx_clk2 0 rx_clk3 0
 # The ECO stage's buffers on nets into or over the partitions, for the
 # router's edge rule, cost 55 ps each on average at SS. With no margin they
-# took the worst path from +103.3 ps to +0.7 ps, so no round may leave less
-# than 15 ps.
-export ECO_SETUP_MARGIN = 15
+# took the worst path from +103.3 ps to +0.7 ps. The flat check, on
+# parasitics read from a SPEF file, times the register map's adder paths up
+# to 33 ps slower than this stage does on the database (runs R20 and R21),
+# so every round leaves 50 ps.
+export ECO_SETUP_MARGIN = 50
 
 # finishing
 # The partitions' GDS joins the kit's cells. The SRAM macros have no layout.
