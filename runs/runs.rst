@@ -314,3 +314,23 @@ finding or a failing test, and names it in its commit.
      - 0
      - 0
      - as R20
+   * - ``R22``
+     - both
+     - ``3990e48``
+     - ``make signoff`` from a clean checkout, top ECO stage keeping 50 ps (SIGNOFF PASS in all four configurations; every project check passed at both grades)
+     - 1.0 GHz: +24.8 (SS), +131.8 (SS), flat +125.2; 1.1 GHz: +24.8, +58.9, flat +34.2
+     - 0
+     - +9.6 (FF), +10.2 (FF); flat +9.4
+     - 0
+     - 0
+     - 21,855 and 61,739 placed cells
+   * - ``R23``
+     - both
+     - ``3990e48``
+     - ``signoff run --release`` in all four configurations, hand-off sets of release 1.2 for both grades
+     - as R22
+     - 0
+     - as R22
+     - 0
+     - 0
+     - as R22

@@ -10,14 +10,14 @@ athenry_odm,core_area_um2,58437.1
 athenry_odm,die_area_um2,60780.4
 athenry_odm,excepted_endpoints,432
 athenry_odm,exceptions,12
-athenry_odm,hold_slack_ns,0.010299
+athenry_odm,hold_slack_ns,0.010186
 athenry_odm,max_delays_ns,0.8
 athenry_odm,period_ns,1
-athenry_odm,power_mw,73.6488
-athenry_odm,setup_slack_ns,0.12126
+athenry_odm,power_mw,74.7549
+athenry_odm,setup_slack_ns,0.131808
 athenry_odm,synth_cells,49349
 athenry_odm,timed_endpoints,69096
-athenry_odm,wire_length_um,461467
+athenry_odm,wire_length_um,461488
 athenry_odm_1100,bench_cycles,56133
 athenry_odm_1100,bench_full_end_ns,41792
 athenry_odm_1100,bench_full_start_ns,33235.5
@@ -29,14 +29,14 @@ athenry_odm_1100,core_area_um2,58437.1
 athenry_odm_1100,die_area_um2,60780.4
 athenry_odm_1100,excepted_endpoints,432
 athenry_odm_1100,exceptions,12
-athenry_odm_1100,hold_slack_ns,0.010299
+athenry_odm_1100,hold_slack_ns,0.010186
 athenry_odm_1100,max_delays_ns,0.709
 athenry_odm_1100,period_ns,0.909
 athenry_odm_1100,power_mw,77.8826
-athenry_odm_1100,setup_slack_ns,0.03026
+athenry_odm_1100,setup_slack_ns,0.058932
 athenry_odm_1100,synth_cells,49349
 athenry_odm_1100,timed_endpoints,69096
-athenry_odm_1100,wire_length_um,461467
+athenry_odm_1100,wire_length_um,461488
 odm_port,bench_cycles,56133
 odm_port,bench_full_end_ns,41792
 odm_port,bench_full_start_ns,33235.5
