@@ -242,7 +242,7 @@ recomputed at 0.909 ns.
        built for 0.909 ns closes the ready paths by synthesis, placement and
        sizing, so no RTL change was made.
      - timing of release 1.1's layout at 0.909 ns (run R17), ready paths at
-       SS and FF in both grades' sign-off (run R20)
+       SS and FF in both grades' sign-off (runs R20 and R22)
    * - D2
      - A positive minimum input delay on the ``conf_`` inputs, taken from the
        top's flop and wire, would drop hold padding that flat timing then
@@ -253,7 +253,7 @@ recomputed at 0.909 ns.
        ``core_reset`` and 150 ps for the outputs, and the top's side takes
        the shorter period.
      - ``conf_`` setup at SS and hold at FF in both grades' sign-off of the
-       partition, flat hold at FF (run R20)
+       partition, flat hold at FF (runs R20 and R22)
    * - D3
      - The gate enable budget counted the gate's latest clock arrival. The
        bound is the earliest, 909 - 595 = 314 ps before setup and
@@ -262,7 +262,7 @@ recomputed at 0.909 ns.
      - The specification states the bound from the earliest gate arrival.
        No path changes, since each enable flop drives its gate directly.
      - regional gate enable setup at SS in both grades' flat timing
-       (run R20)
+       (runs R20 and R22)
 
 Known weaknesses
 ----------------
@@ -289,16 +289,21 @@ These cases were found by reasoning or by the testbench and are not fixed.
   into or over the partitions, for the router's own rule on edges that
   switching neighbours in a hardened block may slow, which no sign-off limit
   asks for. They cost about 56 ps each at SS on the paths through them, and
-  the stage keeps 15 ps of setup against them (runs R18 and R20).
-- Readings of the top's register-map paths at 1.1 GHz disagree. The ECO
-  stage read them at +16.4 ps or more in its session on the database. The layout
-  tool's timer reads ``u_registers.g_port[3].group_count[3][3]`` at -2.2 ps
-  on sign-off's parasitics and at -16.2 ps on the views SPEF, whose long
-  nets carry about 10% more capacitance. OpenSTA reads the same path of the
-  top alone at +54.5 ps on sign-off's parasitics, and sign-off passed the
-  top with +30.3 ps. The path runs through a chain of full adders behind two
-  edge buffers. The flat check runs in the layout tool and fails on it at
-  1.1 GHz (runs R20 and R21).
+  the stage keeps 50 ps of setup against them: in run R22, 1,319 of them,
+  none on a path with less than 52.3 ps of setup at 1.1 GHz in the stage's
+  own timing.
+- Readings of the top's register-map paths at 1.1 GHz disagree, and the
+  cause is not found. On run R20's layout the ECO stage read them at
+  +16.4 ps or more in its session on the database, the layout tool's timer
+  read ``u_registers.g_port[3].group_count[3][3]`` at -2.2 ps on sign-off's
+  parasitics and at -16.2 ps on the views SPEF, whose long nets carry about
+  10% more capacitance, and OpenSTA read the same path of the top alone at
+  +54.5 ps (runs R20 and R21). The path runs through a chain of full adders
+  behind two edge buffers. The top's ECO stage therefore keeps 50 ps of
+  setup, not 15, and flat timing at 1.1 GHz then met with +34.2 ps on
+  sign-off's parasitics and +21.1 ps on the views SPEF (run R22). A later
+  change that shortens this margin must be judged by the flat check, not by
+  the stage's own figure.
 - Inferred gates' subtrees measure 17 to 92 ps, and synthesis times the
   enables against an estimate of the tree behind each gate rather than a
   stated margin, since a clock-gating setup margin reaches no integrated

@@ -6,20 +6,17 @@ lines. It is handed over as the routed top ``athenry_odm`` with its four
 copies of the hardened partition ``odm_port``, and these notes give what chip
 integration must provide and what it can rely on. Ports, registers and reset
 behaviour are specified in the interface page. These notes describe release
-1.1, and every figure below is from run R15 at commit ``2f3b846`` unless it
+1.2, and every figure below is from run R22 at commit ``3990e48`` unless it
 names another run or release.
 
-Release 1.2, not yet signed off
--------------------------------
+Changes in release 1.2
+----------------------
 
-Release 1.2 is one layout of the same RTL, built for ``core_clk`` at 1.1 GHz
-and judged at both 1.0 GHz and 1.1 GHz (runs R17 to R21). It passes the
-sign-off command in all four configurations, but the project's flat timing
-at 1.1 GHz still misses on six register-map paths of the top, so release
-1.1 stays the hand-off. Once it is signed off, a chip may run the block's
-core clock at either frequency, or anywhere between them, and integration
-will see the changes below; figures are from run R20. ``rx_clkN``,
-``reg_clk`` and the shift mode are unchanged.
+Release 1.2 is one layout of the same RTL as release 1.1, built for
+``core_clk`` at 1.1 GHz and signed off at both 1.0 GHz and 1.1 GHz (runs
+R22 and R23). A chip may run the block's core clock at either frequency, or
+anywhere between them, and integration sees the changes below against
+release 1.1. ``rx_clkN``, ``reg_clk`` and the shift mode are unchanged.
 
 Clocks
    ``core_clk`` may run at up to 1.1 GHz (0.909 ns), with the same 30 ps of
@@ -34,7 +31,9 @@ Port budgets
    that port's own client output registers, in place of one register for
    all four ports. Each is the register whose clock arrives nearest the
    register nearest the mean, so the budgets seen at the pins stay where
-   they were. The hand-off SDC names these four registers.
+   they were. The hand-off SDC names these four registers. The MAC sees
+   the same ready timing as before: ``cli_readyN`` is captured in a flop
+   and may arrive up to 400 ps after the edge.
 
 Partition budgets
    A partition's ``conf_*`` and ``core_reset`` inputs keep 300 ps of each
@@ -51,6 +50,14 @@ Outline and pins
 Views
    The Liberty views hold the timing of the release 1.2 layout, and serve
    both grades. The views of release 1.1 must not be used with release 1.2.
+
+Clock tree
+   The structure and budgets are those of release 1.1. Insertion at SS
+   reaches 375.8 ps on ``core_clk`` (353.8 ps in release 1.1), skew within
+   each partition domain is 26.3 ps on ``core_clk`` and 20.2 ps on
+   ``rx_clk``, and 46.8 ps on ``core_clk`` across both levels. Release
+   1.2's clock figures are timed on sign-off's parasitics, release 1.1's on
+   the flow's own.
 
 Power
    Standard-cell power at TT is 80.71 mW at full load and 5.70 mW idle at
@@ -101,8 +108,8 @@ Scan
 Outline and pins
 ----------------
 
-The top is 391.230 x 154.980 um and routes on M1 to M7. The partitions are
-86.670 x 86.670 um each and route on M1 to M6. Every signal pin of the top
+The top is 391.500 x 155.250 um and routes on M1 to M7. The partitions are
+86.940 x 86.940 um each and route on M1 to M6. Every signal pin of the top
 is 24 nm wide. Pins on the west edge are on M4 and those on the south and
 north edges on M5, all on the routing grid. Positions run from the south
 west corner, along the edge. The table is written by ``flow/pin_table.py``
@@ -120,267 +127,267 @@ from the final DEF.
      - 1
      - west
      - M4
-     - 96.396
+     - 96.684
    * - ``rx_rst_n1``
      - 1
      - west
      - M4
-     - 96.492
+     - 96.780
    * - ``rx_rst_n2``
      - 1
      - west
      - M4
-     - 96.588
+     - 96.876
    * - ``rx_rst_n3``
      - 1
      - west
      - M4
-     - 96.684
+     - 96.972
    * - ``scan_in``
      - 104
      - west
      - M4
-     - 96.780 to 152.556
-   * - ``core_clk``
-     - 1
-     - west
-     - M4
-     - 97.452
+     - 97.068 to 152.844
    * - ``scan_en``
      - 1
      - west
      - M4
-     - 99.660
+     - 97.164
+   * - ``core_clk``
+     - 1
+     - west
+     - M4
+     - 97.740
    * - ``scan_out``
      - 104
      - west
      - M4
-     - 103.116 to 120.972
+     - 103.404 to 121.356
    * - ``cfg_rdata``
      - 32
      - west
      - M4
-     - 104.556 to 110.796
+     - 105.228 to 111.180
    * - ``cfg_wdata``
      - 32
      - west
      - M4
-     - 106.668 to 113.676
+     - 107.340 to 113.196
    * - ``cfg_addr``
      - 16
      - west
      - M4
-     - 106.956 to 152.748
+     - 108.300 to 153.036
    * - ``cfg_ack``
      - 1
      - west
      - M4
-     - 111.276
+     - 111.852
    * - ``cfg_req``
      - 1
      - west
      - M4
-     - 111.564
+     - 111.948
    * - ``cfg_write``
      - 1
      - west
      - M4
-     - 111.756
-   * - ``reg_rst_n``
-     - 1
-     - west
-     - M4
-     - 111.948
+     - 112.620
    * - ``reg_clk``
      - 1
      - west
      - M4
-     - 112.140
+     - 113.292
+   * - ``reg_rst_n``
+     - 1
+     - west
+     - M4
+     - 113.388
    * - ``core_rst_n``
      - 1
      - west
      - M4
-     - 124.044
+     - 116.844
    * - ``line_data0``
      - 128
      - south
      - M5
-     - 30.540 to 78.156
-   * - ``line_frame0``
-     - 1
-     - south
-     - M5
-     - 48.588
-   * - ``line_valid0``
-     - 1
-     - south
-     - M5
-     - 53.484
+     - 32.364 to 79.500
    * - ``rx_clk0``
      - 1
      - south
      - M5
-     - 55.020
+     - 56.268
+   * - ``line_frame0``
+     - 1
+     - south
+     - M5
+     - 64.812
+   * - ``line_valid0``
+     - 1
+     - south
+     - M5
+     - 67.404
    * - ``line_data1``
      - 128
      - south
      - M5
-     - 127.308 to 174.924
-   * - ``line_frame1``
-     - 1
-     - south
-     - M5
-     - 145.356
-   * - ``line_valid1``
-     - 1
-     - south
-     - M5
-     - 150.252
+     - 129.132 to 176.268
    * - ``rx_clk1``
      - 1
      - south
      - M5
-     - 151.788
+     - 153.036
+   * - ``line_frame1``
+     - 1
+     - south
+     - M5
+     - 161.580
+   * - ``line_valid1``
+     - 1
+     - south
+     - M5
+     - 164.172
    * - ``line_data2``
      - 128
      - south
      - M5
-     - 224.076 to 271.692
-   * - ``line_frame2``
-     - 1
-     - south
-     - M5
-     - 242.124
-   * - ``line_valid2``
-     - 1
-     - south
-     - M5
-     - 247.020
+     - 225.900 to 273.036
    * - ``rx_clk2``
      - 1
      - south
      - M5
-     - 248.556
+     - 249.804
+   * - ``line_frame2``
+     - 1
+     - south
+     - M5
+     - 258.348
+   * - ``line_valid2``
+     - 1
+     - south
+     - M5
+     - 260.940
    * - ``line_data3``
      - 128
      - south
      - M5
-     - 320.844 to 368.460
-   * - ``line_frame3``
-     - 1
-     - south
-     - M5
-     - 338.892
-   * - ``line_valid3``
-     - 1
-     - south
-     - M5
-     - 343.788
+     - 322.668 to 369.804
    * - ``rx_clk3``
      - 1
      - south
      - M5
-     - 345.324
+     - 346.572
+   * - ``line_frame3``
+     - 1
+     - south
+     - M5
+     - 355.116
+   * - ``line_valid3``
+     - 1
+     - south
+     - M5
+     - 357.708
    * - ``cli_data0``
      - 132
      - north
      - M5
-     - 46.476 to 98.700
+     - 42.156 to 98.988
    * - ``cli_tag0``
      - 3
      - north
      - M5
-     - 50.028 to 69.516
+     - 47.244 to 65.772
    * - ``cli_ready0``
      - 1
      - north
      - M5
-     - 64.716
+     - 60.684
    * - ``cli_valid0``
      - 1
      - north
      - M5
-     - 65.004
+     - 60.876
    * - ``cli_empty0``
      - 1
      - north
      - M5
-     - 68.364
+     - 66.444
    * - ``cli_data1``
      - 132
      - north
      - M5
-     - 139.212 to 195.468
+     - 136.620 to 195.756
    * - ``cli_ready1``
      - 1
      - north
      - M5
-     - 146.796
+     - 151.692
    * - ``cli_valid1``
      - 1
      - north
      - M5
-     - 146.988
+     - 151.884
    * - ``cli_tag1``
      - 3
      - north
      - M5
-     - 166.668 to 193.644
+     - 156.108 to 194.988
    * - ``cli_empty1``
      - 1
      - north
      - M5
-     - 171.468
+     - 159.372
    * - ``cli_data2``
      - 132
      - north
      - M5
-     - 205.644 to 237.324
+     - 205.644 to 261.900
    * - ``cli_tag2``
      - 3
      - north
      - M5
-     - 209.772 to 211.308
-   * - ``cli_empty2``
-     - 1
-     - north
-     - M5
-     - 213.036
+     - 209.388 to 245.484
    * - ``cli_ready2``
      - 1
      - north
      - M5
-     - 235.020
+     - 223.596
    * - ``cli_valid2``
      - 1
      - north
      - M5
-     - 235.308
+     - 223.884
+   * - ``cli_empty2``
+     - 1
+     - north
+     - M5
+     - 260.748
    * - ``cli_tag3``
      - 3
      - north
      - M5
-     - 302.892 to 324.972
+     - 302.796 to 320.652
    * - ``cli_data3``
      - 132
      - north
      - M5
-     - 309.900 to 372.012
+     - 306.540 to 368.748
    * - ``cli_empty3``
      - 1
      - north
      - M5
-     - 310.956
+     - 306.924
    * - ``cli_ready3``
      - 1
      - north
      - M5
-     - 324.012
+     - 322.380
    * - ``cli_valid3``
      - 1
      - north
      - M5
-     - 324.108
+     - 322.572
 
 Each partition has its pins as below, on M4 at its west edge and on M5 at
 its south and north edges, from its own final DEF.
@@ -397,132 +404,122 @@ its south and north edges, from its own final DEF.
      - 16
      - west
      - M4
-     - 3.468 to 83.148
+     - 3.564 to 83.436
    * - ``scan_out``
      - 16
      - west
      - M4
-     - 39.564 to 56.556
+     - 39.564 to 54.540
    * - ``scan_en``
      - 1
      - west
      - M4
-     - 41.676
+     - 41.772
    * - ``line_data``
      - 128
      - south
      - M5
-     - 18.444 to 66.060
-   * - ``line_frame``
-     - 1
-     - south
-     - M5
-     - 36.492
-   * - ``line_valid``
-     - 1
-     - south
-     - M5
-     - 41.388
+     - 20.268 to 67.404
    * - ``rx_reset``
      - 1
      - south
      - M5
-     - 41.772
+     - 42.540
    * - ``rx_clk``
      - 1
      - south
      - M5
-     - 42.924
-   * - ``conf_slot_valid``
-     - 80
-     - north
+     - 44.172
+   * - ``line_frame``
+     - 1
+     - south
      - M5
-     - 0.876 to 31.596
+     - 52.716
+   * - ``line_valid``
+     - 1
+     - south
+     - M5
+     - 55.308
    * - ``conf_slot_tributary``
      - 240
      - north
      - M5
-     - 1.068 to 30.444
-   * - ``conf_enable``
-     - 1
+     - 0.876 to 32.940
+   * - ``conf_slot_valid``
+     - 80
      - north
      - M5
-     - 16.620
-   * - ``conf_trib_enable``
-     - 4
-     - north
-     - M5
-     - 31.692 to 31.980
+     - 11.436 to 30.828
    * - ``conf_trib_slots``
      - 28
      - north
      - M5
-     - 32.076 to 36.492
-   * - ``conf_trib_last_slot``
-     - 28
-     - north
-     - M5
-     - 35.724 to 40.620
+     - 33.612 to 37.548
    * - ``core_reset``
      - 1
      - north
      - M5
-     - 39.852
+     - 36.492
+   * - ``conf_trib_last_slot``
+     - 28
+     - north
+     - M5
+     - 37.644 to 40.236
+   * - ``conf_trib_enable``
+     - 4
+     - north
+     - M5
+     - 40.332 to 40.620
    * - ``conf_line_up``
      - 1
      - north
      - M5
      - 40.716
-   * - ``core_clk``
+   * - ``conf_enable``
      - 1
      - north
      - M5
      - 40.812
+   * - ``core_clk``
+     - 1
+     - north
+     - M5
+     - 40.908
    * - ``word_data``
      - 128
      - north
      - M5
-     - 41.676 to 57.132
-   * - ``word_restart``
-     - 1
-     - north
-     - M5
-     - 46.764
-   * - ``word_tributary``
-     - 3
-     - north
-     - M5
-     - 46.860 to 50.124
+     - 41.772 to 57.324
    * - ``word_valid``
      - 1
      - north
      - M5
-     - 47.052
+     - 48.012
+   * - ``word_tributary``
+     - 3
+     - north
+     - M5
+     - 49.644 to 50.124
+   * - ``word_restart``
+     - 1
+     - north
+     - M5
+     - 49.932
    * - ``stat_align_loss_toggle``
      - 4
      - north
      - M5
-     - 58.092 to 58.380
+     - 58.284 to 58.572
    * - ``stat_busy``
      - 1
      - north
      - M5
-     - 58.476
+     - 58.668
    * - ``stat_crc_error_toggle``
      - 4
      - north
      - M5
-     - 58.572 to 58.860
-   * - ``stat_frame_locked``
-     - 1
-     - north
-     - M5
-     - 58.956
-   * - ``stat_lock_loss_toggle``
-     - 1
-     - north
-     - M5
-     - 59.052
+     - 58.764 to 59.052
    * - ``stat_multiframe_locked``
      - 1
      - north
@@ -532,17 +529,27 @@ its south and north edges, from its own final DEF.
      - 4
      - north
      - M5
-     - 59.244 to 59.532
+     - 59.244 to 59.724
+   * - ``stat_frame_locked``
+     - 1
+     - north
+     - M5
+     - 59.340
+   * - ``stat_lock_loss_toggle``
+     - 1
+     - north
+     - M5
+     - 59.436
    * - ``stat_trib_cm_valid``
      - 4
      - north
      - M5
-     - 59.628 to 59.916
+     - 59.820 to 60.108
    * - ``stat_trib_cm``
      - 56
      - north
      - M5
-     - 66.924 to 81.804
+     - 68.364 to 84.204
 
 Line inputs and ``rx_clkN`` enter on the south edge under partition ``N``,
 client streams leave on the north edge above it, and the clocks, resets,
@@ -559,7 +566,7 @@ Clocks
      - Frequency
      - Requirement
    * - ``core_clk``
-     - 1.0 GHz
+     - 1.0 GHz, or up to 1.1 GHz
      - from the core PLL, entering on the west edge; jitter and PLL
        uncertainty within the 30 ps setup uncertainty
    * - ``rx_clk0`` to ``rx_clk3``
@@ -580,8 +587,8 @@ Hold uncertainty is 8 ps on every clock.
 The block's clock trees start at its clock pins. The table gives the clock
 arrival after each pin as the late arrival at the clock pins of the
 registers of each region, measured at the flops and SRAM pins through every
-gate (per-region clock report of run R15). The last column is from the
-hand-off SDC of run R16.
+gate (per-region clock report of run R22, on sign-off's parasitics). The
+last column is from the hand-off SDC of run R23, the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -592,20 +599,20 @@ hand-off SDC of run R16.
      - Mean at the top's own registers, SS and FF
    * - ``core_clk``
      - 31,111 (16 SRAM)
-     - 302.8 to 353.8 ps
-     - 307.0 ps, 187.9 ps
+     - 329.0 to 375.8 ps
+     - 327.3 ps, 198.2 ps
    * - ``rx_clkN``
      - 1,423 each (1,383 in the partition)
-     - 143.8 to 163.2 ps
-     - 134.7 to 149.6 ps, 79.4 to 86.3 ps
+     - 142.2 to 171.3 ps
+     - 133.8 to 143.5 ps, 78.6 to 82.8 ps
    * - ``reg_clk``
      - 89
-     - 94.4 to 97.9 ps
-     - 88.9 ps, 52.1 ps
+     - 100.4 to 101.3 ps
+     - 93.3 ps, 54.7 ps
 
-Every insertion is within the 595 ps budget. Skew is 24.9 ps on ``core_clk``
-and 12.1 ps on ``rx_clk`` within each partition domain, against 80 ps, and
-51.1 ps on ``core_clk`` across both levels, against 100 ps.
+Every insertion is within the 595 ps budget. Skew is 26.3 ps on ``core_clk``
+and 20.2 ps on ``rx_clk`` within each partition domain, against 80 ps, and
+46.8 ps on ``core_clk`` across both levels, against 100 ps.
 
 Port budgets count from the mean clock arrival at the registers on each
 clock's tree, not from the clock pin. An input with a 515 ps budget may
@@ -633,7 +640,7 @@ A ``portN`` or ``bufferN`` gate opens within 4 ``core_clk`` cycles of the
 register write that enables it, and a ``lineN`` gate within 4 ``rx_clkN``
 cycles of the enable reaching its synchronizer. A unit test
 (``tests/unit/gate_open``) checks the opening of a gate in every cycle
-offset. The gate clock pins are 4.0 to 89.4 ps after their clock pin,
+offset. The gate clock pins are 3.9 to 100.7 ps after their clock pin,
 against the 150 ps budget.
 
 Below the regional gates, synthesis puts an integrated clock gate of the
@@ -641,8 +648,8 @@ kit's ICG family, sized by the tree builder, in front of every bank of 3 to
 32 flops that share an enable. There are 743 such gates at the top and 151
 in each partition, with 20,534 flops behind them. Each gate's subtree is
 built first, and the region's tree then clocks the gate earlier by that
-subtree's delay (17.2 to 91.9 ps), so that the mean arrivals of the gated
-and the directly clocked flops of a region differ by at most 6.5 ps. The
+subtree's delay (17.2 to 92.2 ps), so that the mean arrivals of the gated
+and the directly clocked flops of a region differ by at most 4.1 ps. The
 synchronizers, the crossing FIFO's pointers, the clock control with the
 regional gates' enable flops, the line monitors, the reset synchronizers and
 the SRAM clock pins are never behind an inferred gate. In the shift mode
@@ -665,7 +672,7 @@ order. At power-up all five must be asserted together.
      - Minimum length
    * - ``core_rst_n``
      - ``core_clk``
-     - 8 cycles (8 ns)
+     - 8 cycles (8 ns, 7.3 ns at 1.1 GHz)
    * - ``rx_rst_n0`` to ``rx_rst_n3``
      - ``rx_clkN``
      - 8 cycles (9.2 ns)
@@ -715,7 +722,7 @@ clock at 100 MHz with ``scan_en`` at 1.
    * - 0 to 34
      - top
      - ``core_clk``
-     - 405 to 446
+     - 405 to 455
    * - 35
      - top
      - ``reg_clk``
@@ -727,18 +734,18 @@ clock at 100 MHz with ``scan_en`` at 1.
    * - 40 + 16N to 51 + 16N
      - partition ``N``
      - ``core_clk``
-     - 317 to 356
+     - 327 to 347
    * - 52 + 16N to 55 + 16N
      - partition ``N``
      - ``rx_clkN``
-     - 326 to 363
+     - 335 to 362
 
 The scan flops are ``SDFHx1``, whose only output is inverted, so every
 chain inverts between two flops. No chain ends on the first stage of a
 synchronizer. The flops behind one inferred gate are consecutive in their
-chain, and the banks are walked by location. The routed top has 2,287
-buffers on 1,354 of its 15,148 hops from flop to flop, and each partition
-218 buffers on 210 of its 5,406 hops. The shift mode
+chain, and the banks are walked by location. The routed top has 2,647
+buffers on 1,337 of its 15,148 hops from flop to flop, and each partition
+179 buffers on 177 of its 5,406 hops. The shift mode
 (``constraints/athenry_odm.shift.sdc``) runs every clock at 100 MHz with
 ``scan_en`` at 1 by case analysis. A simulation of the routed netlists
 (``make scan-test SCAN_STAGE=final``) shifts a pattern through every chain
@@ -751,30 +758,36 @@ The block has one supply, VDD at 0.7 V nominal, with VSS. The top joins the
 partitions' M6 straps from M7. The static IR drop limit of 3% per rail is
 split 1% to the partitions and 2% to the top, since their drops add. The
 chip's grid must feed the block's M7 straps every 21.6 um along each strap,
-where the chip's M8 straps are assumed to cross. On the release 1.1 top
-these are 256 points on the 37 VDD straps and 252 on the 36 VSS straps,
-written from the placed top (``make LEVEL=athenry_odm feed-points``). The
-die of release 1.1 moved the straps, so the points of release 1.0 do not
-serve it. Each SRAM macro is assumed to draw 2.5 mW.
+where the chip's M8 straps are assumed to cross. On the release 1.2 top
+these are 257 points on the 37 VDD straps and 252 on the 36 VSS straps,
+written from the placed top (``make LEVEL=athenry_odm feed-points``). Each
+release's die moved the straps, so the points of an earlier release do not
+serve it. Each SRAM macro is assumed to draw 2.5 mW. The drop and power
+figures below are given at each grade of ``core_clk``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Measured
+     - 1.0 GHz
+     - 1.1 GHz
    * - IR drop, partition
      - 1%
-     - 0.085%
+     - 0.104%
+     - 0.113%
    * - IR drop, top
      - 2%
-     - 1.01% on VDD, 0.99% on VSS (estimate)
+     - 1.007% on VDD, 0.994% on VSS (estimate)
+     - 1.058% on VDD, 1.044% on VSS (estimate)
    * - Standard-cell power, full load (TT)
      -
-     - 80.05 mW (estimate)
+     - 80.71 mW (estimate)
+     - 85.63 mW (estimate)
    * - Standard-cell power, idle (TT)
      - 15% of full load
-     - 5.55 mW, 6.93% of full load (estimate)
+     - 5.70 mW, 7.06% of full load (estimate)
+     - 6.21 mW, 7.25% of full load (estimate)
 
 Full load is the testbench's workload with all four lines at one word every
 ``rx_clk`` cycle and every tributary provisioned; idle is a window with every
@@ -818,15 +831,19 @@ tree is built, and keeps the driving cells of the project's constraints.
 The top's SDC is meant for the top with its partitions as timing views, so
 each clock's mean is taken over the top's own registers (the last column of
 the clock table). Timed flat, the mean takes in the partitions' registers
-as well, and in run R15 it lay within 9 ps of it (305.8 ps on ``core_clk``
-and 142.7 to 142.9 ps on ``rx_clkN`` at SS).
+as well. In run R22 it lay within 1 ps of it on ``core_clk`` (326.4 ps
+at SS) and within 16.2 ps on ``rx_clkN`` (150.0 to 151.5 ps at SS), since
+the partitions' line-side registers sit deeper in the tree than the top's
+free ``rx_clk`` registers.
 
 Hand-off set
 ------------
 
 ``make LEVEL=NAME handoff`` gathers each level's set in ``build/NAME/handoff``
-with a checksum file. The sets of release 1.1 are built in run R16 from the
-build of ``make signoff`` in run R15, at commit ``2f3b846``.
+with a checksum file. The sets of release 1.2 are built in run R23 from the
+build of ``make signoff`` in run R22, at commit ``3990e48``. One set serves
+both grades: only the constraints and the power windows come once for each
+grade.
 
 .. list-table::
    :header-rows: 1
@@ -847,13 +864,15 @@ build of ``make signoff`` in run R15, at commit ``2f3b846``.
    * - ``NAME.spef``
      - extracted parasitics; the kit has one set of extraction rules, so one
        file serves every corner
-   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
-     - the standalone constraints of each mode
+   * - ``NAME.func.1000.sdc``, ``NAME.shift.1000.sdc``,
+       ``NAME.func.1100.sdc``, ``NAME.shift.1100.sdc``
+     - the standalone constraints of each grade and mode
    * - ``clock_report.txt``
      - insertion delay and skew by region, flops behind inferred gates and
        direct ones, the inferred gates' subtree delays, regional gate clock
        pins, skew across levels (``make clock-report``)
-   * - ``power_windows.txt``
-     - standard-cell power at full load and idle (``make power-windows``)
+   * - ``power_windows_1000.txt``, ``power_windows_1100.txt``
+     - standard-cell power at full load and idle at each grade (``make
+       power-windows``)
    * - ``handoff.sha256``
      - checksums of the files above

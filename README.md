@@ -1,8 +1,9 @@
 # Athenry-ODM
 
 Athenry-ODM is a four-port OTU4-to-Ethernet ingress demapper for ASAP7 at
-1.0 GHz. Each of four hardened port partitions (`odm_port`) locks one OTU4
-line on its recovered clock, crosses into the core clock, decodes GMP for up to
+1.0 GHz, with a speed grade whose core clock runs at 1.1 GHz. Each of four
+hardened port partitions (`odm_port`) locks one OTU4 line on its recovered
+clock, crosses into the core clock, decodes GMP for up to
 four ODUflex tributaries and packs their data bytes into words aligned to the
 ODUflex frame. The top (`athenry_odm`) buffers each port's words in a pair of
 SRAM macros, finds the 66-bit blocks of each 25GE or 50GE client, descrambles
@@ -10,46 +11,42 @@ them, removes idle blocks and drives four valid/ready client streams. Twelve
 regional clock gates stop every region of a port whose line is down or that
 has nothing provisioned.
 
-![Routed top level with its four partitions, run R20](runs/athenry_odm_routed.png)
+![Routed top level with its four partitions, run R22](runs/athenry_odm_routed.png)
 
-Release 1.1, commit `2f3b846` (runs R15 and R16), is the release: the RTL
-frozen at commit `c2d8ec3`, with inferred clock gates, signed off at 1.0 GHz
-and handed over. Release 1.0, commit `f2f5cd8` (runs R12 and R13), had no
-inferred gates; it stays buildable from its commit.
+Release 1.2, commit `3990e48` (runs R22 and R23), is the release: the RTL
+frozen at commit `c2d8ec3`, one layout built for `core_clk` at 1.1 GHz
+(0.909 ns), signed off on the same databases at 1.0 GHz against the release
+limits (`signoff/odm_port.toml`, `signoff/athenry_odm.toml`) and at 1.1 GHz
+against the grade's limits (`signoff/odm_port_1100.toml`,
+`signoff/athenry_odm_1100.toml`), and handed over with a set of constraints
+for each grade. One `make signoff` from a clean checkout of that commit
+(run R22) gave SIGNOFF PASS in all four configurations and passed every
+project check at both grades; `signoff run --release` passed in all four
+configurations, and the hand-off sets of both levels were built (run R23).
+The first clean run of the grade (run R20) had missed flat timing at
+1.1 GHz by 16.2 ps on a register-map path of the top; the top's ECO stage
+now keeps 50 ps of setup in place of 15 (commit `cd0e4ea`), which closed
+it with +34.2 ps.
 
-Release 1.2, a speed grade at 1.1 GHz, is not signed off yet. Its layout,
-commit `f009b98`, is built for `core_clk` at 0.909 ns and judged against the
-release limits at 1.0 GHz (`signoff/odm_port.toml`,
-`signoff/athenry_odm.toml`) and against the grade's limits at 1.1 GHz
-(`signoff/odm_port_1100.toml`, `signoff/athenry_odm_1100.toml`). One
-`make signoff` from a clean checkout of that commit (run R20) gave SIGNOFF
-PASS in all four configurations, and every project check passed at both
-grades but one: flat timing across the hierarchy at 1.1 GHz misses by
-16.2 ps on six register-map paths of the top, in the layout tool's timer.
-Sign-off passed the same top alone at 1.1 GHz with +30.3 ps, and OpenSTA
-reads the worst of the six at +54.5 ps; run R20's record gives the three
-readings. Read on sign-off's parasitics (run R21), one path misses by
-2.2 ps. That miss stands in `signoff/pending`, so release 1.1 stays the
-release and `signoff run --release` and the hand-off sets of release 1.2
-were not run. The flat check now reads sign-off's parasitics (commit
-`a788a08`); a layout that closes this path, and a clean `make signoff` of
-it, are what release 1.2 still needs.
+Release 1.1, commit `2f3b846` (runs R15 and R16), with inferred clock
+gates, was signed off at 1.0 GHz only. Release 1.0, commit `f2f5cd8` (runs
+R12 and R13), had no inferred gates. Both stay buildable from their commits.
 
 ## Targets and results
 
-Release 1.2's layout, every figure from run R20 at commit `f009b98` unless
-it names run R21. Where one figure serves both grades, it stands in both
-columns.
+Release 1.2, every figure from run R22 at commit `3990e48`. Where one
+figure serves both grades, it stands in both columns. Release 1.1's figures
+are in run R15's record, and both sets side by side in run R22's.
 
 | Target | Specification | 1.0 GHz | 1.1 GHz |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV | 30 ps uncertainty, 1.0 ns or 0.909 ns | partition +24.8 ps; top +121.3 ps; flat +74.8 ps | partition +24.8 ps; top +30.3 ps; flat -16.2 ps on 6 endpoints (-2.2 ps on sign-off's parasitics, run R21), open |
-| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +106.9 ps worst (`rx_clk3`) | as at 1.0 GHz |
-| Hold at SS and FF | 8 ps uncertainty | partition +9.6 ps; top +10.3 ps; flat +9.8 ps (`core_clk`, FF) and +13.8 ps (`rx_clk`, FF) | as at 1.0 GHz |
-| Clock gate enables | setup and hold of every gate at SS and FF | 1,347 inferred gates: +207.9 ps setup, +17.9 ps hold; regional gates +447.8 ps and +112.3 ps | inferred +116.9 ps and +17.9 ps; regional +356.8 ps and +112.3 ps |
-| Insertion delay | 595 ps port to flop or SRAM | 374.3 ps worst | as at 1.0 GHz |
-| Regional gates | clock pins within 150 ps of their source | 4.0 to 101.0 ps | as at 1.0 GHz |
-| Skew | 80 ps in a partition domain, 100 ps on `core_clk` across levels | 26.4 ps (`core_clk`), 20.4 ps (`rx_clk`); 56.8 ps across levels | as at 1.0 GHz |
+| `core_clk` setup at SS, 5% OCV | 30 ps uncertainty, 1.0 ns or 0.909 ns | partition +24.8 ps; top +131.8 ps; flat +125.2 ps | partition +24.8 ps; top +58.9 ps; flat +34.2 ps |
+| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +129.2 ps worst (`rx_clk3`) | as at 1.0 GHz |
+| Hold at SS and FF | 8 ps uncertainty | partition +9.6 ps; top +10.2 ps; flat +9.4 ps (`core_clk`, FF) and +13.7 ps (`rx_clk`, FF) | as at 1.0 GHz |
+| Clock gate enables | setup and hold of every gate at SS and FF | 1,347 inferred gates: +214.4 ps setup, +17.1 ps hold; regional gates +449.8 ps and +111.6 ps | inferred +123.4 ps and +17.1 ps; regional +358.8 ps and +111.6 ps |
+| Insertion delay | 595 ps port to flop or SRAM | 375.8 ps worst | as at 1.0 GHz |
+| Regional gates | clock pins within 150 ps of their source | 3.9 to 100.7 ps | as at 1.0 GHz |
+| Skew | 80 ps in a partition domain, 100 ps on `core_clk` across levels | 26.3 ps (`core_clk`), 20.2 ps (`rx_clk`); 46.8 ps across levels | as at 1.0 GHz |
 | Throughput | 100% of mapped client blocks | 100.00% (testbench `workload`) | as at 1.0 GHz |
 | Full-load power | reported against release 1.1's 80.05 mW, same workload at TT | 80.71 mW (estimate) | 85.63 mW (estimate) |
 | Idle power | standard cells at most 15% of full load | 5.70 mW: 7.06% (estimate) | 6.21 mW: 7.25% (estimate) |
@@ -63,12 +60,11 @@ columns.
 | Mutants caught | 85% of all, 70% in control logic | partition 28 of 30 (control 85%), top 27 of 30 (control 90%) | as at 1.0 GHz |
 | Coverage | 90% of lines and branches | partition 98.6% and 99.1%; top 98.8% and 98.4% | as at 1.0 GHz |
 | Cells | partition below 20,781, top at most 52,000 of its own | 18,562 partition; 49,263 top (logic cells, buffers and ties aside) | as at 1.0 GHz |
-| Placed cells of the block | first estimated at 110,000 | 149,162 (four partitions of 21,855 and the top's 61,742) | as at 1.0 GHz |
+| Placed cells of the block | first estimated at 110,000 | 149,159 (four partitions of 21,855 and the top's 61,739) | as at 1.0 GHz |
 
 The power, IR drop, SRAM read and SRAM hold figures rest on the macro's
 typical-only timing view and its assumed 2.5 mW, and are estimates. Known
 weaknesses are listed in `doc/design_review.rst` and in the run records.
-Release 1.1's own figures are in run R15's record.
 
 ## Changes after release
 
