@@ -107,6 +107,61 @@ if {[llength $loose]} {
 
 place_pins -hor_layers $::env(IO_HOR_LAYER) -ver_layers $::env(IO_VER_LAYER)
 
+# spare pins
+# They stand in no netlist, so each port is made here, after the other pins,
+# which keep their places. Each pin takes the layer, size and height of the
+# neighbours named with it, beyond the outermost of them on the given side,
+# one pin pitch apart with one pitch left free.
+proc pin_box {bterm} {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            return $box
+        }
+    }
+    error "pins: [$bterm getName] has no shape"
+}
+
+foreach {variable direction} {SPARE_INPUTS INPUT SPARE_OUTPUTS OUTPUT} {
+    foreach item $::env($variable) {
+        lassign [split $item @] pattern place
+        lassign [split $place :] neighbours side
+        set centres {}
+        foreach bterm [$block getBTerms] {
+            if {[string match $neighbours [$bterm getName]]} {
+                set box [pin_box $bterm]
+                lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+        if {[llength $centres] < 2} {
+            error "pins: too few $neighbours pins beside $pattern"
+        }
+        set centres [lsort -integer $centres]
+        set pitch [expr {[lindex $centres end] - [lindex $centres 0]}]
+        foreach first [lrange $centres 0 end-1] second [lrange $centres 1 end] {
+            set pitch [expr {min($pitch, $second - $first)}]
+        }
+        set layer [[$box getTechLayer] getName]
+        set size [list [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
+        set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        if {$side eq "west"} {
+            set x [expr {[lindex $centres 0] - 2 * $pitch}]
+            set step [expr {-$pitch}]
+        } else {
+            set x [expr {[lindex $centres end] + 2 * $pitch}]
+            set step $pitch
+        }
+        foreach name [port_names $pattern] {
+            set net [odb::dbNet_create $block $name]
+            set bterm [odb::dbBTerm_create $net $name]
+            $bterm setIoType $direction
+            $bterm setSigType SIGNAL
+            place_pin -pin_name $name -layer $layer -location [list [expr {double($x) / $dbu}] $y] -pin_size $size
+            puts [format "pins: %s on %s at %.3f um" $name $layer [expr {double($x) / $dbu}]]
+            incr x $step
+        }
+    }
+}
+
 # taps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
     -endcap_master $::env(TAP_CELL_NAME)

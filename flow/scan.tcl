@@ -85,6 +85,8 @@ puts "scan: test enables of [dict size $inferred_gates] inferred clock gates on 
 # first placement, for the order of the chains
 global_placement -density $::env(PLACE_DENSITY)
 
+source flow/spares.tcl
+
 # clock domains
 # The clock pin is followed back through buffers, inverters and clock gates to
 # the port that drives it.

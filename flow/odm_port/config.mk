@@ -59,6 +59,13 @@ export IO_WEST = \
   scan_in[12:15]@0.04-0.46 scan_out[12:15]@0.04-0.46
 export IO_EAST =
 
+# spare pins
+# Four spare inputs west of the provisioning pins and four spare outputs east
+# of the status pins, each on a spare core_clk flop below it.
+export SPARE_INPUTS = spare_in[0:3]@conf_*:west
+export SPARE_OUTPUTS = spare_out[0:3]@stat_*:east
+export SPARE_PINS = spare_in[0:3] spare_out[0:3]
+
 # power grid
 export PDN_TCL = flow/odm_port/pdn.tcl
 
@@ -68,10 +75,25 @@ export SCAN_MAX_LENGTH = 500
 export SCAN_ENABLE = scan_en
 export SYNC_STAGES = stage1:stage2
 
+# spare cells
+# A cluster at the centre of each cell of a 4 by 4 grid over the core lies
+# within 21.2 um of every point of its cell, which leaves 3.8 um of the
+# 25 um bound to the cluster's own spread.
+export SPARE_GRID = core:4:4
+export SPARE_STRIP =
+export SPARE_FREE_BRANCH = core_clk
+export SPARE_DISTANCE = 25
+export SPARE_CLUSTERS = core:16
+export SPARE_BOUND_AREA = core
+export SPARE_SHARE = 1 2
+export PARTITION_MASTER = odm_port
+
 # equivalence
 # The scan outputs have no counterpart in the RTL, and the proof holds in the
 # functional mode with scan_en at 0.
 export EQUIV_REMOVED_PORTS = scan_out
+# the spare pins stand in no RTL and are taken off the netlist alone
+export EQUIV_INSERTED_PORTS = spare_in spare_out
 export EQUIV_CONSTANTS = scan_en=0
 export EQUIV_BUDGET = 1800
 
