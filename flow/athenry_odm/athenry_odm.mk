@@ -101,6 +101,23 @@ export SCAN_ENABLE = scan_en
 export SYNC_STAGES = stage1:stage2
 export SCAN_GROUP_GAP = 20
 
+# spare cells
+# The band is cut into 16 by 3 cells of 24.2 by 19.2 um, whose centres fall
+# between each port's two SRAMs, and a cluster at each centre lies within
+# 21.7 um of every point of its cell. One more cluster stands beside each
+# line gate in the south strip.
+export SPARE_GRID = band:16:3
+export SPARE_STRIP = line
+export SPARE_FREE_BRANCH = core_clk
+export SPARE_DISTANCE = 25
+export SPARE_CLUSTERS = band:48 strip:4
+export SPARE_BOUND_AREA = band
+export SPARE_SHARE = 1 2
+export SPARE_INPUTS =
+export SPARE_OUTPUTS =
+export SPARE_PINS =
+export PARTITION_MASTER = odm_port
+
 # placement
 export PLACE_TCL = flow/athenry_odm/place.tcl
 export PLACE_DENSITY = 0.70
