@@ -28,9 +28,15 @@ build/macros/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef 
 	$(PYTHON) flow/athenry_odm/sram_lef.py $< $@
 
 # the top through placement, from any level
+# The partition's own floorplan settings, which the top leaves unset, are
+# taken out of the environment, so that the top's stamps are the same as when
+# it is made alone.
+PORT_ONLY_SETTINGS = CORE_UTILIZATION UTILIZATION_TOLERANCE PLACE_GROWTH CORE_ASPECT_RATIO
+
 .PHONY: top
 top:
-	$(MAKE) LEVEL=athenry_odm place picture power-grid
+	env $(foreach name,$(PORT_ONLY_SETTINGS),-u $(name)) \
+	  $(MAKE) LEVEL=athenry_odm place picture power-grid
 
 ifeq ($(LEVEL),athenry_odm)
 
