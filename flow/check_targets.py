@@ -165,6 +165,133 @@ def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
+def pin_box(design, name):
+    """The placed shape of a port, or None."""
+    pin = design.pins.get(name)
+    if pin is None or pin["place"] is None or pin["rect"] is None:
+        return None
+    px, py = pin["place"]
+    rect = pin["rect"]
+    return (px + rect[0], py + rect[1], px + rect[2], py + rect[3])
+
+
+def die_sides(design, shape):
+    """The edges of the die that a shape touches."""
+    x0, y0, x1, y1 = design.die
+    left, bottom, right, top = shape
+    return [side for side, touches in (("north", top >= y1), ("south", bottom <= y0),
+                                       ("west", left <= x0), ("east", right >= x1))
+            if touches]
+
+
+class Netlist:
+    """The pins on each net of a design, its drivers and its scan chains."""
+
+    def __init__(self, design, lef):
+        self.design = design
+        self.lef = lef
+        self.net_of = {}
+        for net_name, net in design.nets.items():
+            for terminal in net["terminals"]:
+                self.net_of[terminal] = net_name
+        for name, pin in design.pins.items():
+            if pin["net"]:
+                self.net_of[("PIN", name)] = pin["net"]
+        self.drivers = {}
+        self.scan_flops = {name for name in design.components
+                           if {"SI", "SE"} <= self.pins(name).keys()}
+
+    def pins(self, instance):
+        return self.lef.macros[self.design.components[instance]["master"]]["pins"]
+
+    def driver(self, net_name):
+        if net_name not in self.drivers:
+            self.drivers[net_name] = None
+            for instance, pin in self.design.nets[net_name]["terminals"]:
+                if instance == "PIN":
+                    if self.design.pins[pin]["direction"] == "INPUT":
+                        self.drivers[net_name] = ("PIN", pin)
+                        break
+                elif self.pins(instance).get(pin) == "OUTPUT":
+                    self.drivers[net_name] = (instance, pin)
+                    break
+        return self.drivers[net_name]
+
+    def source(self, net_name, stop=None):
+        """The input port behind a net, through buffers, inverters and clock
+        gates, or the name that stop gives the first driver it knows."""
+        for _ in range(64):
+            if net_name is None:
+                return None
+            source = self.driver(net_name)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            if stop:
+                name = stop(source[0])
+                if name:
+                    return name
+            pins = self.pins(source[0])
+            following = next((p for p in ("CLK", "A") if p in pins), None)
+            net_name = self.net_of.get((source[0], following)) if following else None
+        return None
+
+    def clock_of(self, instance, stop=None):
+        return self.source(self.net_of.get((instance, "CLK")), stop)
+
+    def is_repeater(self, instance):
+        signals = [pin for pin in self.pins(instance) if pin not in ("VDD", "VSS")]
+        return sorted(signals) == ["A", "Y"]
+
+    def loads(self, net_name, pin_name):
+        """The pins of one name and the ports that a net reaches through repeaters."""
+        reached = []
+        pending = [net_name]
+        seen = set()
+        while pending:
+            name = pending.pop()
+            if name in seen:
+                continue
+            seen.add(name)
+            for instance, pin in self.design.nets[name]["terminals"]:
+                if instance == "PIN":
+                    reached.append(("PIN", pin))
+                elif pin == pin_name:
+                    reached.append((instance, pin))
+                elif pin == "A" and self.is_repeater(instance):
+                    output = self.net_of.get((instance, "Y"))
+                    if output:
+                        pending.append(output)
+        return reached
+
+    def next_in_chain(self, net_name):
+        """The scan inputs and ports that a net reaches through repeaters."""
+        return [(instance, pin) for instance, pin in self.loads(net_name, "SI")
+                if instance == "PIN" or instance in self.scan_flops]
+
+    def chain(self, index):
+        """The flops from scan_in[index] on, whether they reach
+        scan_out[index], and else the net where the walk stopped."""
+        net_name = self.net_of.get(("PIN", f"scan_in[{index}]"))
+        if net_name is not None and self.driver(net_name) != ("PIN", f"scan_in[{index}]"):
+            net_name = None
+        order = []
+        broken = net_name
+        end = ("PIN", f"scan_out[{index}]")
+        while net_name is not None:
+            reached = self.next_in_chain(net_name)
+            if end in reached:
+                return order, True, None
+            following = [instance for instance, pin in reached if pin == "SI"]
+            if len(following) != 1 or following[0] in order:
+                broken = net_name
+                break
+            order.append(following[0])
+            net_name = self.net_of.get((following[0], "QN"))
+        return order, False, broken
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
@@ -252,22 +379,16 @@ def main():
             fail("macro", f"{name} is {component['place'][2]}, not {' or '.join(allowed) or 'listed'}")
 
     # pins
-    x0, y0, x1, y1 = design.die
     for variable, edge in (("IO_NORTH", "north"), ("IO_SOUTH", "south"),
                            ("IO_WEST", "west"), ("IO_EAST", "east")):
         for item in settings.get(variable, "").split():
             pattern = item.split("@")[0]
             for name in port_names(pattern, design.pins):
-                pin = design.pins.get(name)
-                if pin is None or pin["place"] is None or pin["rect"] is None:
+                shape = pin_box(design, name)
+                if shape is None:
                     fail("pins", f"{name} is not placed")
                     continue
-                px, py = pin["place"]
-                rect = pin["rect"]
-                left, bottom, right, top = px + rect[0], py + rect[1], px + rect[2], py + rect[3]
-                sides = [side for side, touches in (("north", top >= y1), ("south", bottom <= y0),
-                                                    ("west", left <= x0), ("east", right >= x1))
-                         if touches]
+                sides = die_sides(design, shape)
                 if edge not in sides:
                     fail("pins", f"{name} is on the {' '.join(sides) or 'inside'} edge, not the {edge}")
 
@@ -296,40 +417,7 @@ def main():
             fail("layers", f"the power grid uses {layer}, above {limit}")
 
     # scan chains
-    net_of = {}
-    for net_name, net in design.nets.items():
-        for terminal in net["terminals"]:
-            net_of[terminal] = net_name
-    for name, pin in design.pins.items():
-        if pin["net"]:
-            net_of[("PIN", name)] = pin["net"]
-
-    def driver(net_name):
-        for instance, pin in design.nets[net_name]["terminals"]:
-            if instance == "PIN":
-                if design.pins[pin]["direction"] == "INPUT":
-                    return ("PIN", pin)
-            elif lef.macros[design.components[instance]["master"]]["pins"].get(pin) == "OUTPUT":
-                return (instance, pin)
-        return None
-
-    def clock_of(instance):
-        net_name = net_of.get((instance, "CLK"))
-        for _ in range(64):
-            if net_name is None:
-                return None
-            source = driver(net_name)
-            if source is None:
-                return None
-            if source[0] == "PIN":
-                return source[1]
-            pins = lef.macros[design.components[source[0]]["master"]]["pins"]
-            following = next((p for p in ("CLK", "A") if p in pins), None)
-            net_name = net_of.get((source[0], following)) if following else None
-        return None
-
-    scan_flops = {name for name, c in design.components.items()
-                  if {"SI", "SE"} <= lef.macros[c["master"]]["pins"].keys()}
+    netlist = Netlist(design, lef)
     first_stage = settings.get("SYNC_STAGES", ":").split(":")[0]
     expected = {}
     for entry in settings.get("SCAN_CHAINS", "").split():
@@ -339,51 +427,9 @@ def main():
     limit_length = int(settings.get("SCAN_MAX_LENGTH", "500"))
     in_chains = set()
     lengths = []
-    def is_repeater(instance):
-        pins = lef.macros[design.components[instance]["master"]]["pins"]
-        signals = [pin for pin in pins if pin not in ("VDD", "VSS")]
-        return sorted(signals) == ["A", "Y"]
-
-    def next_in_chain(net_name):
-        """The scan inputs and ports that a net reaches through repeaters."""
-        reached = []
-        pending = [net_name]
-        seen = set()
-        while pending:
-            name = pending.pop()
-            if name in seen:
-                continue
-            seen.add(name)
-            for instance, pin in design.nets[name]["terminals"]:
-                if instance == "PIN":
-                    reached.append(("PIN", pin))
-                elif pin == "SI" and instance in scan_flops:
-                    reached.append((instance, pin))
-                elif pin == "A" and is_repeater(instance):
-                    output = net_of.get((instance, "Y"))
-                    if output:
-                        pending.append(output)
-        return reached
-
     for index, clock in sorted(expected.items()):
-        net_name = net_of.get(("PIN", f"scan_in[{index}]"))
-        if net_name is not None and driver(net_name) != ("PIN", f"scan_in[{index}]"):
-            net_name = None
-        order = []
-        broken = net_name
-        end = ("PIN", f"scan_out[{index}]")
-        while net_name is not None:
-            reached = next_in_chain(net_name)
-            if end in reached:
-                break
-            following = [instance for instance, pin in reached if pin == "SI"]
-            if len(following) != 1 or following[0] in order:
-                broken = net_name
-                net_name = None
-                break
-            order.append(following[0])
-            net_name = net_of.get((following[0], "QN"))
-        if net_name is None:
+        order, complete, broken = netlist.chain(index)
+        if not complete:
             fail("chains", f"chain {index} does not run from scan_in[{index}] to scan_out[{index}]"
                            f" (it stops at net {broken} after {len(order)} flops)")
             continue
@@ -391,14 +437,14 @@ def main():
         lengths.append(len(order))
         if len(order) > limit_length:
             fail("chains", f"chain {index} has {len(order)} flops, more than {limit_length}")
-        domains = sorted({clock_of(flop) or "no clock" for flop in order})
+        domains = sorted({netlist.clock_of(flop) or "no clock" for flop in order})
         if len(domains) > 1:
             fail("chains", f"chain {index} mixes {', '.join(domains)}")
         elif domains and domains[0] != clock:
             fail("chains", f"chain {index} is on {domains[0]}, not {clock}")
         if order and first_stage and re.search(rf"\.{re.escape(first_stage)}(\[|\$|$)", order[-1]):
             fail("chains", f"chain {index} ends on the synchronizer stage {order[-1]}")
-    left_out = scan_flops - in_chains
+    left_out = netlist.scan_flops - in_chains
     if left_out:
         fail("chains", f"{len(left_out)} scan flops are in no chain, such as {sorted(left_out)[0]}")
     if lengths:

@@ -34,6 +34,8 @@ step function-athenry_odm signoff run signoff/athenry_odm.toml --only "$signoff_
 step xprop make xprop-test
 step xprop-bad make xprop-test-bad
 step flow-odm_port make ci-flow
+step spare-check-placed make spare-check-placed
+step spare-check-bad make spare-check-bad
 step scan-odm_port make LEVEL=odm_port scan-flush
 step scan-bad make scan-test-bad
 step power-windows-bad make power-windows-bad

@@ -85,6 +85,7 @@ step clock-report make clock-report
 step clock-report-bad make clock-report-bad
 step cell-mix make cell-mix
 step floorplan-measures make floorplan-measures
+step spare-check make spare-check
 
 joined power-windows $power_pid $power_start build/power_windows.log
 

@@ -93,6 +93,56 @@ floorplan-measures-bad:
 	  || { echo "FAIL floorplan-measures-bad: a channel of 15 um went unseen"; exit 1; }
 	echo "PASS floorplan-measures-bad: a partition at 61% and a channel of 15 um both fail"
 
+# spare cells of each level
+# The top reads the partition's and the SRAM's abstracts from the build
+# that it checks.
+SPARE_CHECK_SETTINGS = SCAN_CHAINS SCAN_ENABLE REGIONAL_GATE_PATTERN SPARE_CLUSTERS SPARE_DISTANCE \
+  SPARE_SHARE SPARE_PINS SPARE_BOUND_AREA
+SPARE_TOP_LEFS = $(patsubst build/%,$(MEASURE_FROM)/%,$(call level_setting,athenry_odm,ADDITIONAL_LEFS))
+
+# the check of one level, given the level, its DEF, the report's name and the
+# LEFs beside the kit's
+spare_check = report=$(MEASURE_TO)/$(1)/reports/$(3).txt; rm -f $$report; status=0; \
+	TECH_LEF="$(TECH_LEF)" SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(4)" PARTITION_MASTER=$(PARTITION_MASTER) \
+	$(foreach name,$(SPARE_CHECK_SETTINGS),$(name)='$(call level_setting,$(1),$(name))') \
+	  $(PYTHON) flow/checks/spares.py $(2) --level $(1) --report $$report > /dev/null || status=1; \
+	grep -sE '^(PASS|FAIL)' $$report || echo "FAIL spare-check $(1): the check wrote no report"; \
+	exit $$status
+
+.PHONY: spare-check spare-check-placed spare-check-bad
+spare-check:
+	status=0; \
+	( $(call spare_check,odm_port,$(MEASURE_FROM)/odm_port/final.def,spare_check,) ) || status=1; \
+	( $(call spare_check,athenry_odm,$(MEASURE_FROM)/athenry_odm/final.def,spare_check,$(SPARE_TOP_LEFS)) ) \
+	  || status=1; \
+	exit $$status
+
+# the placed partition, as CI builds it
+spare-check-placed:
+	$(call spare_check,odm_port,build/odm_port/placed.def,spare_check_placed,)
+
+# the same check must fail on two clusters of which one lacks its nor gate,
+# ties an input to a logic net, drives a cell from a spare output and leaves
+# a flop out of the chain, with a cell 40 um from the nearest spare xor,
+# while the whole cluster and the spare pins pass
+SPARES_BAD_DIR = $(MEASURE_TO)/spares_bad
+
+spare-check-bad:
+	mkdir -p $(SPARES_BAD_DIR)
+	! ADDITIONAL_LEFS= $(PYTHON) flow/checks/spares.py tests/cases/spares_bad.def \
+	  --settings tests/cases/spares_bad.mk --level spares_bad --report $(SPARES_BAD_DIR)/spare_check.txt \
+	  > /dev/null
+	for rule in count distance ties outputs flops; do \
+	  grep -q "^FAIL spare-check spares_bad: $$rule:" $(SPARES_BAD_DIR)/spare_check.txt \
+	    || { echo "FAIL spare-check-bad: a broken $$rule item went unseen"; exit 1; }; \
+	done
+	if grep -E '^FAIL spare-check spares_bad: (pins: |[a-z]+: (net |cluster )?spare_(core_00|pin)|.*% of)' \
+	    $(SPARES_BAD_DIR)/spare_check.txt; then \
+	  echo "FAIL spare-check-bad: the whole cluster, the spare pins or the share failed"; exit 1; \
+	fi
+	echo "PASS spare-check-bad: a missing nor, a tie on a logic net, a spare output in use," \
+	  "a flop out of the chain and a cell 40 um from a spare xor all fail"
+
 # power in the workload's full-load and idle windows
 # The final netlists of both levels are simulated together, each partition
 # inside its instance, and activity is written only within each window that
@@ -191,3 +241,18 @@ power-windows-bad-%: FORCE
 	! ( $(call power_steps,power_bad_$*) )
 	grep -q '$(POWER_BAD_REASON_$*)' $(POWER_REPORT) \
 	  || { echo "FAIL power-windows-bad: the $* case did not fail for its reason"; exit 1; }
+
+# timing cost at SS of one spare of a cluster used in a fix, beside the path
+# and at the partition's spare distance
+SPARE_COST_DIR = $(abspath $(MEASURE_TO))/$(PARTITION_MASTER)
+
+.PHONY: spare-cost
+spare-cost: LOG_DIR = $(SPARE_COST_DIR)/logs
+
+spare-cost:
+	mkdir -p $(LOG_DIR) $(SPARE_COST_DIR)/reports
+	REPORT_DIR=$(SPARE_COST_DIR)/reports \
+	  SPARE_DISTANCE=$(call level_setting,$(PARTITION_MASTER),SPARE_DISTANCE) \
+	  MIN_ROUTING_LAYER=$(call level_setting,$(PARTITION_MASTER),MIN_ROUTING_LAYER) \
+	  $(call layout,spare_cost,flow/checks/spare_cost.tcl)
+	cat $(SPARE_COST_DIR)/reports/spare_cost.txt

@@ -84,9 +84,9 @@ The test command is `make ci`, which runs every landing check and ends with a
 line of passes and failures: the lock comparison, the reference model's tests,
 the unit tests, the four-state reset check, the sign-off command's function
 checks with coverage and mutants on both levels, the partition's flow through
-placement with its constraint, floorplan, scan and equivalence checks, the
-bad-input cases of the project's own checks, the top's synthesis and the
-sign-off command's early checks of all four configurations.
+placement with its constraint, floorplan, scan, spare cell and equivalence
+checks, the bad-input cases of the project's own checks, the top's synthesis
+and the sign-off command's early checks of all four configurations.
 
 `make signoff` builds both levels to GDS and their views, runs the sign-off
 command on each in both configurations, the two grades of a level side by
@@ -94,9 +94,9 @@ side, and then the project's own checks on the routed databases, at both
 grades where the core period matters:
 the scan flush of every chain, the four-state reset check, flat timing across
 the hierarchy, the per-region clock report, the idle and full-load power
-windows, the SLVT share, and the partition's utilization with the top's
-channel widths. It prints the time of each step and ends with a count of passes and
-failures.
+windows, the SLVT share, the partition's utilization with the top's
+channel widths, and the spare cells of both levels. It prints the time of each
+step and ends with a count of passes and failures.
 
 The constraints of both levels take the speed grade of `core_clk` from
 `CORE_GRADE`, 1000 or 1100 (MHz), which each sign-off configuration sets
@@ -116,6 +116,7 @@ for its modes. The flow leaves it unset and so builds for 1100.
 | `make scan-test SCAN_STAGE=final`, `make xprop-test` | the buffers on each level's scan hops and the scan flush of the routed netlists; the four-state reset check |
 | `make LEVEL=odm_port equivalence` | the stitched netlist proved equal to the RTL |
 | `make check-targets` | the placed level held to its floorplan and scan targets |
+| `make spare-check`, `make spare-check-placed` | the spare cells of both routed levels, or of the placed partition, held to their count and share, their reach from every logic cell by function and clock branch, ties, open outputs, scan and spare pins (`build/LEVEL/reports/spare_check.txt`) |
 | `make unit`, `make model-tests` | the unit tests and the reference model's tests |
 | `make clock-gate-models` | the simulation models of the kit's clock gates in `tb/cells`, written from its Liberty |
 | `python3 -m model.cases` | the unit cases in `tests/cases`, regenerated |
