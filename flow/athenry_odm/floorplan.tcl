@@ -214,25 +214,6 @@ dict for {index pair} $srams {
     }
 }
 
-# south pins, each under the partition pin that it feeds
-set placed_ports {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[regexp {^rx_clk(\d+)$} $name -> index]} {
-        set iterm [[dict get $ports $index] findITerm rx_clk]
-    } elseif {[regexp {^line_} $name]} {
-        set iterm [block_iterm [$bterm getNet]]
-    } else {
-        continue
-    }
-    if {$iterm eq ""} {
-        error "pins: $name reaches no partition pin"
-    }
-    set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
-    place_pin -pin_name $name -layer $::env(IO_VER_LAYER) -location [list [microns $x] 0] -force_to_die_boundary
-    lappend placed_ports $name
-}
-
 # core gate cluster
 # The eight core_clk gates stand in a column at the west end of the band,
 # where the trunks leave along the top of the partition row, and core_clk
@@ -245,33 +226,80 @@ foreach region {port buffer} {
 }
 set cluster_y [expr {$core_y0 + [align_up [expr {$port_top + $halo - $core_y0}] $row_height]}]
 set root_y [expr {$cluster_y + [llength $core_gates] * $row_height / 2}]
-place_pin -pin_name core_clk -layer $::env(IO_HOR_LAYER) -location [list 0 [microns $root_y]] -force_to_die_boundary
-lappend placed_ports core_clk
 
-# north and west pins
-dict for {index inst} $ports {
-    set names {}
+# pins
+# The top keeps the pins of release 1.2, which chip integration's abstract of
+# the block holds, as listed from that release's layout. Without the list,
+# the pins are derived as below.
+if {$::env(PIN_PLACES) ne ""} {
+    set stream [open $::env(PIN_PLACES)]
+    set placed_ports {}
+    foreach line [split [read $stream] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign $line name layer x y width height
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "pins: $name of $::env(PIN_PLACES) is no port"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        lappend placed_ports $name
+    }
+    close $stream
     foreach bterm [$block getBTerms] {
-        if {[regexp [format {^cli_[a-z]+%d(\[|$)} $index] [$bterm getName]]} {
-            lappend names [$bterm getName]
+        if {![$bterm isSpecial] && [$bterm getName] ni $placed_ports} {
+            error "pins: [$bterm getName] is not in $::env(PIN_PLACES)"
         }
     }
-    set box [$inst getBBox]
-    set_io_pin_constraint -pin_names $names -region top:[microns [$box xMin]]-[microns [$box xMax]]
-    lappend placed_ports {*}$names
-}
-set west_ports {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getName] ni $placed_ports} {
-        lappend west_ports [$bterm getName]
+    puts $report "pins: [llength $placed_ports] from $::env(PIN_PLACES)"
+} else {
+    # south pins, each under the partition pin that it feeds
+    set placed_ports {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[regexp {^rx_clk(\d+)$} $name -> index]} {
+            set iterm [[dict get $ports $index] findITerm rx_clk]
+        } elseif {[regexp {^line_} $name]} {
+            set iterm [block_iterm [$bterm getNet]]
+        } else {
+            continue
+        }
+        if {$iterm eq ""} {
+            error "pins: $name reaches no partition pin"
+        }
+        set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+        place_pin -pin_name $name -layer $::env(IO_VER_LAYER) -location [list [microns $x] 0] -force_to_die_boundary
+        lappend placed_ports $name
     }
+
+    place_pin -pin_name core_clk -layer $::env(IO_HOR_LAYER) -location [list 0 [microns $root_y]] -force_to_die_boundary
+    lappend placed_ports core_clk
+
+    # north and west pins
+    dict for {index inst} $ports {
+        set names {}
+        foreach bterm [$block getBTerms] {
+            if {[regexp [format {^cli_[a-z]+%d(\[|$)} $index] [$bterm getName]]} {
+                lappend names [$bterm getName]
+            }
+        }
+        set box [$inst getBBox]
+        set_io_pin_constraint -pin_names $names -region top:[microns [$box xMin]]-[microns [$box xMax]]
+        lappend placed_ports {*}$names
+    }
+    set west_ports {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] ni $placed_ports} {
+            lappend west_ports [$bterm getName]
+        }
+    }
+    # The west pins stay on the band's part of the edge, clear of the channel
+    # beside u_port0.
+    set_io_pin_constraint -pin_names $west_ports -region left:[microns $band_y0]-[microns $core_y1]
+    place_pins -hor_layers $::env(IO_HOR_LAYER) -ver_layers $::env(IO_VER_LAYER)
+    puts $report [format "pins: %d on the south and north edges, %d on the west edge, core_clk at y %.3f um" \
+        [llength $placed_ports] [llength $west_ports] [microns $root_y]]
 }
-# The west pins stay on the band's part of the edge, clear of the channel
-# beside u_port0.
-set_io_pin_constraint -pin_names $west_ports -region left:[microns $band_y0]-[microns $core_y1]
-place_pins -hor_layers $::env(IO_HOR_LAYER) -ver_layers $::env(IO_VER_LAYER)
-puts $report [format "pins: %d on the south and north edges, %d on the west edge, core_clk at y %.3f um" \
-    [llength $placed_ports] [llength $west_ports] [microns $root_y]]
 
 # taps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
