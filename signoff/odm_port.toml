@@ -118,37 +118,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
 
-# spare pins, on the budgets of the provisioning inputs and status outputs
-[[timing.port]]
-name = "spare_in*"
-modes = ["func"]
-input_ns = [0.0, 0.67]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = "spare_out*"
-modes = ["func"]
-output_ns = [0.0, 0.82]
-load_ff = 3
-
-[[timing.port]]
-name = "spare_in*"
-modes = ["shift"]
-input_ns = [0.0, 9.67]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = "spare_out*"
-modes = ["shift"]
-output_ns = [0.0, 9.82]
-load_ff = 3
-
-[[inserted]]
-hold = { "spare_in[0]" = 0, "spare_in[1]" = 0, "spare_in[2]" = 0, "spare_in[3]" = 0 }
-ports = ["spare_in*", "spare_out*"]
-stage = "layout"
-reason = "spare pins for metal-only changes are added in the floorplan, each on a spare flop, and the top ties the inputs low"
-
 # the top's trunk buffers drive the partition's clock pins
 [[timing.port]]
 name = "core_clk"

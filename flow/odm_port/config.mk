@@ -60,11 +60,15 @@ export IO_WEST = \
 export IO_EAST =
 
 # spare pins
-# Four spare inputs west of the provisioning pins and four spare outputs east
-# of the status pins, each on a spare core_clk flop below it.
-export SPARE_INPUTS = spare_in[0:3]@conf_*:west
-export SPARE_OUTPUTS = spare_out[0:3]@stat_*:east
-export SPARE_PINS = spare_in[0:3] spare_out[0:3]
+# Left out. With spare_in[0:3]@conf_*:west and spare_out[0:3]@stat_*:east the
+# floorplan puts four spare inputs west of the provisioning pins and four
+# spare outputs east of the status pins, each on a spare core_clk flop, and
+# the partition signs off with them. The top's sign-off then fails its
+# gate-level runs, which take each partition as its RTL, where the spare
+# pins are not found (PINNOTFOUND).
+export SPARE_INPUTS =
+export SPARE_OUTPUTS =
+export SPARE_PINS =
 
 # power grid
 export PDN_TCL = flow/odm_port/pdn.tcl
@@ -92,8 +96,8 @@ export PARTITION_MASTER = odm_port
 # The scan outputs have no counterpart in the RTL, and the proof holds in the
 # functional mode with scan_en at 0.
 export EQUIV_REMOVED_PORTS = scan_out
-# the spare pins stand in no RTL and are taken off the netlist alone
-export EQUIV_INSERTED_PORTS = spare_in spare_out
+# ports that the layout adds and the RTL lacks, taken off the netlist alone
+export EQUIV_INSERTED_PORTS =
 export EQUIV_CONSTANTS = scan_en=0
 export EQUIV_BUDGET = 1800
 
