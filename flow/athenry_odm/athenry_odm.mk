@@ -125,6 +125,9 @@ export SPARE_SHARE = 1 2
 export SPARE_INPUTS =
 export SPARE_OUTPUTS =
 export SPARE_PINS =
+# the partitions' spare pins, which the top ties low or leaves open; none
+# while the partition leaves its spare pins out
+export SPARE_BLOCK_PINS =
 export PARTITION_MASTER = odm_port
 
 # placement

@@ -97,7 +97,7 @@ floorplan-measures-bad:
 # The top reads the partition's and the SRAM's abstracts from the build
 # that it checks.
 SPARE_CHECK_SETTINGS = SCAN_CHAINS SCAN_ENABLE REGIONAL_GATE_PATTERN SPARE_CLUSTERS SPARE_DISTANCE \
-  SPARE_SHARE SPARE_PINS SPARE_BOUND_AREA
+  SPARE_SHARE SPARE_PINS SPARE_BLOCK_PINS SPARE_BOUND_AREA
 SPARE_TOP_LEFS = $(patsubst build/%,$(MEASURE_FROM)/%,$(call level_setting,athenry_odm,ADDITIONAL_LEFS))
 
 # the check of one level, given the level, its DEF, the report's name and the

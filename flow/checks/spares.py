@@ -353,15 +353,18 @@ def check(args, verdict):
                 verdict.fail("ties", "spare_pin_tielo is missing")
             else:
                 tie_net("spare_pin_low", "spare_pin_tielo", "L")
-    else:
+    elif settings.get("SPARE_BLOCK_PINS", "").split():
         master = settings.get("PARTITION_MASTER", "")
         blocks = sorted(name for name, c in design.components.items() if c["master"] == master)
         macro_pins = lef.macros[master]["pins"] if master in lef.macros else {}
-        ports = sorted(pin for pin in macro_pins if pin.startswith("spare_"))
+        ports = [name for item in settings["SPARE_BLOCK_PINS"].split()
+                 for name in port_names(item, macro_pins)]
         if not blocks:
             verdict.fail("pins", f"no instance of {master or 'PARTITION_MASTER'}")
-        elif not ports:
-            verdict.fail("pins", f"the {master} LEF has no spare pins")
+        for port in ports:
+            if port not in macro_pins:
+                verdict.fail("pins", f"the {master} LEF has no pin {port}")
+        ports = [port for port in ports if port in macro_pins]
         for block in blocks:
             for port in ports:
                 net_name = netlist.net_of.get((block, port))
