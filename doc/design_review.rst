@@ -264,10 +264,85 @@ recomputed at 0.909 ns.
      - regional gate enable setup at SS in both grades' flat timing
        (runs R20 and R22)
 
+Release 1.3
+-----------
+
+Release 1.3 puts spare cells into the base layers of both levels and spare
+pins on the partition, on the same RTL, grades and outlines as release 1.2.
+Its plan was read against the requirements, the release 1.2 records and the
+flow's own checks, and the cluster grid, the area share and the timing cost
+of a spare were recomputed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Spare ``SDFHx1`` flops with tied scan inputs and on no chain fail the
+       flow's chain check after placement, which counts every cell with
+       scan pins, and a fix that uses one is left outside scan.
+     - high
+     - Spares are made in the scan stage, after its first global placement
+       and before the chains are stitched. Each spare flop's data input is
+       tied low, and the flop is stitched into a chain of its own clock.
+     - chain check after placement in CI (``make check-targets``), spare
+       check's stitched flops and the scan flush of every chain (run R25)
+   * - E2
+     - The cost of using a spare gate was counted as its wire alone, 5 to
+       10 ps.
+     - medium
+     - The cost is measured at SS with the kit's RVT cells and the flow's M2
+       wire RC (``make spare-cost``). A spare 25 um away adds 101 to 134 ps
+       to the path, one beside it 23 to 46 ps. The plan's estimate of 70 to
+       90 ps was low, because the loaded x1 driver gives the spare a 120 ps
+       edge and the slow edge back costs the next gate about 23 ps. The
+       integration notes list each path class's slack at both grades
+       beside these figures.
+     - ``make spare-cost``, path classes of run R25 at both grades
+   * - E3
+     - The partition has no spare pin, so no metal fix can bring a new
+       setting in or an event out, since every signal between the levels
+       starts and ends on a flop near its pin.
+     - medium
+     - The floorplan can put four spare inputs and four spare outputs on
+       the partition's north edge beside ``conf_*`` and ``stat_*``, each on
+       a spare ``core_clk`` flop below its pin, with their budgets, and the
+       top ties the inputs low through a band cluster's tie cell. They are
+       left out, because the top's sign-off cannot take them: its
+       gate-level runs take each partition as its RTL, which has no such
+       pins, and stop with PINNOTFOUND on ``spare_in`` and ``spare_out``.
+       This stays a known weakness.
+     - the partition's sign-off with the spare pins and the top's
+       ``gatesim`` and ``equiv`` on them (run R24)
+   * - E4
+     - One flop a cluster on one branch, and none on ``reg_clk``: a fix on
+       the register bridge's ``reg_clk`` side or on the partition's line
+       side would find no flop of its clock within 25 um, while a check of
+       any flop passed.
+     - medium
+     - Each cluster has a flop on every clock branch whose flops lie within
+       25 um of its grid cell, one on the free ``core_clk`` branch, and at
+       least two. The spare check measures the distance for each branch.
+     - spare check's distances by branch, idle power window (run R25)
+
 Known weaknesses
 ----------------
 
 These cases were found by reasoning or by the testbench and are not fixed.
+
+- The partition has no spare pins, so a metal-only fix inside a partition
+  can use no new setting from the top's registers and report no new event
+  to them. The flow can add them (``SPARE_INPUTS`` and ``SPARE_OUTPUTS`` of
+  the partition), and the partition then signs off, but the top's sign-off
+  stops in its gate-level runs, which take each partition as its RTL:
+  ``%Error-PINNOTFOUND: ... Pin not found: 'spare_in'`` (run R24). Its
+  equivalence of the final netlist with the synthesized one also failed on
+  the 16 tied ``spare_in`` pins, which synthesis leaves open.
 
 - A tributary whose ODUflex frame slips without a restart keeps its old
   alignment for three failed checks. Words packed at the old alignment can
