@@ -333,17 +333,18 @@ of a spare were recomputed.
 Known weaknesses
 ----------------
 
-These cases were found by reasoning or by the testbench and are not fixed.
+These cases were found by reasoning, by the testbench or by the sign-off
+command, and are not fixed.
 
 - The partition has no spare pins, so a metal-only fix inside a partition
   can use no new setting from the top's registers and report no new event
   to them. The flow can add them (``SPARE_INPUTS`` and ``SPARE_OUTPUTS`` of
-  the partition), and the partition then signs off, but the top's sign-off
-  stops in its gate-level runs, which take each partition as its RTL:
+  the partition), and the partition's own timing, equivalence and layout
+  checks passed with them, but the top's sign-off stops in its gate-level
+  runs, which take each partition as its RTL:
   ``%Error-PINNOTFOUND: ... Pin not found: 'spare_in'`` (run R24). Its
   equivalence of the final netlist with the synthesized one also failed on
   the 16 tied ``spare_in`` pins, which synthesis leaves open.
-
 - A tributary whose ODUflex frame slips without a restart keeps its old
   alignment for three failed checks. Words packed at the old alignment can
   reach block lock, which keeps its lock for up to 16 invalid headers in 64,

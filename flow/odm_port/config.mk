@@ -62,10 +62,10 @@ export IO_EAST =
 # spare pins
 # Left out. With spare_in[0:3]@conf_*:west and spare_out[0:3]@stat_*:east the
 # floorplan puts four spare inputs west of the provisioning pins and four
-# spare outputs east of the status pins, each on a spare core_clk flop, and
-# the partition signs off with them. The top's sign-off then fails its
-# gate-level runs, which take each partition as its RTL, where the spare
-# pins are not found (PINNOTFOUND).
+# spare outputs east of the status pins, each on a spare core_clk flop. The
+# partition's own timing, equivalence and layout checks take them, but the
+# top's sign-off fails its gate-level runs, which take each partition as its
+# RTL, where the spare pins are not found (PINNOTFOUND).
 export SPARE_INPUTS =
 export SPARE_OUTPUTS =
 export SPARE_PINS =
