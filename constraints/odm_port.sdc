@@ -106,21 +106,6 @@ set core_outputs [get_ports {word_* stat_*}]
 set_output_delay {*}$core_arrival -max $core_output_boundary $core_outputs
 set_output_delay {*}$core_arrival -min 0 $core_outputs
 
-# spare pins
-# The layout adds them after synthesis. Each ends on a spare flop within
-# 150 ps of its pin, as the provisioning inputs and the status outputs do,
-# and takes their budgets.
-set spare_inputs [get_ports -quiet spare_in*]
-set spare_outputs [get_ports -quiet spare_out*]
-if {[llength $spare_inputs]} {
-    set_input_delay {*}$core_arrival -max $core_input_boundary $spare_inputs
-    set_input_delay {*}$core_arrival -min 0 $spare_inputs
-}
-if {[llength $spare_outputs]} {
-    set_output_delay {*}$core_arrival -max $core_output_boundary $spare_outputs
-    set_output_delay {*}$core_arrival -min 0 $spare_outputs
-}
-
 # scan
 # Chains 0 to 11 hold core_clk flops and 12 to 15 rx_clk flops. Shift runs at
 # 100 MHz from the pins of the die through buffers only, so the outside gets

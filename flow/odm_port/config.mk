@@ -62,8 +62,9 @@ export IO_EAST =
 # spare pins
 # Left out. With spare_in[0:3]@conf_*:west and spare_out[0:3]@stat_*:east the
 # floorplan puts four spare inputs west of the provisioning pins and four
-# spare outputs east of the status pins, each on a spare core_clk flop. The
-# partition's own timing, equivalence and layout checks take them, but the
+# spare outputs east of the status pins, each on a spare core_clk flop, to
+# be constrained on the budgets of conf_* and stat_*. The partition's own
+# timing, equivalence and layout checks take them, but the
 # top's sign-off fails its gate-level runs, which take each partition as its
 # RTL, where the spare pins are not found (PINNOTFOUND).
 export SPARE_INPUTS =
