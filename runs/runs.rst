@@ -334,3 +334,13 @@ finding or a failing test, and names it in its commit.
      - 0
      - 0
      - as R22
+   * - ``R24``
+     - both
+     - ``6054d5d`` to ``a2d91be``
+     - development build with spare cells and the partition's spare pins; the top's ``equiv`` and ``gatesim`` fail on the spare pins, which are then left out
+     - ECO stage at 1.1 GHz: partition +2.1 to +9.5 (SS), top +50.8 (SS)
+     - 0
+     - ECO stage: +8.4 to +11.3 (FF), +10.0 (FF)
+     - \-
+     - \-
+     - 201 and 655 spare cells
