@@ -28,15 +28,9 @@ build/macros/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef 
 	$(PYTHON) flow/athenry_odm/sram_lef.py $< $@
 
 # the top through placement, from any level
-# The partition's own floorplan settings, which the top leaves unset, are
-# taken out of the environment, so that the top's stamps are the same as when
-# it is made alone.
-PORT_ONLY_SETTINGS = CORE_UTILIZATION UTILIZATION_TOLERANCE PLACE_GROWTH CORE_ASPECT_RATIO
-
 .PHONY: top
 top:
-	env $(foreach name,$(PORT_ONLY_SETTINGS),-u $(name)) \
-	  $(MAKE) LEVEL=athenry_odm place picture power-grid
+	$(MAKE) LEVEL=athenry_odm place picture power-grid
 
 ifeq ($(LEVEL),athenry_odm)
 
@@ -60,6 +54,15 @@ $(BUILD_DIR)/synth.v: $(PORT_VIEWS)
 # top's cells, scan-mapped and with the allowance for hold buffers and the
 # tree, fill no more than 55% of the band's own rows.
 export FLOORPLAN_TCL = flow/athenry_odm/floorplan.tcl
+# The band's rows size the top, not the partition's utilization rule. Its
+# settings are set empty here, since a make of the top inside the
+# partition's make, as make signoff runs it, would otherwise take the
+# partition's values from the environment into the top's stamps, and a later
+# make of the top alone would run its floorplan again.
+export CORE_UTILIZATION =
+export UTILIZATION_TOLERANCE =
+export PLACE_GROWTH =
+export CORE_ASPECT_RATIO =
 export CORE_MARGIN = 2.16
 export BLOCK_HALO = 1.08
 export SOUTH_STRIP = 6.0
