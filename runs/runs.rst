@@ -344,3 +344,13 @@ finding or a failing test, and names it in its commit.
      - \-
      - \-
      - 201 and 655 spare cells
+   * - ``R25``
+     - both
+     - ``433a407``
+     - ``make signoff`` from a clean checkout with spare cells at both levels (SIGNOFF PASS in all four configurations; every project check passed at both grades, the spare check included); hand-off sets of both levels built on its build
+     - 1.0 GHz: +25.1 (SS), +146.0 (SS), flat +128.9; 1.1 GHz: +25.1, +65.1, flat +37.9
+     - 0
+     - +8.0 (FF), +10.4 (FF); flat +8.3
+     - 0
+     - 0
+     - 21,894 and 65,569 placed cells, 192 and 655 of them spares
