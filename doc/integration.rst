@@ -6,8 +6,50 @@ lines. It is handed over as the routed top ``athenry_odm`` with its four
 copies of the hardened partition ``odm_port``, and these notes give what chip
 integration must provide and what it can rely on. Ports, registers and reset
 behaviour are specified in the interface page. These notes describe release
-1.2, and every figure below is from run R22 at commit ``3990e48`` unless it
+1.3, and every figure below is from run R25 at commit ``433a407`` unless it
 names another run or release.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is the layout of release 1.2 with spare cells in the base
+layers of both levels, on the same RTL, at the same two grades of
+``core_clk`` and in the same outlines (run R25). Integration sees the
+changes below against release 1.2.
+
+Pins and outline
+   The die, the partitions' outline and every pin are those of release
+   1.2, and the pin tables below are unchanged. The top's floorplan places
+   its pins from a list written from release 1.2's layout, since a new top
+   netlist moves them under the pin placer.
+
+Spare cells
+   Both levels carry spare cells for metal-only fixes, 192 in each
+   partition and 655 at the top, described under Spare cells. They take
+   no part in the function, and the spare flops stand in the scan chains.
+   The partitions have no spare pins.
+
+Views
+   The Liberty views, LEF, netlists and SPEF hold the release 1.3 layouts.
+   The views of release 1.2 must not be used with release 1.3, although
+   the pins agree.
+
+Clock tree
+   The structure and budgets are those of release 1.2, and the spare
+   flops are sinks of the tree like any other flop. Insertion at SS
+   reaches 360.4 ps on ``core_clk`` (375.8 ps in release 1.2), skew within
+   each partition domain is 33.8 ps on ``core_clk`` and 19.9 ps on
+   ``rx_clk`` (26.3 and 20.2 ps), and 72.4 ps on ``core_clk`` across both
+   levels (46.8 ps), since partition 0's core side arrives about 26 ps
+   before the other three's.
+
+Power
+   Standard-cell power at TT is 80.87 mW at full load and 5.98 mW idle at
+   1.0 GHz, and 85.82 mW and 6.52 mW at 1.1 GHz (estimates), against
+   80.71, 5.70, 85.63 and 6.21 mW in release 1.2. Idle rose from 7.06% to
+   7.40% of full load at 1.0 GHz and from 7.25% to 7.60% at 1.1 GHz, more
+   than the 0.1 point that the 68 spare flops on free branches were
+   estimated to cost. The rest of the rise was not traced.
 
 Changes in release 1.2
 ----------------------
@@ -587,8 +629,9 @@ Hold uncertainty is 8 ps on every clock.
 The block's clock trees start at its clock pins. The table gives the clock
 arrival after each pin as the late arrival at the clock pins of the
 registers of each region, measured at the flops and SRAM pins through every
-gate (per-region clock report of run R22, on sign-off's parasitics). The
-last column is from the hand-off SDC of run R23, the same at both grades.
+gate, the spare flops included (per-region clock report of run R25, on
+sign-off's parasitics). The last column is from the hand-off SDC written on
+run R25's build, the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -598,21 +641,21 @@ last column is from the hand-off SDC of run R23, the same at both grades.
      - Insertion at SS, least to greatest
      - Mean at the top's own registers, SS and FF
    * - ``core_clk``
-     - 31,111 (16 SRAM)
-     - 329.0 to 375.8 ps
-     - 327.3 ps, 198.2 ps
+     - 31,310 (16 SRAM)
+     - 288.0 to 360.4 ps
+     - 310.8 ps, 190.7 ps
    * - ``rx_clkN``
-     - 1,423 each (1,383 in the partition)
-     - 142.2 to 171.3 ps
-     - 133.8 to 143.5 ps, 78.6 to 82.8 ps
+     - 1,436 each (1,395 in the partition)
+     - 148.7 to 170.1 ps
+     - 139.4 to 144.5 ps, 80.8 to 83.5 ps
    * - ``reg_clk``
-     - 89
-     - 100.4 to 101.3 ps
-     - 93.3 ps, 54.7 ps
+     - 101
+     - 121.0 to 136.5 ps
+     - 118.5 ps, 71.9 ps
 
-Every insertion is within the 595 ps budget. Skew is 26.3 ps on ``core_clk``
-and 20.2 ps on ``rx_clk`` within each partition domain, against 80 ps, and
-46.8 ps on ``core_clk`` across both levels, against 100 ps.
+Every insertion is within the 595 ps budget. Skew is 33.8 ps on ``core_clk``
+and 19.9 ps on ``rx_clk`` within each partition domain, against 80 ps, and
+72.4 ps on ``core_clk`` across both levels, against 100 ps.
 
 Port budgets count from the mean clock arrival at the registers on each
 clock's tree, not from the clock pin. An input with a 515 ps budget may
@@ -640,7 +683,7 @@ A ``portN`` or ``bufferN`` gate opens within 4 ``core_clk`` cycles of the
 register write that enables it, and a ``lineN`` gate within 4 ``rx_clkN``
 cycles of the enable reaching its synchronizer. A unit test
 (``tests/unit/gate_open``) checks the opening of a gate in every cycle
-offset. The gate clock pins are 3.9 to 100.7 ps after their clock pin,
+offset. The gate clock pins are 4.0 to 89.3 ps after their clock pin,
 against the 150 ps budget.
 
 Below the regional gates, synthesis puts an integrated clock gate of the
@@ -648,8 +691,9 @@ kit's ICG family, sized by the tree builder, in front of every bank of 3 to
 32 flops that share an enable. There are 743 such gates at the top and 151
 in each partition, with 20,534 flops behind them. Each gate's subtree is
 built first, and the region's tree then clocks the gate earlier by that
-subtree's delay (17.2 to 92.2 ps), so that the mean arrivals of the gated
-and the directly clocked flops of a region differ by at most 4.1 ps. The
+subtree's delay (16.7 to 109.3 ps), so that the mean arrivals of the gated
+and the directly clocked flops of a region differ by at most 18.0 ps (the
+top's free ``core_clk`` registers) and by 4.1 ps or less elsewhere. The
 synchronizers, the crossing FIFO's pointers, the clock control with the
 regional gates' enable flops, the line monitors, the reset synchronizers and
 the SRAM clock pins are never behind an inferred gate. In the shift mode
@@ -726,11 +770,11 @@ clock at 100 MHz with ``scan_en`` at 1.
    * - 35
      - top
      - ``reg_clk``
-     - 89
+     - 101
    * - 36 to 39
      - top
      - ``rx_clk0`` to ``rx_clk3``
-     - 40
+     - 41
    * - 40 + 16N to 51 + 16N
      - partition ``N``
      - ``core_clk``
@@ -738,18 +782,198 @@ clock at 100 MHz with ``scan_en`` at 1.
    * - 52 + 16N to 55 + 16N
      - partition ``N``
      - ``rx_clkN``
-     - 335 to 362
+     - 324 to 370
 
 The scan flops are ``SDFHx1``, whose only output is inverted, so every
 chain inverts between two flops. No chain ends on the first stage of a
 synchronizer. The flops behind one inferred gate are consecutive in their
-chain, and the banks are walked by location. The routed top has 2,647
-buffers on 1,337 of its 15,148 hops from flop to flop, and each partition
-179 buffers on 177 of its 5,406 hops. The shift mode
+chain, and the banks are walked by location, the spare flops among them.
+The routed top has 3,825 buffers on 1,468 of its 15,283 hops from flop to
+flop, and each partition 169 buffers on 165 of its 5,438 hops. The shift mode
 (``constraints/athenry_odm.shift.sdc``) runs every clock at 100 MHz with
 ``scan_en`` at 1 by case analysis. A simulation of the routed netlists
 (``make scan-test SCAN_STAGE=final``) shifts a pattern through every chain
 of both levels.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a fault found
+after tape-out can be fixed in metal alone. They are placed in clusters, and
+each cluster holds these cells of the kit's RVT library, the threshold of
+most of the logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs held by
+   * - ``INVx1``
+     - 2
+     - the tie-low cell
+   * - ``NAND2x1``
+     - 1
+     - the tie-high cell
+   * - ``NOR2x1``
+     - 1
+     - the tie-low cell
+   * - ``AOI21x1``
+     - 1
+     - the tie-low cell
+   * - ``OAI21x1``
+     - 1
+     - the tie-high cell
+   * - ``XOR2x1``
+     - 1
+     - the tie-low cell
+   * - ``BUFx4``
+     - 1
+     - the tie-low cell
+   * - ``SDFHx1``
+     - one on each clock branch near the cluster, at least 2
+     - data input on the tie-low cell, scan input and output in a chain
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     -
+
+A cluster's cells are named ``spare_REGION_NN_ROLE``: the region is
+``core`` in the partition and ``band`` or ``strip`` at the top, ``NN`` is
+the cluster's index in its region, and the role is ``inv0``, ``inv1``,
+``nand``, ``nor``, ``aoi``, ``oai``, ``xor``, ``buf``, ``tiehi``,
+``tielo`` or ``flop0`` upward. The tie nets are ``spare_REGION_NN_high``
+and ``spare_REGION_NN_low``. Every gate output is left open. The gates and
+tie cells are dont_touch, so repair, hold fixing and the ECO stage leave
+them, while the flops are sinks of the clock tree like any other.
+``get_cells spare_*`` in a timing session of the final netlist lists them,
+and the spare check's report (``build/LEVEL/reports/spare_check.txt``,
+``make spare-check``) gives every cluster with the clock branch and the
+scan chain of each flop.
+
+The partition holds 16 clusters, one at the centre of each cell of a 4 by 4
+grid over its core, and the top 48 on a 16 by 3 grid over the northern
+band, whose centres fall between each port's two SRAMs, and one beside
+each ``line`` gate in the south strip, west of the gate, since the sites
+east of it are its enable flop's. The scan stage places them after its
+first global placement, on the free sites nearest each centre, clear of
+the macros' halos, the channels' soft blockages and fixed cells, and locks
+them, so that placement legalizes the logic around them. A cluster's flops
+take every clock branch whose registers lie within 25 um of its grid cell,
+and the free ``core_clk`` branch: in the partition ``core_clk`` and, in the
+three rows of clusters nearest the line logic, ``rx_clk``; at the top the
+branch behind the ``bufferN`` gate of the port below, the free
+``core_clk``, and ``reg_clk`` in the clusters beside the register bridge.
+The strip clusters have a flop on the free ``rx_clkN`` and one on the free
+``core_clk``, since the ``lineN`` gate's branch drives only the partition's
+pin. Flops on a gated branch stop with their region. A spare flop is
+stitched into a chain of its own clock like any other flop, so a fix that
+uses one stays in scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Spare flops by branch
+     - Share of logic cells
+     - Worst reach, gates and flops
+   * - partition
+     - 16 (``core``)
+     - 192
+     - 20 ``core_clk``, 12 ``rx_clk``
+     - 1.29% (1.03% of sign-off's 18,562)
+     - 21.7 um, 21.1 um
+   * - top
+     - 48 (``band``), 4 (``strip``)
+     - 655
+     - 52 ``core_clk``, 16 to 18 on each ``bufferN``, 12 ``reg_clk``, 1 on each
+       ``rx_clkN``
+     - 1.63% (1.32% of sign-off's 49,459)
+     - 22.3 um, 21.8 um
+
+The share counts logic cells without buffers, inverters and ties, and the
+reach is the worst Manhattan distance from a logic cell of the partition or
+of the band to the nearest spare of each gate function, and to the nearest
+spare flop of each clock branch that has registers within 25 um of the cell
+(spare check, run R25). Every cell is within the 25 um bound.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A spare gate is not free. ``make spare-cost`` times one at SS with the
+kit's RVT cells and the flow's M2 wire RC: taken from 25 um away it adds
+101 to 134 ps to the path, and taken from beside the path 23 to 46 ps.
+The x1 driver that gains the 25 um leg loses 25 to 31 ps, the spare takes
+63 to 75 ps from the slow edge that reaches it, and the next gate about
+23 ps more. The table gives each path class's worst setup slack at SS
+against that cost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Worst setup slack, 1.0 GHz
+     - Worst setup slack, 1.1 GHz
+   * - partition outputs (150 ps share)
+     - +10.8 ps (sign-off +36.4 ps)
+     - +10.8 ps (sign-off +36.4 ps)
+   * - accumulator
+     - +127.6 ps
+     - +36.6 ps
+   * - compaction network
+     - +132.2 ps
+     - +41.2 ps
+   * - register map (top)
+     - over +150 ps
+     - +64.5 ps
+   * - SRAM read to block lock (top)
+     - over +150 ps
+     - +64.5 ps
+   * - ``cli_readyN`` (top)
+     - over +150 ps
+     - +74.2 ps
+   * - inferred gate enables
+     - over +150 ps
+     - +133.1 ps
+   * - ``conf_`` inputs (300 ps share)
+     - +139.2 ps
+     - +139.2 ps
+
+The slacks are those of ``make path-classes`` on sign-off's parasitics at SS,
+each level alone, in the functional mode. At 1.1 GHz only the inferred
+gate enables and the ``conf_`` inputs can take a spare 25 um away, the
+enables any but the NOR. The accumulator can take only an inverter, NAND,
+NOR, AOI or OAI gate beside the path, the compaction network also the
+buffer, and the top's classes any spare beside the path. At 1.0 GHz the accumulator takes an
+inverter, NAND, AOI or buffer at the bound, and the compaction network any
+spare but the NOR. The partition's outputs take none at either grade,
+since their share of the path is fixed in ps.
+
+A fix on a class with less slack than the cost of the spares that it needs
+does not keep that grade, and must take spares beside the path or be
+planned with the grade given up.
+
+A metal-only change follows these steps. The fix is written as a patch in
+``eco/`` to a copy of the frozen RTL, and make synthesizes the patched copy
+with the release's script. The changed registers and their fan-in cones are
+found by comparing that netlist with the released one, since registers keep
+their RTL names. Each new gate is mapped onto the nearest spare of its
+function, a larger function onto several, and each new register onto a
+spare flop of its clock branch. A script on the released final database then
+takes each used spare's inputs off its tie nets, connects them and its
+output to the fix's nets, and routes only the touched nets, with every cell
+left in its place. The change has a sign-off configuration of its own, with
+the release's limits and a ``[frozen]`` table whose start is the released
+layout and which keeps the base layers and the outline, the spares that the
+change uses named under ``except`` with the reason. That script and
+configuration are written with the first change that is asked for.
+
+The partition has no spare pins, so a fix inside a partition cannot take a
+new setting from the top's registers or report a new event to them. The
+flow can place four spare inputs beside ``conf_*`` and four spare outputs
+beside ``stat_*`` (``SPARE_INPUTS`` and ``SPARE_OUTPUTS``), but the top's
+sign-off cannot take them yet (run R24), and they are left out.
 
 Power
 -----
@@ -758,11 +982,11 @@ The block has one supply, VDD at 0.7 V nominal, with VSS. The top joins the
 partitions' M6 straps from M7. The static IR drop limit of 3% per rail is
 split 1% to the partitions and 2% to the top, since their drops add. The
 chip's grid must feed the block's M7 straps every 21.6 um along each strap,
-where the chip's M8 straps are assumed to cross. On the release 1.2 top
-these are 257 points on the 37 VDD straps and 252 on the 36 VSS straps,
-written from the placed top (``make LEVEL=athenry_odm feed-points``). Each
-release's die moved the straps, so the points of an earlier release do not
-serve it. Each SRAM macro is assumed to draw 2.5 mW. The drop and power
+where the chip's M8 straps are assumed to cross. On the top of releases 1.2
+and 1.3 these are 257 points on the 37 VDD straps and 252 on the 36 VSS straps,
+written from the placed top (``make LEVEL=athenry_odm feed-points``).
+Releases 1.1 and 1.2 each moved the straps with the die, so the points of a
+release before 1.2 do not serve them. Each SRAM macro is assumed to draw 2.5 mW. The drop and power
 figures below are given at each grade of ``core_clk``.
 
 .. list-table::
@@ -774,20 +998,20 @@ figures below are given at each grade of ``core_clk``.
      - 1.1 GHz
    * - IR drop, partition
      - 1%
-     - 0.104%
-     - 0.113%
+     - 0.097%
+     - 0.105%
    * - IR drop, top
      - 2%
-     - 1.007% on VDD, 0.994% on VSS (estimate)
+     - 1.008% on VDD, 0.994% on VSS (estimate)
      - 1.058% on VDD, 1.044% on VSS (estimate)
    * - Standard-cell power, full load (TT)
      -
-     - 80.71 mW (estimate)
-     - 85.63 mW (estimate)
+     - 80.87 mW (estimate)
+     - 85.82 mW (estimate)
    * - Standard-cell power, idle (TT)
      - 15% of full load
-     - 5.70 mW, 7.06% of full load (estimate)
-     - 6.21 mW, 7.25% of full load (estimate)
+     - 5.98 mW, 7.40% of full load (estimate)
+     - 6.52 mW, 7.60% of full load (estimate)
 
 Full load is the testbench's workload with all four lines at one word every
 ``rx_clk`` cycle and every tributary provisioned; idle is a window with every
@@ -831,19 +1055,17 @@ tree is built, and keeps the driving cells of the project's constraints.
 The top's SDC is meant for the top with its partitions as timing views, so
 each clock's mean is taken over the top's own registers (the last column of
 the clock table). Timed flat, the mean takes in the partitions' registers
-as well. In run R22 it lay within 1 ps of it on ``core_clk`` (326.4 ps
-at SS) and within 16.2 ps on ``rx_clkN`` (150.0 to 151.5 ps at SS), since
-the partitions' line-side registers sit deeper in the tree than the top's
-free ``rx_clk`` registers.
+as well. In run R25 it lay within 2.3 ps of it on ``core_clk`` (308.5 ps
+at SS) and within 3.7 ps on ``rx_clkN`` (143.1 to 144.2 ps at SS).
 
 Hand-off set
 ------------
 
 ``make LEVEL=NAME handoff`` gathers each level's set in ``build/NAME/handoff``
-with a checksum file. The sets of release 1.2 are built in run R23 from the
-build of ``make signoff`` in run R22, at commit ``3990e48``. One set serves
-both grades: only the constraints and the power windows come once for each
-grade.
+with a checksum file. The sets of release 1.3 were built from the build of
+``make signoff`` in run R25, at commit ``433a407``, and those of release 1.2
+in run R23 from that of run R22. One set serves both grades: only the
+constraints and the power windows come once for each grade.
 
 .. list-table::
    :header-rows: 1
