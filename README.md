@@ -9,11 +9,25 @@ ODUflex frame. The top (`athenry_odm`) buffers each port's words in a pair of
 SRAM macros, finds the 66-bit blocks of each 25GE or 50GE client, descrambles
 them, removes idle blocks and drives four valid/ready client streams. Twelve
 regional clock gates stop every region of a port whose line is down or that
-has nothing provisioned.
+has nothing provisioned. Both levels carry spare cells in their base layers,
+so that a fault found after tape-out can be fixed in metal alone.
 
-![Routed top level with its four partitions, run R22](runs/athenry_odm_routed.png)
+![Routed top level with its four partitions, run R25](runs/athenry_odm_routed.png)
 
-Release 1.2, commit `3990e48` (runs R22 and R23), is the release: the RTL
+Release 1.3, commit `433a407` (run R25), is release 1.2's layout with spare
+cells: 16 clusters in each partition and 52 at the top, 192 and 655 cells,
+on the same RTL, grades, outlines and pins. One `make signoff` from a clean
+checkout of that commit gave SIGNOFF PASS in all four configurations and
+passed every project check at both grades, the spare check included. The
+hand-off sets of both levels were built from that run's build, and the
+partition's release runs were made on it, but the top's release runs
+(`signoff run --release`) are not yet made, so release 1.2 stays the
+released design until they pass. The partition has no spare pins: the
+top's sign-off cannot take them (run R24). Commit `7b41b02` changes only
+the stamps of the top's stages, so that its hand-off target runs no stage
+again after `make signoff`.
+
+Release 1.2, commit `3990e48` (runs R22 and R23), is the released design: the RTL
 frozen at commit `c2d8ec3`, one layout built for `core_clk` at 1.1 GHz
 (0.909 ns), signed off on the same databases at 1.0 GHz against the release
 limits (`signoff/odm_port.toml`, `signoff/athenry_odm.toml`) and at 1.1 GHz
@@ -34,33 +48,34 @@ R12 and R13), had no inferred gates. Both stay buildable from their commits.
 
 ## Targets and results
 
-Release 1.2, every figure from run R22 at commit `3990e48`. Where one
-figure serves both grades, it stands in both columns. Release 1.1's figures
-are in run R15's record, and both sets side by side in run R22's.
+Release 1.3, every figure from run R25 at commit `433a407`. Where one
+figure serves both grades, it stands in both columns. Release 1.2's figures
+are in run R22's record, and both sets side by side in run R25's.
 
 | Target | Specification | 1.0 GHz | 1.1 GHz |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV | 30 ps uncertainty, 1.0 ns or 0.909 ns | partition +24.8 ps; top +131.8 ps; flat +125.2 ps | partition +24.8 ps; top +58.9 ps; flat +34.2 ps |
-| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +129.2 ps worst (`rx_clk3`) | as at 1.0 GHz |
-| Hold at SS and FF | 8 ps uncertainty | partition +9.6 ps; top +10.2 ps; flat +9.4 ps (`core_clk`, FF) and +13.7 ps (`rx_clk`, FF) | as at 1.0 GHz |
-| Clock gate enables | setup and hold of every gate at SS and FF | 1,347 inferred gates: +214.4 ps setup, +17.1 ps hold; regional gates +449.8 ps and +111.6 ps | inferred +123.4 ps and +17.1 ps; regional +358.8 ps and +111.6 ps |
-| Insertion delay | 595 ps port to flop or SRAM | 375.8 ps worst | as at 1.0 GHz |
-| Regional gates | clock pins within 150 ps of their source | 3.9 to 100.7 ps | as at 1.0 GHz |
-| Skew | 80 ps in a partition domain, 100 ps on `core_clk` across levels | 26.3 ps (`core_clk`), 20.2 ps (`rx_clk`); 46.8 ps across levels | as at 1.0 GHz |
+| `core_clk` setup at SS, 5% OCV | 30 ps uncertainty, 1.0 ns or 0.909 ns | partition +25.1 ps; top +146.0 ps; flat +128.9 ps | partition +25.1 ps; top +65.1 ps; flat +37.9 ps |
+| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +195.6 ps worst (`rx_clk3`) | as at 1.0 GHz |
+| Hold at SS and FF | 8 ps uncertainty | partition +8.0 ps; top +10.4 ps; flat +8.3 ps (`core_clk`, FF) and +10.7 ps (`rx_clk`, FF) | as at 1.0 GHz |
+| Clock gate enables | setup and hold of every gate at SS and FF | 1,347 inferred gates: +225.5 ps setup, +18.3 ps hold; regional gates +483.9 ps and +114.0 ps | inferred +134.5 ps and +18.3 ps; regional +392.9 ps and +114.0 ps |
+| Insertion delay | 595 ps port to flop or SRAM, spare flops included | 360.4 ps worst | as at 1.0 GHz |
+| Regional gates | clock pins within 150 ps of their source | 4.0 to 89.3 ps | as at 1.0 GHz |
+| Skew | 80 ps in a partition domain, 100 ps on `core_clk` across levels | 33.8 ps (`core_clk`), 19.9 ps (`rx_clk`); 72.4 ps across levels | as at 1.0 GHz |
 | Throughput | 100% of mapped client blocks | 100.00% (testbench `workload`) | as at 1.0 GHz |
-| Full-load power | reported against release 1.1's 80.05 mW, same workload at TT | 80.71 mW (estimate) | 85.63 mW (estimate) |
-| Idle power | standard cells at most 15% of full load | 5.70 mW: 7.06% (estimate) | 6.21 mW: 7.25% (estimate) |
-| SLVT share | at most 28% of cells | partition 6.7%, top 4.8% | as at 1.0 GHz |
+| Full-load power | reported against release 1.1's 80.05 mW, same workload at TT | 80.87 mW (estimate) | 85.82 mW (estimate) |
+| Idle power | standard cells at most 15% of full load | 5.98 mW: 7.40% (estimate) | 6.52 mW: 7.60% (estimate) |
+| SLVT share | at most 28% of cells | partition 5.5%, top 3.7% | as at 1.0 GHz |
 | Partition utilization | 52% | 50.9% | as at 1.0 GHz |
 | Top channels | at most 12 um | 9.936 um widest | as at 1.0 GHz |
-| Outline | partition at most 7,900 um2, top at most 65,200 um2 | 7,558.6 um2 (86.940 x 86.940 um); 60,780.4 um2 (391.500 x 155.250 um) | as at 1.0 GHz |
+| Outline | partition at most 7,900 um2, top at most 65,200 um2 | 7,558.6 um2 (86.940 x 86.940 um); 60,780.4 um2 (391.500 x 155.250 um), pins as in release 1.2 | as at 1.0 GHz |
 | Routing layers | M1 to M6 partition, M1 to M7 top | within them, no router marker at either level | as at 1.0 GHz |
-| Static IR drop | 1% partition, 2% top, 2.5 mW a SRAM | partition 0.104%; top 1.007% (estimate) | partition 0.113%; top 1.058% (estimate) |
+| Static IR drop | 1% partition, 2% top, 2.5 mW a SRAM | partition 0.097%; top 1.008% (estimate) | partition 0.105%; top 1.058% (estimate) |
 | DRC, LVS | clean | clean at both levels | as at 1.0 GHz |
 | Mutants caught | 85% of all, 70% in control logic | partition 28 of 30 (control 85%), top 27 of 30 (control 90%) | as at 1.0 GHz |
 | Coverage | 90% of lines and branches | partition 98.6% and 99.1%; top 98.8% and 98.4% | as at 1.0 GHz |
-| Cells | partition below 20,781, top at most 52,000 of its own | 18,562 partition; 49,263 top (logic cells, buffers and ties aside) | as at 1.0 GHz |
-| Placed cells of the block | first estimated at 110,000 | 149,159 (four partitions of 21,855 and the top's 61,739) | as at 1.0 GHz |
+| Cells | partition below 20,781, top at most 52,000 of its own | 18,562 partition; 49,459 top (logic cells, buffers and ties aside, spares apart) | as at 1.0 GHz |
+| Spare cells | about 1% to 2% of the logic cells, every logic cell within 25 um of a spare of each function and clock branch | partition 192 (16 clusters), top 655 (52 clusters); 1.29% and 1.63%; gates within 21.7 um and flops within 21.1 um in the partition, 22.3 um and 21.8 um in the band | as at 1.0 GHz |
+| Placed cells of the block | first estimated at 110,000 | 153,145 (four partitions of 21,894 and the top's 65,569, spares included) | as at 1.0 GHz |
 
 The power, IR drop, SRAM read and SRAM hold figures rest on the macro's
 typical-only timing view and its assumed 2.5 mW, and are estimates. Known
@@ -76,7 +91,10 @@ patch in `eco/` that make applies to a copy of the frozen RTL and tests, a
 script on the frozen database, and a sign-off configuration of its own with
 the same limits, a `[frozen]` table and its own targets. That structure is
 built with the first change that is asked for as an ECO, and none has been
-asked for yet, so `eco/` does not exist.
+asked for yet, so `eco/` does not exist. Since release 1.3 such a change can
+be made in metal alone, on the spare cells of both levels; the integration
+notes give their names, their reach, what using one costs on each path
+class at both grades, and the steps of such a change.
 
 ## Building and testing
 
@@ -116,7 +134,8 @@ for its modes. The flow leaves it unset and so builds for 1100.
 | `make scan-test SCAN_STAGE=final`, `make xprop-test` | the buffers on each level's scan hops and the scan flush of the routed netlists; the four-state reset check |
 | `make LEVEL=odm_port equivalence` | the stitched netlist proved equal to the RTL |
 | `make check-targets` | the placed level held to its floorplan and scan targets |
-| `make spare-check`, `make spare-check-placed` | the spare cells of both routed levels, or of the placed partition, held to their count and share, their reach from every logic cell by function and clock branch, ties, open outputs, scan and spare pins (`build/LEVEL/reports/spare_check.txt`) |
+| `make spare-check`, `make spare-check-placed` | the spare cells of both routed levels, or of the placed partition, held to their count and share, their reach from every logic cell by function and clock branch, ties, open outputs, scan and any spare pins (`build/LEVEL/reports/spare_check.txt`) |
+| `make spare-cost` | the setup cost at SS of one spare of each function used in a fix, beside the path and 25 um away (`build/odm_port/reports/spare_cost.txt`) |
 | `make unit`, `make model-tests` | the unit tests and the reference model's tests |
 | `make clock-gate-models` | the simulation models of the kit's clock gates in `tb/cells`, written from its Liberty |
 | `python3 -m model.cases` | the unit cases in `tests/cases`, regenerated |
