@@ -354,3 +354,13 @@ finding or a failing test, and names it in its commit.
      - 0
      - 0
      - 21,894 and 65,569 placed cells, 192 and 655 of them spares
+   * - ``R26``
+     - ``odm_port``
+     - ``433a407``
+     - ``signoff run --release`` of the partition in both configurations on R25's build (SIGNOFF PASS in both); the top's not yet run
+     - as R25
+     - 0
+     - as R25
+     - 0
+     - 0
+     - as R25

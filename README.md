@@ -20,9 +20,9 @@ on the same RTL, grades, outlines and pins. One `make signoff` from a clean
 checkout of that commit gave SIGNOFF PASS in all four configurations and
 passed every project check at both grades, the spare check included. The
 hand-off sets of both levels were built from that run's build, and the
-partition's release runs were made on it, but the top's release runs
-(`signoff run --release`) are not yet made, so release 1.2 stays the
-released design until they pass. The partition has no spare pins: the
+partition's release runs passed on it in both configurations (run R26),
+but the top's release runs (`signoff run --release`) are not yet made, so
+release 1.2 stays the released design until they pass. The partition has no spare pins: the
 top's sign-off cannot take them (run R24). Commit `7b41b02` changes only
 the stamps of the top's stages, so that its hand-off target runs no stage
 again after `make signoff`.
