@@ -345,6 +345,17 @@ command, and are not fixed.
   ``%Error-PINNOTFOUND: ... Pin not found: 'spare_in'`` (run R24). Its
   equivalence of the final netlist with the synthesized one also failed on
   the 16 tied ``spare_in`` pins, which synthesis leaves open.
+- With the spare cells, idle power rose from 7.06% to 7.40% of full load at
+  1.0 GHz and from 7.25% to 7.60% at 1.1 GHz (run R25), more than the 0.1
+  point estimated for the 68 spare flops on free branches. The rest of the
+  rise is not traced.
+- ``core_clk`` skew across the levels rose from 46.8 to 72.4 ps against
+  the 100 ps limit (run R25), since partition 0's core side arrives 26 ps
+  before the other three's while its gate's clock pin is the latest. The
+  cause in the tree is not traced.
+- Spare flops of two to four clock branches sit in one cluster, so their
+  scan hops cross between subtrees: the top's hops took 3,825 buffers,
+  1,178 more than in release 1.2 (run R25).
 - A tributary whose ODUflex frame slips without a restart keeps its old
   alignment for three failed checks. Words packed at the old alignment can
   reach block lock, which keeps its lock for up to 16 invalid headers in 64,
