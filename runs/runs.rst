@@ -355,9 +355,9 @@ finding or a failing test, and names it in its commit.
      - 0
      - 21,894 and 65,569 placed cells, 192 and 655 of them spares
    * - ``R26``
-     - ``odm_port``
+     - both
      - ``433a407``
-     - ``signoff run --release`` of the partition in both configurations on R25's build (SIGNOFF PASS in both); the top's not yet run
+     - ``signoff run --release`` on R25's build: SIGNOFF PASS in ``odm_port``, ``odm_port_1100`` and ``athenry_odm``; ``athenry_odm_1100`` not yet run
      - as R25
      - 0
      - as R25

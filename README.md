@@ -19,10 +19,10 @@ cells: 16 clusters in each partition and 52 at the top, 192 and 655 cells,
 on the same RTL, grades, outlines and pins. One `make signoff` from a clean
 checkout of that commit gave SIGNOFF PASS in all four configurations and
 passed every project check at both grades, the spare check included. The
-hand-off sets of both levels were built from that run's build, and the
-partition's release runs passed on it in both configurations (run R26),
-but the top's release runs (`signoff run --release`) are not yet made, so
-release 1.2 stays the released design until they pass. The partition has no spare pins: the
+hand-off sets of both levels were built from that run's build, and
+`signoff run --release` passed on it in three of the four configurations
+(run R26). The top's release run at 1.1 GHz is not yet made, so release
+1.2 stays the released design until it passes. The partition has no spare pins: the
 top's sign-off cannot take them (run R24). Commit `7b41b02` changes only
 the stamps of the top's stages, so that its hand-off target runs no stage
 again after `make signoff`.
