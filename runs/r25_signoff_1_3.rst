@@ -324,6 +324,6 @@ top's configuration. On this build, in a checkout of that commit,
 only the feed points' report, whose rule goes by dates, was written again
 from the unchanged placed top.
 
-The release runs of the partition, ``signoff run --release`` in both
-configurations, were started on this build after the run. The top's were
-not run in this session.
+``signoff run --release`` passed on this build in both of the partition's
+configurations and in the top's at 1.0 GHz (run R26). The top's at 1.1 GHz
+was not run in this session.
