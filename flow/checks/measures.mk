@@ -208,6 +208,31 @@ power-windows:
 	cat $(MEASURE_LOGS)/power_windows_1000.out $(MEASURE_LOGS)/power_windows_1100.out; \
 	exit $$status
 
+# Power of each window split by level, kind of cell and clock branch, with
+# the clock network cells that switch in it by master, on the activity that
+# power-windows wrote. A report that traces a change between two builds,
+# not a check.
+POWER_SPLIT_REPORT = $(MEASURE_TO)/athenry_odm/reports/power_split_$(POWER_GRADE)
+
+.PHONY: power-split power-split-grade
+power-split-grade: LOG_DIR = $(MEASURE_LOGS)
+
+power-split-grade:
+	mkdir -p $(LOG_DIR) $(dir $(POWER_SPLIT_REPORT))
+	for step in full idle; do \
+	  DESIGN_NAME=$(POWER_DESIGN) POWER_STEP=$$step POWER_WINDOWS=$(POWER_WINDOWS) \
+	  POWER_SPLIT_REPORT=$(POWER_SPLIT_REPORT)_$$step.txt POWER_NETLISTS="$(POWER_NETLISTS)" \
+	  POWER_SDC=$(POWER_SDC) POWER_TOP_SPEF=$(POWER_TOP_SPEF) POWER_PARTITION_SPEF=$(POWER_PARTITION_SPEF) \
+	  POWER_LIBS="$(POWER_LIBS)" PARTITION_MASTER=$(PARTITION_MASTER) POWER_SCOPE=$(POWER_SCOPE) \
+	  CORE_GRADE=$(POWER_GRADE) \
+	  $(call layout,power_split_$(POWER_GRADE)_$$step,flow/checks/power_split.tcl) || exit 1; \
+	  cat $(POWER_SPLIT_REPORT)_$$step.txt; \
+	done
+
+power-split:
+	$(MAKE) --no-print-directory power-split-grade POWER_GRADE=1000
+	$(MAKE) --no-print-directory power-split-grade POWER_GRADE=1100
+
 # the same steps must fail on a small design of two blocks whose idle
 # window has the full-load activity, on the same design whose idle activity
 # names only its ports, and on the same design with the blocks' parasitics
