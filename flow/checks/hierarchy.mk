@@ -140,6 +140,18 @@ clock-report-bad:
 	  || { echo "the clock report passed gated registers named as never gated"; exit 1; }
 	@echo "clock-report-bad: all three bad inputs failed as expected"
 
+# clock path of each partition's core_clk pin from the port, at SS (a
+# measure for the run records, not a check)
+PARTITION_CLOCK_PATHS = $(FLAT_REPORT_DIR)/partition_clock_paths.txt
+
+.PHONY: partition-clock-paths
+partition-clock-paths: LOG_DIR = $(FLAT_LOG_DIR)
+partition-clock-paths:
+	mkdir -p $(FLAT_REPORT_DIR) $(FLAT_LOG_DIR)
+	$(call flat_session,partition_clock_paths,flow/checks/partition_clock_paths.tcl,func,ss,\
+	  constraints/$(FLAT_TOP_DESIGN).func.sdc,$(PARTITION_CLOCK_PATHS))
+	cat $(PARTITION_CLOCK_PATHS)
+
 # failing paths by class, of each level alone and flat, at one grade of
 # core_clk (a measure for the run records, not a check)
 PATH_GRADE ?= 1100
