@@ -347,12 +347,19 @@ command, and are not fixed.
   the 16 tied ``spare_in`` pins, which synthesis leaves open.
 - With the spare cells, idle power rose from 7.06% to 7.40% of full load at
   1.0 GHz and from 7.25% to 7.60% at 1.1 GHz (run R25), more than the 0.1
-  point estimated for the 68 spare flops on free branches. The rest of the
-  rise is not traced.
+  point estimated for the spare flops on free branches. Traced in run R27:
+  the spare flops that run in idle draw 0.069 mW, close to the estimate,
+  and the part of the top's ``core_clk`` tree that runs in idle 0.206 mW
+  more, with 101 of its 149 buffers BUFx8 or BUFx16f against 38 of 178 in
+  release 1.2. How much of that the spare sinks cause, and how much the
+  tree builder's different clustering, is not separated.
 - ``core_clk`` skew across the levels rose from 46.8 to 72.4 ps against
-  the 100 ps limit (run R25), since partition 0's core side arrives 26 ps
-  before the other three's while its gate's clock pin is the latest. The
-  cause in the tree is not traced.
+  the 100 ps limit (run R25). Traced in run R27: the tree builder put
+  partition 0's regional gate three buffers down the trunk with one buffer
+  behind it, so ``u_port0/core_clk`` arrives 27 to 31 ps before the other
+  three partitions' pins. The flow's gate moves restore the tree builder's
+  balance behind a moved gate and do not correct it. Balancing the four
+  partition pins after the gate moves is left to the next layout.
 - Spare flops of two to four clock branches sit in one cluster, so their
   scan hops cross between subtrees: the top's hops took 3,825 buffers,
   1,178 more than in release 1.2 (run R25).

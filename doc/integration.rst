@@ -41,15 +41,18 @@ Clock tree
    each partition domain is 33.8 ps on ``core_clk`` and 19.9 ps on
    ``rx_clk`` (26.3 and 20.2 ps), and 72.4 ps on ``core_clk`` across both
    levels (46.8 ps), since partition 0's core side arrives about 26 ps
-   before the other three's.
+   before the other three's: the tree builder left one buffer between
+   partition 0's regional gate and its pin, where the others have two or
+   three (run R27).
 
 Power
    Standard-cell power at TT is 80.87 mW at full load and 5.98 mW idle at
    1.0 GHz, and 85.82 mW and 6.52 mW at 1.1 GHz (estimates), against
    80.71, 5.70, 85.63 and 6.21 mW in release 1.2. Idle rose from 7.06% to
-   7.40% of full load at 1.0 GHz and from 7.25% to 7.60% at 1.1 GHz, more
-   than the 0.1 point that the 68 spare flops on free branches were
-   estimated to cost. The rest of the rise was not traced.
+   7.40% of full load at 1.0 GHz and from 7.25% to 7.60% at 1.1 GHz. The
+   spare flops that run in idle draw 0.069 mW of the 0.282 mW rise at
+   1.0 GHz, and the part of the top's ``core_clk`` tree that runs in idle,
+   rebuilt with larger buffers, 0.206 mW (run R27).
 
 Changes in release 1.2
 ----------------------

@@ -364,3 +364,13 @@ finding or a failing test, and names it in its commit.
      - 0
      - 0
      - as R25
+   * - ``R27``
+     - both
+     - ``3990e48``, ``433a407`` (reports of ``5cf6e84``)
+     - traces on R22's and R25's builds: idle rise at 1.0 GHz +0.282 mW, of it spare flops +0.069 and the running top ``core_clk`` tree +0.206 mW; ``u_port0/core_clk`` 27 to 31 ps before the other partition pins
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

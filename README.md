@@ -130,6 +130,7 @@ for its modes. The flow leaves it unset and so builds for 1100.
 | `make LEVEL=NAME handoff` | after `make signoff`: a level's GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, a standalone SDC for each grade and mode, the clock report and the power windows of both grades in `build/NAME/handoff` |
 | `make flat-timing`, `make clock-report` | both levels timed flat at both grades in both modes at SS and FF, clock gate enables apart; insertion and skew by region, gated and direct flops, inferred gates' subtrees and the registers that must never be gated (`build/athenry_odm/reports/clock_report.txt`) |
 | `make power-windows`, `make cell-mix`, `make floorplan-measures` | idle and full-load power at both grades, SLVT share, utilization and channels |
+| `make power-split`, `make partition-clock-paths` | after `make signoff`: power of each window by level, kind of cell and clock branch, with the clock cells that switch by master; the clock path of each partition's `core_clk` pin from the port at SS (reports, not checks) |
 | `make path-classes PATH_GRADE=1100` | every endpoint within 150 ps of failing, of each level alone and flat, sorted by path class (`build/athenry_odm/reports/path_classes_1100`) |
 | `make scan-test SCAN_STAGE=final`, `make xprop-test` | the buffers on each level's scan hops and the scan flush of the routed netlists; the four-state reset check |
 | `make LEVEL=odm_port equivalence` | the stitched netlist proved equal to the RTL |
