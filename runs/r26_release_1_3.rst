@@ -32,7 +32,22 @@ cores:
    PASS  record       21 of 21 items passed
    SIGNOFF PASS athenry_odm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's release run at 1.1 GHz (``signoff/athenry_odm_1100.toml``), about
-an hour alone, did not fit in the time left. It is the next step, on this
-build or on one rebuilt by ``make signoff`` from the same commit, and
-release 1.2 stays the released design until it passes.
+The top's release run at 1.1 GHz did not fit in that session. In the next,
+it ran on the same build, alone on 14 cores:
+
+.. code-block:: text
+
+   signoff run signoff/athenry_odm_1100.toml --release  54 min 39 s
+   PASS  record       21 of 21 items passed
+   figures: ... power_mw=78.051 period_ns=0.909 setup_slack_ns=0.065108 hold_slack_ns=0.010436 ...
+   SIGNOFF PASS athenry_odm_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Beside it ran only the report sessions of run R27 (``make power-split`` and
+``make partition-clock-paths`` on the builds of R22 and R25, each under
+2 GB and on one or two cores) and short trial sessions of the same kind;
+the two readings of memory taken during the run showed 23 and 33 GB
+available, and no process was ended.
+
+With that, ``signoff run --release`` has passed on R25's build in all four
+configurations, and release 1.3 (commit ``433a407``) replaces release 1.2
+as the released design.

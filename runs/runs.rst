@@ -357,7 +357,7 @@ finding or a failing test, and names it in its commit.
    * - ``R26``
      - both
      - ``433a407``
-     - ``signoff run --release`` on R25's build: SIGNOFF PASS in ``odm_port``, ``odm_port_1100`` and ``athenry_odm``; ``athenry_odm_1100`` not yet run
+     - ``signoff run --release`` on R25's build: SIGNOFF PASS in all four configurations (``athenry_odm_1100`` in the next session, on the same build); release 1.3 released
      - as R25
      - 0
      - as R25

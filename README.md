@@ -14,20 +14,20 @@ so that a fault found after tape-out can be fixed in metal alone.
 
 ![Routed top level with its four partitions, run R25](runs/athenry_odm_routed.png)
 
-Release 1.3, commit `433a407` (run R25), is release 1.2's layout with spare
-cells: 16 clusters in each partition and 52 at the top, 192 and 655 cells,
-on the same RTL, grades, outlines and pins. One `make signoff` from a clean
-checkout of that commit gave SIGNOFF PASS in all four configurations and
-passed every project check at both grades, the spare check included. The
-hand-off sets of both levels were built from that run's build, and
-`signoff run --release` passed on it in three of the four configurations
-(run R26). The top's release run at 1.1 GHz is not yet made, so release
-1.2 stays the released design until it passes. The partition has no spare pins: the
+Release 1.3, commit `433a407` (runs R25 and R26), is the released design:
+release 1.2's layout with spare cells, 16 clusters in each partition and 52
+at the top, 192 and 655 cells, on the same RTL, grades, outlines and pins.
+One `make signoff` from a clean checkout of that commit gave SIGNOFF PASS
+in all four configurations and passed every project check at both grades,
+the spare check included (run R25). The hand-off sets of both levels were
+built from that run's build, and `signoff run --release` passed on it in
+all four configurations (run R26). The partition has no spare pins: the
 top's sign-off cannot take them (run R24). Commit `7b41b02` changes only
 the stamps of the top's stages, so that its hand-off target runs no stage
-again after `make signoff`.
+again after `make signoff`. Later commits add reports and records and
+change no layout.
 
-Release 1.2, commit `3990e48` (runs R22 and R23), is the released design: the RTL
+Release 1.2, commit `3990e48` (runs R22 and R23), was the released design until release 1.3: the RTL
 frozen at commit `c2d8ec3`, one layout built for `core_clk` at 1.1 GHz
 (0.909 ns), signed off on the same databases at 1.0 GHz against the release
 limits (`signoff/odm_port.toml`, `signoff/athenry_odm.toml`) and at 1.1 GHz
