@@ -97,12 +97,16 @@ set_input_delay {*}$rx_arrival -max $rx_boundary [get_ports rx_reset]
 set_input_delay {*}$rx_arrival -min 0 [get_ports rx_reset]
 
 # core side reset and provisioning
-set core_inputs [get_ports {core_reset conf_*}]
+# The spare inputs take the provisioning budget, since a metal-only fix
+# brings a new setting in on them.
+set core_inputs [get_ports {core_reset conf_* spare_in[*]}]
 set_input_delay {*}$core_arrival -max $core_input_boundary $core_inputs
 set_input_delay {*}$core_arrival -min 0 $core_inputs
 
 # words and status
-set core_outputs [get_ports {word_* stat_*}]
+# The spare outputs are tied low, and take the status budget once a fix
+# drives one from its spare flop.
+set core_outputs [get_ports {word_* stat_* spare_out[*]}]
 set_output_delay {*}$core_arrival -max $core_output_boundary $core_outputs
 set_output_delay {*}$core_arrival -min 0 $core_outputs
 

@@ -47,7 +47,7 @@ class Lef:
                 if layer not in self.layers:
                     self.layers.append(layer)
             elif words[0] == "MACRO":
-                macro = {"name": words[1], "class": "", "size": (0.0, 0.0), "pins": {}}
+                macro = {"name": words[1], "class": "", "size": (0.0, 0.0), "pins": {}, "rects": {}}
                 self.macros[words[1]] = macro
             elif macro is not None and words[0] == "CLASS" and pin is None:
                 macro["class"] = words[1]
@@ -58,6 +58,10 @@ class Lef:
                 macro["pins"][pin] = "INPUT"
             elif pin is not None and words[0] == "DIRECTION":
                 macro["pins"][pin] = words[1]
+            elif pin is not None and words[0] == "RECT" and pin not in macro["rects"]:
+                numbers = [word for word in words[1:] if re.fullmatch(r"-?[\d.]+", word)]
+                if len(numbers) >= 4:
+                    macro["rects"][pin] = tuple(float(word) for word in numbers[-4:])
             elif pin is not None and words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
             elif macro is not None and words[0] == "END" and len(words) > 1 and words[1] == macro["name"]:

@@ -57,6 +57,21 @@ puts [format "outline: %d flops, %.1f um2 of scan-mapped cells, %.1f um2 of taps
 puts [format "outline: core %.3f x %.3f um (%d rows of %d sites)" \
           $core_width [expr {$rows * $row_height}] $rows $sites]
 
+# kept outline
+# A level whose neighbours are built around its outline keeps it, as long as
+# the rule above asks for no more rows or sites.
+if {[info exists ::env(CORE_OUTLINE)] && $::env(CORE_OUTLINE) ne ""} {
+    lassign [split $::env(CORE_OUTLINE) :] kept_rows kept_sites
+    if {$kept_rows < $rows || $kept_sites < $sites} {
+        error "outline: the kept core of $kept_rows rows of $kept_sites sites is smaller than the rule's"
+    }
+    set rows $kept_rows
+    set sites $kept_sites
+    set core_width [expr {$sites * $site_width}]
+    puts [format "outline: kept core %.3f x %.3f um (%d rows of %d sites)" \
+              $core_width [expr {$rows * $row_height}] $rows $sites]
+}
+
 initialize_floorplan -site $::env(PLACE_SITE) -rows $rows -sites $sites \
     -core_space $::env(CORE_MARGIN)
 source $::env(MAKE_TRACKS)
@@ -80,9 +95,48 @@ proc port_names {pattern} {
     return [lmap port [get_ports $pattern] {get_name $port}]
 }
 
+# spare ports
+# They are taken off the pin placer and placed after the other pins, so that
+# those keep the places that they had without spare pins.
+set spare_ports {}
+foreach variable {SPARE_INPUTS SPARE_OUTPUTS} {
+    foreach item $::env($variable) {
+        lappend spare_ports {*}[port_names [lindex [split $item @] 0]]
+    }
+}
+foreach name $spare_ports {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+        odb::dbBTerm_destroy $bterm
+    }
+}
+
+# kept pins
+# A level whose pins chip integration already holds places them from the list
+# of that release's layout, and the spare pins beside them.
+set pin_places [expr {[info exists ::env(PIN_PLACES)] ? $::env(PIN_PLACES) : ""}]
 set placed_ports {}
+if {$pin_places ne ""} {
+    set stream [open $pin_places]
+    foreach line [split [read $stream] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign $line name layer x y width height
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "pins: $name of $pin_places is no port"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        lappend placed_ports $name
+    }
+    close $stream
+    puts "pins: [llength $placed_ports] from $pin_places"
+}
 foreach {edge variable length} [list top IO_NORTH $die_width bottom IO_SOUTH $die_width \
                                     left IO_WEST $die_height right IO_EAST $die_height] {
+    if {$pin_places ne ""} {
+        break
+    }
     foreach item $::env($variable) {
         lassign [split $item @] pattern stretch
         lassign [split $stretch -] from to
@@ -98,20 +152,21 @@ foreach {edge variable length} [list top IO_NORTH $die_width bottom IO_SOUTH $di
 
 set loose [lmap port [get_ports *] {
     set name [get_name $port]
-    if {$name in $placed_ports} continue
+    if {$name in $placed_ports || $name in $spare_ports} continue
     set name
 }]
 if {[llength $loose]} {
     error "pins: no edge for [join $loose { }]"
 }
 
-place_pins -hor_layers $::env(IO_HOR_LAYER) -ver_layers $::env(IO_VER_LAYER)
+if {$pin_places eq ""} {
+    place_pins -hor_layers $::env(IO_HOR_LAYER) -ver_layers $::env(IO_VER_LAYER)
+}
 
 # spare pins
-# They stand in no netlist, so each port is made here, after the other pins,
-# which keep their places. Each pin takes the layer, size and height of the
-# neighbours named with it, beyond the outermost of them on the given side,
-# one pin pitch apart with one pitch left free.
+# Each pin takes the layer, size and height of the neighbours named with it,
+# beyond the outermost of them on the given side, one pin pitch apart with
+# one pitch left free.
 proc pin_box {bterm} {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
@@ -151,7 +206,10 @@ foreach {variable direction} {SPARE_INPUTS INPUT SPARE_OUTPUTS OUTPUT} {
             set step $pitch
         }
         foreach name [port_names $pattern] {
-            set net [odb::dbNet_create $block $name]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $name]
+            }
             set bterm [odb::dbBTerm_create $net $name]
             $bterm setIoType $direction
             $bterm setSigType SIGNAL

@@ -346,27 +346,45 @@ foreach region $::env(SPARE_STRIP) {
 }
 
 # spare pins of the level
-# Each spare input ends on a flop and each spare output starts on one, on
-# core_clk, in the first free sites below its pin.
-proc spare_pin_flops {pins kind net_low} {
-    set index 0
-    foreach pin $pins {
-        set bterm [$::spare_block findBTerm $pin]
-        if {$bterm eq "NULL"} {
-            error "spares: no port $pin"
+# Each spare input ends on a core_clk flop below its pin. Each spare output is
+# held low by a tie cell below its pin, as the RTL drives it, with a core_clk
+# flop beside the tie for a later fix. That flop cannot drive the pin in the
+# base layers, since it powers up at a random value.
+proc spare_pin_point {bterm} {
+    set box [$bterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$::spare_block getCoreArea] yMax] - $::spare_dbu}]
+}
+
+# the cells that drove a net, back through buffers, once nothing else loads them
+proc spare_remove_driver {net} {
+    while {$net ne "NULL" && [$net getITerms] ne ""} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
         }
-        set box [$bterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {[[$::spare_block getCoreArea] yMax] - $::spare_dbu}]
-        if {$kind eq "in"} {
-            spare_new_flop spare_pin_$kind$index [$bterm getNet] core_clk $x $y
-        } else {
-            set flop [spare_new_flop spare_pin_$kind$index $net_low core_clk $x $y]
-            spare_connect $flop QN [$bterm getNet]
+        if {$driver eq "" || $loads || [llength [$net getBTerms]]} {
+            return
         }
-        incr index
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF|TIELO|TIEHI)} $master]} {
+            return
+        }
+        set next NULL
+        set input [$driver findITerm A]
+        if {$input ne "NULL"} {
+            set next [$input getNet]
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
     }
 }
+
 proc spare_port_names {pattern} {
     if {[regexp {^(.*)\[(\d+):(\d+)\]$} $pattern -> bus first last]} {
         set names {}
@@ -379,45 +397,85 @@ proc spare_port_names {pattern} {
 }
 set spare_inputs [concat {*}[lmap item $::env(SPARE_INPUTS) {spare_port_names [lindex [split $item @] 0]}]]
 set spare_outputs [concat {*}[lmap item $::env(SPARE_OUTPUTS) {spare_port_names [lindex [split $item @] 0]}]]
-if {[llength $spare_inputs] || [llength $spare_outputs]} {
+if {[llength $spare_outputs]} {
     set pin_tie [odb::dbInst_create $spare_block [spare_master TIELOx1] spare_pin_tielo]
     set pin_low [spare_net spare_pin_low]
     spare_connect $pin_tie L $pin_low
-    spare_pin_flops $spare_inputs in $pin_low
-    spare_pin_flops $spare_outputs out $pin_low
-    set first [$spare_block findBTerm [lindex $spare_outputs 0]]
-    set box [$first getBBox]
-    spare_place $pin_tie [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$core yMax] - $spare_dbu}]
+}
+set index 0
+foreach pin $spare_inputs {
+    set bterm [$spare_block findBTerm $pin]
+    if {$bterm eq "NULL"} {
+        error "spares: no port $pin"
+    }
+    spare_new_flop spare_pin_in$index [$bterm getNet] core_clk {*}[spare_pin_point $bterm]
+    incr index
+}
+set index 0
+foreach pin $spare_outputs {
+    set bterm [$spare_block findBTerm $pin]
+    if {$bterm eq "NULL"} {
+        error "spares: no port $pin"
+    }
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set input [[$iterm getInst] findITerm A]
+            set former [expr {$input ne "NULL" ? [$input getNet] : "NULL"}]
+            odb::dbInst_destroy [$iterm getInst]
+            if {$former ne "NULL"} {
+                spare_remove_driver $former
+            }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            error "spares: $pin is still driven by [[$iterm getInst] getName]"
+        }
+    }
+    lassign [spare_pin_point $bterm] x y
+    set tie [odb::dbInst_create $spare_block [spare_master TIELOx1] spare_pin_tieout$index]
+    spare_connect $tie L $net
+    spare_place $tie $x $y
+    $tie setDoNotTouch 1
+    $net setDoNotTouch 1
+    spare_new_flop spare_pin_out$index $pin_low core_clk $x $y
+    incr index
+}
+if {[llength $spare_outputs]} {
+    lassign [spare_pin_point [$spare_block findBTerm [lindex $spare_outputs 0]]] x y
+    spare_place $pin_tie $x $y
     $pin_tie setDoNotTouch 1
 }
 
 # spare inputs of the partitions
-# Each is tied low by the nearest band cluster, and each spare output is
-# left open.
+# Each gets a tie-low cell of its own beside the pin, in place of the
+# constant of the netlist, so that a metal change can cut it. Spare outputs
+# stay open.
 foreach inst [$spare_block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {![string match spare_in* [[$iterm getMTerm] getName]]} {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match spare_in* $pin]} {
             continue
         }
+        set former [$iterm getNet]
+        $iterm disconnect
+        if {$former ne "NULL"} {
+            spare_remove_driver $former
+        }
+        regexp {\[(\d+)\]} $pin -> bit
+        set name spare_pin_tiein_[$inst getName]_$bit
+        set tie [odb::dbInst_create $spare_block [spare_master TIELOx1] $name]
+        set net [spare_net ${name}_low]
+        spare_connect $tie L $net
+        $iterm connect $net
         set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set nearest {}
-        foreach item $cluster_low_nets {
-            lassign $item net cluster_x cluster_y
-            set distance [expr {abs($cluster_x - $x) + abs($cluster_y - $y)}]
-            if {![llength $nearest] || $distance < [lindex $nearest 0]} {
-                set nearest [list $distance $net]
-            }
-        }
-        if {![llength $nearest]} {
-            error "spares: no cluster to tie [$inst getName]/[[$iterm getMTerm] getName]"
-        }
-        $iterm connect [lindex $nearest 1]
-        puts "spares: [$inst getName]/[[$iterm getMTerm] getName] on [[lindex $nearest 1] getName]"
+        spare_place $tie [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + $::spare_dbu}]
+        $tie setDoNotTouch 1
+        puts "spares: [$inst getName]/$pin on $name"
     }
 }
 

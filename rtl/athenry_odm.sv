@@ -455,7 +455,9 @@ module athenry_odm
     .stat_align_loss_toggle (align_loss_toggle[T*0 +: T]),
     .scan_en                (scan_en),
     .scan_in                (scan_in[TOP_SCAN_CHAINS+PORT_SCAN_CHAINS*0 +: PORT_SCAN_CHAINS]),
-    .scan_out               (scan_out[TOP_SCAN_CHAINS+PORT_SCAN_CHAINS*0 +: PORT_SCAN_CHAINS])
+    .scan_out               (scan_out[TOP_SCAN_CHAINS+PORT_SCAN_CHAINS*0 +: PORT_SCAN_CHAINS]),
+    .spare_in               ('0),
+    .spare_out              ()
   );
 
   odm_port u_port1 (
@@ -488,7 +490,9 @@ module athenry_odm
     .stat_align_loss_toggle (align_loss_toggle[T*1 +: T]),
     .scan_en                (scan_en),
     .scan_in                (scan_in[TOP_SCAN_CHAINS+PORT_SCAN_CHAINS*1 +: PORT_SCAN_CHAINS]),
-    .scan_out               (scan_out[TOP_SCAN_CHAINS+PORT_SCAN_CHAINS*1 +: PORT_SCAN_CHAINS])
+    .scan_out               (scan_out[TOP_SCAN_CHAINS+PORT_SCAN_CHAINS*1 +: PORT_SCAN_CHAINS]),
+    .spare_in               ('0),
+    .spare_out              ()
   );
 
   odm_port u_port2 (
@@ -521,7 +525,9 @@ module athenry_odm
     .stat_align_loss_toggle (align_loss_toggle[T*2 +: T]),
     .scan_en                (scan_en),
     .scan_in                (scan_in[TOP_SCAN_CHAINS+PORT_SCAN_CHAINS*2 +: PORT_SCAN_CHAINS]),
-    .scan_out               (scan_out[TOP_SCAN_CHAINS+PORT_SCAN_CHAINS*2 +: PORT_SCAN_CHAINS])
+    .scan_out               (scan_out[TOP_SCAN_CHAINS+PORT_SCAN_CHAINS*2 +: PORT_SCAN_CHAINS]),
+    .spare_in               ('0),
+    .spare_out              ()
   );
 
   odm_port u_port3 (
@@ -554,7 +560,9 @@ module athenry_odm
     .stat_align_loss_toggle (align_loss_toggle[T*3 +: T]),
     .scan_en                (scan_en),
     .scan_in                (scan_in[TOP_SCAN_CHAINS+PORT_SCAN_CHAINS*3 +: PORT_SCAN_CHAINS]),
-    .scan_out               (scan_out[TOP_SCAN_CHAINS+PORT_SCAN_CHAINS*3 +: PORT_SCAN_CHAINS])
+    .scan_out               (scan_out[TOP_SCAN_CHAINS+PORT_SCAN_CHAINS*3 +: PORT_SCAN_CHAINS]),
+    .spare_in               ('0),
+    .spare_out              ()
   );
 
   // client paths

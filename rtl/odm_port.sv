@@ -30,7 +30,9 @@ module odm_port
   output logic [TRIBUTARIES-1:0]        stat_align_loss_toggle,
   input  logic                          scan_en,
   input  logic [PORT_SCAN_CHAINS-1:0]   scan_in,
-  output logic [PORT_SCAN_CHAINS-1:0]   scan_out
+  output logic [PORT_SCAN_CHAINS-1:0]   scan_out,
+  input  logic [3:0]                    spare_in,
+  output logic [3:0]                    spare_out
 );
 
   localparam int DOWN_HOLD = 32;
@@ -40,6 +42,12 @@ module odm_port
 
   assign unused_scan = &{1'b0, scan_en, scan_in};
   assign scan_out = '0;
+
+  // spare pins for metal-only fixes, taken up by spare flops in the layout
+  logic unused_spare;
+
+  assign unused_spare = &{1'b0, spare_in};
+  assign spare_out = '0;
 
   // reset pipelines
   logic core_reset_early;

@@ -30,6 +30,12 @@ input_ns = [0.0, 0.67]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
+name = "spare_in*"
+modes = ["func"]
+input_ns = [0.0, 0.67]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
 name = "core_reset"
 modes = ["func"]
 input_ns = [0.0, 0.67]
@@ -59,6 +65,12 @@ output_ns = [0.0, 0.82]
 load_ff = 3
 
 [[timing.port]]
+name = "spare_out*"
+modes = ["func"]
+output_ns = [0.0, 0.82]
+load_ff = 3
+
+[[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
@@ -72,6 +84,12 @@ load_ff = 3
 
 [[timing.port]]
 name = "conf_*"
+modes = ["shift"]
+input_ns = [0.0, 9.67]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "spare_in*"
 modes = ["shift"]
 input_ns = [0.0, 9.67]
 driver = "BUFx4_ASAP7_75t_R"
@@ -96,6 +114,12 @@ load_ff = 3
 
 [[timing.port]]
 name = "stat_*"
+modes = ["shift"]
+output_ns = [0.0, 9.82]
+load_ff = 3
+
+[[timing.port]]
+name = "spare_out*"
 modes = ["shift"]
 output_ns = [0.0, 9.82]
 load_ff = 3
@@ -144,3 +168,9 @@ scheme = "qualified"
 from = ["u_fifo.storage"]
 to = ["u_fifo.read_entry"]
 reason = "a FIFO entry is read only once its write pointer has passed the synchronizer into core_clk"
+
+# the spare outputs, tied low until a metal-only fix drives one
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "each spare output is driven by a tie-low cell beside its pin, with a spare core_clk flop beside the tie that a metal-only fix can connect in its place"

@@ -63,6 +63,7 @@ export CORE_UTILIZATION =
 export UTILIZATION_TOLERANCE =
 export PLACE_GROWTH =
 export CORE_ASPECT_RATIO =
+export CORE_OUTLINE =
 export CORE_MARGIN = 2.16
 export BLOCK_HALO = 1.08
 export SOUTH_STRIP = 6.0
@@ -128,9 +129,10 @@ export SPARE_SHARE = 1 2
 export SPARE_INPUTS =
 export SPARE_OUTPUTS =
 export SPARE_PINS =
-# the partitions' spare pins, which the top ties low or leaves open; none
-# while the partition leaves its spare pins out
-export SPARE_BLOCK_PINS =
+# the partitions' spare pins, which the top ties low or leaves open
+export SPARE_BLOCK_PINS = spare_in[0:3] spare_out[0:3]
+# each spare input's tie within this of the partition's pin
+export SPARE_PIN_REACH = 5
 export PARTITION_MASTER = odm_port
 
 # placement
@@ -139,11 +141,11 @@ export PLACE_DENSITY = 0.70
 export PLACE_WNS_TARGETS = core_clk -50 rx_clk0 -57 rx_clk1 -57 rx_clk2 -57 rx_clk3 -57
 
 # the top's own stage settings and geometry procedures in the stamps
-LAYOUT_FILES += flow/athenry_odm/geometry.tcl $(SRAM_LEF) $(PIN_PLACES)
+LAYOUT_FILES += flow/athenry_odm/geometry.tcl $(SRAM_LEF)
 $(BUILD_DIR)/floorplan.stamp: $(SRAM_LEF)
 FLOORPLAN_SETTINGS += FLOORPLAN_TCL BLOCK_HALO SOUTH_STRIP CHANNEL_TARGET CHANNEL_LIMIT \
   BAND_BELOW BAND_ABOVE ROW_USE_LIMIT HOLD_BUFFERS_PER_INPUT HOLD_BUFFER_CELL \
-  SRAM_EDGE_DENSITY PIN_PLACES
+  SRAM_EDGE_DENSITY
 PDN_SETTINGS += BLOCK_HALO
 PLACE_SETTINGS += PLACE_TCL
 SCAN_SETTINGS += SCAN_GROUP_GAP

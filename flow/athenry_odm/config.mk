@@ -40,6 +40,5 @@ export CLOCK_GATE_EXCEPT = *.stage1* *.stage2* u_clock_control* u_line_monitor* 
 
 # equivalence
 export EQUIV_REMOVED_PORTS = scan_out
-export EQUIV_INSERTED_PORTS =
 export EQUIV_CONSTANTS = scan_en=0
 export EQUIV_BUDGET = 1800

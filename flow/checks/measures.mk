@@ -97,7 +97,7 @@ floorplan-measures-bad:
 # The top reads the partition's and the SRAM's abstracts from the build
 # that it checks.
 SPARE_CHECK_SETTINGS = SCAN_CHAINS SCAN_ENABLE REGIONAL_GATE_PATTERN SPARE_CLUSTERS SPARE_DISTANCE \
-  SPARE_SHARE SPARE_PINS SPARE_BLOCK_PINS SPARE_BOUND_AREA
+  SPARE_SHARE SPARE_PINS SPARE_BLOCK_PINS SPARE_PIN_REACH SPARE_BOUND_AREA
 SPARE_TOP_LEFS = $(patsubst build/%,$(MEASURE_FROM)/%,$(call level_setting,athenry_odm,ADDITIONAL_LEFS))
 
 # the check of one level, given the level, its DEF, the report's name and the
@@ -123,8 +123,11 @@ spare-check-placed:
 
 # the same check must fail on two clusters of which one lacks its nor gate,
 # ties an input to a logic net, drives a cell from a spare output and leaves
-# a flop out of the chain, with a cell 40 um from the nearest spare xor,
-# while the whole cluster and the spare pins pass
+# a flop out of the chain, with a cell 40 um from the nearest spare xor and a
+# spare output driven by its flop, while the whole cluster and the other
+# spare pins pass; and at the top on a partition's spare input tied 40 um
+# from its pin and on two that share a tie, while the one with a tie of its
+# own beside the pin and the open spare output pass
 SPARES_BAD_DIR = $(MEASURE_TO)/spares_bad
 
 spare-check-bad:
@@ -136,12 +139,28 @@ spare-check-bad:
 	  grep -q "^FAIL spare-check spares_bad: $$rule:" $(SPARES_BAD_DIR)/spare_check.txt \
 	    || { echo "FAIL spare-check-bad: a broken $$rule item went unseen"; exit 1; }; \
 	done
-	if grep -E '^FAIL spare-check spares_bad: (pins: |[a-z]+: (net |cluster )?spare_(core_00|pin)|.*% of)' \
+	grep -q '^FAIL spare-check spares_bad: pins: port spare_out\[1\] is driven by spare_pin_out1 QN, not by a tie-low cell' \
+	  $(SPARES_BAD_DIR)/spare_check.txt \
+	  || { echo "FAIL spare-check-bad: a spare output driven by its flop went unseen"; exit 1; }
+	if grep -E '^FAIL spare-check spares_bad: ([a-z]+: (net |cluster )?spare_(core_00|pin_(in0|out0|tie))|.*spare_(in|out)\[0\]|.*% of)' \
 	    $(SPARES_BAD_DIR)/spare_check.txt; then \
-	  echo "FAIL spare-check-bad: the whole cluster, the spare pins or the share failed"; exit 1; \
+	  echo "FAIL spare-check-bad: the whole cluster, the good spare pins or the share failed"; exit 1; \
+	fi
+	! ADDITIONAL_LEFS=tests/cases/spares_partition.lef $(PYTHON) flow/checks/spares.py \
+	  tests/cases/spares_bad_top.def --settings tests/cases/spares_bad_top.mk --level spares_bad_top \
+	  --report $(SPARES_BAD_DIR)/spare_check_top.txt > /dev/null
+	for pin in 'spare_pin_tiein_u_port0_1 lies 41.0 um from u_port0 pin spare_in\[1\]' \
+	    'u_port0 pin spare_in\[2\] is one of 2 loads' 'u_port0 pin spare_in\[3\] is one of 2 loads'; do \
+	  grep -q "^FAIL spare-check spares_bad_top: pins: $$pin" $(SPARES_BAD_DIR)/spare_check_top.txt \
+	    || { echo "FAIL spare-check-bad: a partition spare input tied far or shared went unseen"; exit 1; }; \
+	done
+	if grep -E '^FAIL spare-check spares_bad_top: .*(spare_in\[0\]|spare_out|_0 |%)' \
+	    $(SPARES_BAD_DIR)/spare_check_top.txt; then \
+	  echo "FAIL spare-check-bad: the tie beside its pin or the open spare output failed"; exit 1; \
 	fi
 	echo "PASS spare-check-bad: a missing nor, a tie on a logic net, a spare output in use," \
-	  "a flop out of the chain and a cell 40 um from a spare xor all fail"
+	  "a flop out of the chain, a cell 40 um from a spare xor, a spare output driven by its flop," \
+	  "a partition's spare input tied 40 um away and two on one tie all fail"
 
 # power in the workload's full-load and idle windows
 # The final netlists of both levels are simulated together, each partition

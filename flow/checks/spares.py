@@ -14,7 +14,7 @@ from check_targets import (Design, Lef, Netlist, box, die_sides, pin_box,  # noq
                            port_names, read_settings)
 
 CLUSTER_CELL = re.compile(r"spare_([a-z]+)_(\d{2,})_(inv\d|nand|nor|aoi|oai|xor|buf|tiehi|tielo|flop\d)$")
-PIN_CELL = re.compile(r"spare_pin_(in\d+|out\d+|tielo)$")
+PIN_CELL = re.compile(r"spare_pin_(in\d+|out\d+|tielo|tieout\d+|tiein_\w+)$")
 FUNCTIONS = (("INV", "inverter"), ("NAND", "nand"), ("NOR", "nor"), ("AOI", "aoi"), ("OAI", "oai"),
              ("XOR", "xor"), ("BUF", "buffer"), ("SDF", "flop"), ("DFF", "flop"),
              ("TIEHI", "tiehi"), ("TIELO", "tielo"))
@@ -34,6 +34,24 @@ NEIGHBOURS = [(0, 0)] + [(dx, dy) for dx in (-1, 0, 1) for dy in (-1, 0, 1) if d
 
 def function_of(master):
     return next((name for prefix, name in FUNCTIONS if master.startswith(prefix)), None)
+
+
+def block_pin_centre(design, lef, block, pin):
+    """The centre of a block pin's first shape in microns, or None."""
+    component = design.components[block]
+    rect = lef.macros[component["master"]]["rects"].get(pin)
+    if component["place"] is None or rect is None:
+        return None
+    x, y, orientation = component["place"]
+    width, height = lef.macros[component["master"]]["size"]
+    px, py = (rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2
+    if orientation in ("S", "FN"):
+        px = width - px
+    if orientation in ("S", "FS"):
+        py = height - py
+    if orientation not in ("N", "S", "FN", "FS"):
+        return None
+    return (x / design.dbu + px, y / design.dbu + py)
 
 
 def table(rows):
@@ -300,8 +318,34 @@ def check(args, verdict):
 
     # pins
     spare_pins = settings.get("SPARE_PINS", "").split()
+    reach = float(settings.get("SPARE_PIN_REACH") or 0)
     served = set()
+
+    def apart(first, second):
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    def lone_tie(net_name, what):
+        """The tie-low cell that alone drives a net whose only load is one pin,
+        or None after a failure."""
+        if net_name not in design.nets:
+            verdict.fail("pins", f"{what} has no net")
+            return None
+        source = netlist.driver(net_name)
+        if not source or source[0] == "PIN" or function_of(design.components[source[0]]["master"]) != "tielo":
+            named = " ".join(source) if source else "nothing"
+            verdict.fail("pins", f"{what} is driven by {named}, not by a tie-low cell")
+            return None
+        loads = [" ".join(terminal) for terminal in terminals(net_name) if terminal != source
+                 and (terminal[0] == "PIN" or terminal[0] in design.components)]
+        if len(loads) != 1:
+            verdict.fail("pins", f"{what} is one of {len(loads)} loads of {net_name} ({', '.join(loads[:3])}),"
+                                 f" not its only one")
+            return None
+        return source[0]
+
     if spare_pins:
+        if reach <= 0:
+            verdict.fail("settings", "SPARE_PIN_REACH is not set")
         for port in (name for item in spare_pins for name in port_names(item, design.pins)):
             if port not in design.pins:
                 verdict.fail("pins", f"port {port} is missing")
@@ -317,6 +361,7 @@ def check(args, verdict):
             if net_name not in design.nets:
                 verdict.fail("pins", f"port {port} has no net")
                 continue
+            x, y = (shape[0] + shape[2]) / 2 / design.dbu, (shape[1] + shape[3]) / 2 / design.dbu
             if design.pins[port]["direction"] == "INPUT":
                 found = sorted({instance for instance, _ in netlist.loads(net_name, "D")
                                 if instance in spare_flops})
@@ -325,26 +370,33 @@ def check(args, verdict):
                                          f" not one")
                     continue
                 flop = found[0]
+                bound = limit
             else:
-                source = netlist.driver(net_name)
-                while source and source[0] != "PIN" and netlist.is_repeater(source[0]):
-                    following = netlist.net_of.get((source[0], "A"))
-                    source = netlist.driver(following) if following else None
-                if not source or source[1] != "QN" or source[0] not in spare_flops:
-                    verdict.fail("pins", f"port {port} is not driven by the QN of a spare flop")
+                tie = lone_tie(net_name, f"port {port}")
+                if tie is None:
                     continue
-                flop = source[0]
+                place = centre(tie)
+                if place and apart(place, (x, y)) > reach:
+                    verdict.fail("pins", f"{tie} lies {apart(place, (x, y)):.1f} um from port {port},"
+                                         f" over {reach:g} um")
+                candidates = [name for name in spare_flops if PIN_CELL.match(name)
+                              and name.startswith("spare_pin_out") and name not in served and centre(name)]
+                if not candidates or not place:
+                    verdict.fail("pins", f"port {port} has no spare flop of its own beside its tie")
+                    continue
+                flop = min(candidates, key=lambda name: apart(centre(name), place))
                 if netlist.net_of.get((flop, "D")) != "spare_pin_low":
                     verdict.fail("ties", f"{flop} pin D is on {net_name_of(flop, 'D')}, not spare_pin_low")
+                x, y = place
+                bound = reach
             served.add(flop)
             if branch_of(flop) != PIN_BRANCH:
                 verdict.fail("pins", f"{flop} of port {port} is on {branch_of(flop) or 'no branch'},"
                                      f" not {PIN_BRANCH}")
-            x, y = (shape[0] + shape[2]) / 2 / design.dbu, (shape[1] + shape[3]) / 2 / design.dbu
             place = centre(flop)
-            if place and abs(place[0] - x) + abs(place[1] - y) > limit:
-                verdict.fail("pins", f"{flop} lies {abs(place[0] - x) + abs(place[1] - y):.1f} um from port"
-                                     f" {port}, over {limit:g} um")
+            if place and apart(place, (x, y)) > bound:
+                what = f"port {port}" if bound == limit else f"the tie of port {port}"
+                verdict.fail("pins", f"{flop} lies {apart(place, (x, y)):.1f} um from {what}, over {bound:g} um")
         for cell in sorted(pin_cells):
             if pin_cells[cell] == "flop" and cell not in served:
                 verdict.fail("pins", f"{cell} serves no spare port")
@@ -354,6 +406,8 @@ def check(args, verdict):
             else:
                 tie_net("spare_pin_low", "spare_pin_tielo", "L")
     elif settings.get("SPARE_BLOCK_PINS", "").split():
+        if reach <= 0:
+            verdict.fail("settings", "SPARE_PIN_REACH is not set")
         master = settings.get("PARTITION_MASTER", "")
         blocks = sorted(name for name, c in design.components.items() if c["master"] == master)
         macro_pins = lef.macros[master]["pins"] if master in lef.macros else {}
@@ -369,12 +423,23 @@ def check(args, verdict):
             for port in ports:
                 net_name = netlist.net_of.get((block, port))
                 if port.startswith("spare_in"):
-                    match = re.match(rf"spare_{BAND}_(\d+)_low$", net_name or "")
-                    if not match or (BAND, match.group(1)) not in clusters:
-                        verdict.fail("pins", f"{block} pin {port} is on {net_name or 'no net'},"
-                                             f" not the low net of a {BAND} cluster")
+                    tie = lone_tie(net_name, f"{block} pin {port}")
+                    if tie is None:
+                        continue
+                    pin = block_pin_centre(design, lef, block, port)
+                    place = centre(tie)
+                    if pin is None or place is None:
+                        verdict.fail("pins", f"{block} pin {port} or its tie {tie} is not placed")
+                    elif apart(place, pin) > reach:
+                        verdict.fail("pins", f"{tie} lies {apart(place, pin):.1f} um from {block} pin {port},"
+                                             f" over {reach:g} um")
+                    else:
+                        served.add(tie)
                 elif len(terminals(net_name)) > 1:
                     verdict.fail("pins", f"{block} pin {port} is not open but on net {net_name}")
+        for cell in sorted(pin_cells):
+            if cell.startswith("spare_pin_tiein_") and cell not in served:
+                verdict.fail("pins", f"{cell} holds no spare input of a partition beside it")
 
     # distance
     bound = settings["SPARE_BOUND_AREA"]

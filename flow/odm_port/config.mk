@@ -36,6 +36,10 @@ export UTILIZATION_TOLERANCE = 1.5
 export PLACE_GROWTH = 4
 export TREE_HOLD_ALLOWANCE = 8
 export CORE_ASPECT_RATIO = 1
+# The outline of release 1.2 (86.940 um square) stays, since the top's
+# floorplan and pin table are built around it. The rule above must not ask
+# for more.
+export CORE_OUTLINE = 314:1570
 export CORE_MARGIN = 1.08
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -59,17 +63,18 @@ export IO_WEST = \
   scan_in[12:15]@0.04-0.46 scan_out[12:15]@0.04-0.46
 export IO_EAST =
 
+# The pins of release 1.2 stay where chip integration holds them, as listed
+# from that release's layout by flow/athenry_odm/pin_places.py.
+export PIN_PLACES = flow/odm_port/pins_release_1_2.txt
+
 # spare pins
-# Left out. With spare_in[0:3]@conf_*:west and spare_out[0:3]@stat_*:east the
-# floorplan puts four spare inputs west of the provisioning pins and four
-# spare outputs east of the status pins, each on a spare core_clk flop, to
-# be constrained on the budgets of conf_* and stat_*. The partition's own
-# timing, equivalence and layout checks take them, but the
-# top's sign-off fails its gate-level runs, which take each partition as its
-# RTL, where the spare pins are not found (PINNOTFOUND).
-export SPARE_INPUTS =
-export SPARE_OUTPUTS =
-export SPARE_PINS =
+# Four spare inputs west of the provisioning pins and four spare outputs east
+# of the status pins, on the budgets of conf_* and stat_*.
+export SPARE_INPUTS = spare_in[0:3]@conf_*:west
+export SPARE_OUTPUTS = spare_out[0:3]@stat_*:east
+export SPARE_PINS = spare_in[0:3] spare_out[0:3]
+# a spare output's tie within this of its pin, and its flop of the tie
+export SPARE_PIN_REACH = 5
 
 # power grid
 export PDN_TCL = flow/odm_port/pdn.tcl
@@ -97,8 +102,6 @@ export PARTITION_MASTER = odm_port
 # The scan outputs have no counterpart in the RTL, and the proof holds in the
 # functional mode with scan_en at 0.
 export EQUIV_REMOVED_PORTS = scan_out
-# ports that the layout adds and the RTL lacks, taken off the netlist alone
-export EQUIV_INSERTED_PORTS =
 export EQUIV_CONSTANTS = scan_en=0
 export EQUIV_BUDGET = 1800
 

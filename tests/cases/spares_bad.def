@@ -20,7 +20,7 @@ ROW ROW_12 asap7sc7p5t 0 3240 N DO 1852 BY 1 STEP 54 0 ;
 ROW ROW_13 asap7sc7p5t 0 3510 FS DO 1852 BY 1 STEP 54 0 ;
 ROW ROW_14 asap7sc7p5t 0 3780 N DO 1852 BY 1 STEP 54 0 ;
 ROW ROW_15 asap7sc7p5t 0 4050 FS DO 1852 BY 1 STEP 54 0 ;
-COMPONENTS 35 ;
+COMPONENTS 37 ;
     - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 0 1080 ) N ;
     - spare_core_00_inv0 INVx1_ASAP7_75t_L + FIXED ( 4050 1080 ) N ;
     - spare_core_00_inv1 INVx1_ASAP7_75t_L + FIXED ( 4320 1080 ) N ;
@@ -41,6 +41,8 @@ COMPONENTS 35 ;
     - spare_pin_in0 SDFHx1_ASAP7_75t_L + FIXED ( 7020 3780 ) N ;
     - spare_pin_out0 SDFHx1_ASAP7_75t_L + FIXED ( 8532 3780 ) N ;
     - spare_pin_tielo TIELOx1_ASAP7_75t_L + FIXED ( 9990 3780 ) N ;
+    - spare_pin_tieout0 TIELOx1_ASAP7_75t_L + FIXED ( 9396 3780 ) N ;
+    - spare_pin_out1 SDFHx1_ASAP7_75t_L + FIXED ( 11016 3780 ) N ;
     - spare_core_01_inv0 INVx1_ASAP7_75t_L + FIXED ( 18036 1080 ) N ;
     - spare_core_01_inv1 INVx1_ASAP7_75t_L + FIXED ( 18306 1080 ) N ;
     - spare_core_01_nand NAND2x1_ASAP7_75t_L + FIXED ( 18576 1080 ) N ;
@@ -57,7 +59,7 @@ COMPONENTS 35 ;
     - u_far NAND2x1_ASAP7_75t_R + PLACED ( 60102 1080 ) N ;
     - FILLER_0 FILLER_ASAP7_75t_R + PLACED ( 60480 1080 ) N ;
 END COMPONENTS
-PINS 8 ;
+PINS 9 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK
       + PORT
         + LAYER M4 ( 0 -12 ) ( 48 12 )
@@ -90,22 +92,28 @@ PINS 8 ;
       + PORT
         + LAYER M5 ( -12 0 ) ( 12 48 )
         + FIXED ( 9180 4272 ) N ;
+    - spare_out[1] + NET spare_out[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 0 ) ( 12 48 )
+        + FIXED ( 11664 4272 ) N ;
 END PINS
-NETS 23 ;
+NETS 25 ;
     - core_clk ( PIN core_clk ) ( u_clk_buf A ) + USE CLOCK ;
     - clk_leaf ( u_clk_buf Y ) ( u_flop_a CLK ) ( u_flop_b CLK ) ( spare_core_00_flop0 CLK )
       ( spare_core_00_flop1 CLK ) ( spare_core_01_flop0 CLK ) ( spare_core_01_flop1 CLK )
-      ( spare_pin_in0 CLK ) ( spare_pin_out0 CLK ) + USE CLOCK ;
+      ( spare_pin_in0 CLK ) ( spare_pin_out0 CLK ) ( spare_pin_out1 CLK ) + USE CLOCK ;
     - scan_en ( PIN scan_en ) ( u_flop_a SE ) ( u_flop_b SE ) ( spare_core_00_flop0 SE )
       ( spare_core_00_flop1 SE ) ( spare_core_01_flop0 SE ) ( spare_core_01_flop1 SE )
-      ( spare_pin_in0 SE ) ( spare_pin_out0 SE ) + USE SIGNAL ;
+      ( spare_pin_in0 SE ) ( spare_pin_out0 SE ) ( spare_pin_out1 SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_flop_a SI ) + USE SIGNAL ;
     - chain_0 ( u_flop_a QN ) ( u_chain_buf A ) + USE SIGNAL ;
     - chain_1 ( u_chain_buf Y ) ( spare_core_00_flop0 SI ) + USE SIGNAL ;
     - chain_2 ( spare_core_00_flop0 QN ) ( spare_core_00_flop1 SI ) + USE SIGNAL ;
     - chain_3 ( spare_core_00_flop1 QN ) ( spare_pin_in0 SI ) + USE SIGNAL ;
     - chain_4 ( spare_pin_in0 QN ) ( spare_pin_out0 SI ) + USE SIGNAL ;
-    - spare_out[0] ( spare_pin_out0 QN ) ( PIN spare_out[0] ) ( spare_core_01_flop0 SI ) + USE SIGNAL ;
+    - chain_6 ( spare_pin_out0 QN ) ( spare_pin_out1 SI ) + USE SIGNAL ;
+    - spare_out[1] ( spare_pin_out1 QN ) ( PIN spare_out[1] ) ( spare_core_01_flop0 SI ) + USE SIGNAL ;
+    - spare_out[0] ( spare_pin_tieout0 L ) ( PIN spare_out[0] ) + USE TIEOFF ;
     - chain_5 ( spare_core_01_flop0 QN ) ( u_flop_b SI ) + USE SIGNAL ;
     - scan_out[0] ( u_flop_b QN ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - data_in ( PIN data_in ) ( u_and A ) ( u_and B ) + USE SIGNAL ;
@@ -114,7 +122,7 @@ NETS 23 ;
     - n_or ( u_or Y ) ( u_flop_b D ) ( u_far A ) ( u_far B ) + USE SIGNAL ;
     - data_out ( u_far Y ) ( PIN data_out ) + USE SIGNAL ;
     - spare_in[0] ( PIN spare_in[0] ) ( spare_pin_in0 D ) + USE SIGNAL ;
-    - spare_pin_low ( spare_pin_tielo L ) ( spare_pin_out0 D ) + USE TIEOFF ;
+    - spare_pin_low ( spare_pin_tielo L ) ( spare_pin_out0 D ) ( spare_pin_out1 D ) + USE TIEOFF ;
     - spare_core_00_high ( spare_core_00_tiehi H ) ( spare_core_00_nand A )
       ( spare_core_00_nand B ) ( spare_core_00_oai A1 ) ( spare_core_00_oai A2 )
       ( spare_core_00_oai B ) + USE TIEOFF ;

@@ -2,7 +2,8 @@
 # is whole and spare_core_01 lacks its nor gate, ties the B input of its nand
 # to u_and's output, drives u_or from its inverter and leaves its second
 # flop out of the chain, while u_far lies 40 um east of the nearest spare
-# xor, with the spare pins and their flops in order
+# xor, with spare_in[0] and spare_out[0] in order while spare_out[1] is
+# driven by its spare flop in place of a tie
 # A design this small is mostly spares, so the share is held only loosely.
 export SCAN_CHAINS = core_clk:0:0
 export SCAN_ENABLE = scan_en
@@ -11,5 +12,6 @@ export PARTITION_MASTER = odm_port
 export SPARE_CLUSTERS = core:2
 export SPARE_DISTANCE = 25
 export SPARE_SHARE = 100 1000
-export SPARE_PINS = spare_in[0:0] spare_out[0:0]
+export SPARE_PINS = spare_in[0:0] spare_out[0:1]
+export SPARE_PIN_REACH = 5
 export SPARE_BOUND_AREA = core
