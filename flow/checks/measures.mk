@@ -300,3 +300,62 @@ spare-cost:
 	  MIN_ROUTING_LAYER=$(call level_setting,$(PARTITION_MASTER),MIN_ROUTING_LAYER) \
 	  $(call layout,spare_cost,flow/checks/spare_cost.tcl)
 	cat $(SPARE_COST_DIR)/reports/spare_cost.txt
+
+# The part of the top's core_clk tree that runs in idle, on a database with
+# a tree: buffers by master and depth, sinks, switched capacitance and the
+# buffers' power at TT with the clock's activity. A report that compares
+# two trees, not a check.
+RUNNING_TREE_INPUT ?= $(MEASURE_FROM)/athenry_odm/cts.odb
+RUNNING_TREE_REPORT ?= $(MEASURE_TO)/athenry_odm/reports/running_tree.txt
+RUNNING_TREE_LEFS = $(patsubst build/%,$(MEASURE_FROM)/%,$(call level_setting,athenry_odm,ADDITIONAL_LEFS))
+RUNNING_TREE_LIBS = $(TYPICAL_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib \
+  $(MEASURE_FROM)/$(PARTITION_MASTER)/views/$(PARTITION_MASTER)_tt.lib
+
+# $(1) names the log, $(2) is the database and $(3) the report
+running_tree = mkdir -p $(dir $(3)); \
+	DESIGN_NAME=athenry_odm TREE_CLOCK=core_clk TREE_SPARE_PATTERN='spare_*' TREE_INPUT=$(2) TREE_REPORT=$(3) \
+	TREE_LEFS="$(RUNNING_TREE_LEFS)" TREE_LIBS="$(RUNNING_TREE_LIBS)" CORE_GRADE=1000 \
+	SDC_FILE=constraints/athenry_odm.func.sdc \
+	$(foreach name,CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER,$(name)=$(call level_setting,athenry_odm,$(name))) \
+	REGIONAL_GATE_PATTERN='$(call level_setting,athenry_odm,REGIONAL_GATE_PATTERN)' \
+	  $(call layout,$(1),flow/checks/running_tree.tcl)
+
+.PHONY: running-tree
+running-tree: LOG_DIR = $(MEASURE_LOGS)
+
+running-tree:
+	mkdir -p $(LOG_DIR)
+	$(call running_tree,running_tree,$(RUNNING_TREE_INPUT),$(RUNNING_TREE_REPORT))
+	tail -4 $(RUNNING_TREE_REPORT)
+
+# Trial tree of the top without the spare flops of the free core_clk branch:
+# the placed database with their clock pins taken off, then the flow's tree
+# stage on it in a folder of its own, and the running tree of both the trial
+# and the flow's own tree stage. A trial, not a step of the flow.
+# FREE_SPARE_OFF=cell takes off only the spare flops of clusters with no
+# logic flop of the branch within the spare distance of their cell, far
+# those with none within that distance of the spare flop itself, near the
+# others and none no spare flop. FREE_SPARE_ALSO names flops off the free
+# branch whose clock pins go as well, and FREE_SPARE_TAG names the folder.
+FREE_SPARE_OFF ?= all
+FREE_SPARE_ALSO ?=
+FREE_SPARE_TAG ?= $(if $(filter-out all,$(FREE_SPARE_OFF)),_$(FREE_SPARE_OFF))
+FREE_SPARE_DIR = $(abspath $(MEASURE_TO))/athenry_odm/tree_without_free_spares$(FREE_SPARE_TAG)
+FREE_SPARE_SETTINGS = SPARE_GRID SPARE_STRIP SPARE_FREE_BRANCH SPARE_DISTANCE REGIONAL_GATE_PATTERN PARTITION_MASTER
+
+.PHONY: tree-without-free-spares
+tree-without-free-spares: LOG_DIR = $(FREE_SPARE_DIR)/logs
+
+tree-without-free-spares:
+	test "$(LEVEL)" = athenry_odm || { echo "FAIL tree-without-free-spares: run it with LEVEL=athenry_odm"; exit 1; }
+	mkdir -p $(LOG_DIR) $(FREE_SPARE_DIR)/reports
+	STAGE_INPUT=$(MEASURE_FROM)/athenry_odm/placed.odb FREE_SPARE_OUTPUT=$(FREE_SPARE_DIR)/placed.odb \
+	  FREE_SPARE_REPORT=$(FREE_SPARE_DIR)/reports/free_spare_flops.txt FREE_SPARE_OFF=$(FREE_SPARE_OFF) FREE_SPARE_ALSO='$(FREE_SPARE_ALSO)' \
+	  $(foreach name,$(FREE_SPARE_SETTINGS),$(name)='$($(name))') \
+	  $(call layout,free_spare_flops,flow/checks/free_spare_flops.tcl)
+	tail -n 6 $(FREE_SPARE_DIR)/reports/free_spare_flops.txt
+	BUILD_DIR=$(FREE_SPARE_DIR) REPORT_DIR=$(FREE_SPARE_DIR)/reports STAGE_INPUT=$(FREE_SPARE_DIR)/placed.odb \
+	  $(call layout,8_cts,flow/cts.tcl)
+	$(call running_tree,running_tree_trial,$(FREE_SPARE_DIR)/cts.odb,$(FREE_SPARE_DIR)/reports/running_tree.txt)
+	$(call running_tree,running_tree_flow,$(MEASURE_FROM)/athenry_odm/cts.odb,$(FREE_SPARE_DIR)/reports/running_tree_flow.txt)
+	tail -n 1 $(FREE_SPARE_DIR)/reports/running_tree_flow.txt $(FREE_SPARE_DIR)/reports/running_tree.txt
