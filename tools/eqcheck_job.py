@@ -14,17 +14,12 @@ import shutil
 
 
 def strip_ports(text, ports):
-    """The netlist with the given ports made inner wires of its top, inputs held at 0."""
+    """The netlist with the given outputs made inner wires of its top."""
     for port in ports:
         text = re.sub(rf"(\(|,)\s*{re.escape(port)}\s*(?=[,)])",
                       lambda match: "" if match.group(1) == "," else "(", text, count=1)
         text = re.sub(rf"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?{re.escape(port)}\s*;)",
                       r"\1wire\2", text, count=1, flags=re.M)
-        # a removed input is held at 0, as the level above ties it
-        text = re.sub(rf"^(\s*)input(\s+(?:\[(\d+):(\d+)\]\s*)?{re.escape(port)}\s*;)",
-                      lambda match: f"{match.group(1)}wire{match.group(2)}\n{match.group(1)}assign {port} = "
-                                    f"{abs(int(match.group(3) or 0) - int(match.group(4) or 0)) + 1}'b0;",
-                      text, count=1, flags=re.M)
     return re.sub(r"\(\s*,", "(", text).replace(",\n    )", ")")
 
 

@@ -43,7 +43,7 @@ reference = $(call timed,$(1)) $(SYNTH_EXE) ref --top $(DESIGN_NAME) \
 equivalence = $(PYTHON) $(EQUIV_SCRIPTS) --folder $(2) --top $(DESIGN_NAME) \
   --reference $(4) --netlist $(3) --hints $(5) --libs $(LIB_FILES) \
   --clocks $(CLOCK_PORTS) --constants $(EQUIV_CONSTANTS) \
-  --remove-ports $(EQUIV_REMOVED_PORTS) $(EQUIV_INSERTED_PORTS) --budget $(EQUIV_BUDGET) --threads $(NUM_CORES) \
+  --remove-ports $(EQUIV_REMOVED_PORTS) --budget $(EQUIV_BUDGET) --threads $(NUM_CORES) \
   && cd "$$(realpath $(2))" && $(call timed,$(1)) $(EQUIV_EXE) --config job.yaml $(call logged,$(1))
 
 # $(call equivalence_verdict,NAME): the verdict line of a finished check
