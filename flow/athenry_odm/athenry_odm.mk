@@ -10,7 +10,7 @@ ifneq ($(LEVEL),odm_port)
 # The top's own back-end settings are taken out of the environment, so that
 # the partition builds exactly as it does alone.
 TOP_ONLY_SETTINGS = CTS_TREE_TCL SRAM_MASTER SRAM_CLOCK_PINS GATE_ARRIVAL_TARGET GATE_STAGE_DELAY \
-  GDS_ALLOW_EMPTY PORT_INSERTION_REPORT SCAN_GROUP_GAP SRAM_LEF
+  PIN_BALANCE_WINDOW PIN_BALANCE_BUFFERS GDS_ALLOW_EMPTY PORT_INSERTION_REPORT SCAN_GROUP_GAP SRAM_LEF
 
 $(PORT_BUILD_DIR)/views.txt: FORCE
 	env $(foreach name,$(TOP_ONLY_SETTINGS),-u $(name)) \
@@ -205,6 +205,13 @@ export REGIONAL_GATE_PATTERN = u_gate_*
 # before. The target leaves 40 ps of the 150 ps budget to routing.
 export GATE_ARRIVAL_TARGET = 110
 export GATE_STAGE_DELAY = 20
+# The latest core_clk sink is a top register about 158 ps after the latest
+# partition pin, and each partition's earliest flop about 116 ps after its
+# pin, so 50 ps across the levels needs every pin within 9 ps of the latest.
+# Buffers from x2 to x8 give steps of a few ps to about 20 ps on the trunk.
+export PIN_BALANCE_WINDOW = 9
+export PIN_BALANCE_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L
 # Flat timing reads the line inputs' hold at the top's free rx_clk registers
 # about 6 ps worse than the top alone, since there the budget's reference is
 # the whole domain's mean, so the top keeps 10 ps at FF.
@@ -232,7 +239,8 @@ export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
 export GDS_ALLOW_EMPTY = fakeregfile_.*
 
 BACKEND_FILES += $(CTS_TREE_TCL)
-CTS_SETTINGS += CTS_TREE_TCL SRAM_MASTER SRAM_CLOCK_PINS GATE_ARRIVAL_TARGET GATE_STAGE_DELAY
+CTS_SETTINGS += CTS_TREE_TCL SRAM_MASTER SRAM_CLOCK_PINS GATE_ARRIVAL_TARGET GATE_STAGE_DELAY \
+  PIN_BALANCE_WINDOW PIN_BALANCE_BUFFERS
 BACKEND_FILES += $(PORT_INSERTION_REPORT)
 FINISH_SETTINGS += GDS_ALLOW_EMPTY
 

@@ -346,3 +346,98 @@ dict for {macro pins} $macro_roots {
 close $hung
 global_connect
 estimate_parasitics -placement
+
+# partition clock pins together
+# Each partition's earliest flop comes a fixed time after its core_clk pin,
+# so skew across the levels follows the spread of the four pins. Buffers of
+# several drives go in front of the earlier pins, behind their gates, one at
+# a time, each the one that leaves the pin nearest the latest, until every
+# pin is within half the window of the latest. A buffer at the gate itself
+# made the pin earlier, as it took the long wire off the gate. The stage
+# stops if the pins end further apart than the window.
+proc partition_pin_arrivals {} {
+    set arrivals {}
+    foreach index [lsort -integer [dict keys [instances_by_pattern {^u_port(\d+)$}]]] {
+        dict set arrivals $index [get_property [get_pins u_port$index/core_clk] arrival_max_rise]
+    }
+    return $arrivals
+}
+
+proc take_out_buffer {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+estimate_parasitics -placement
+set window $::env(PIN_BALANCE_WINDOW)
+set before [partition_pin_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $before]]
+set balance_log [open $::env(REPORT_DIR)/partition_pins.txt w]
+dict for {index arrival} $before {
+    set pin [[$block findInst u_port$index] findITerm core_clk]
+    set box [$pin getBBox]
+    set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {[$box yMax] + [dbu 2.0]}]]]
+    set added {}
+    while {[llength $added] < 16} {
+        set short [expr {$latest - [dict get [partition_pin_arrivals] $index]}]
+        if {$short <= $window / 2.0} {
+            break
+        }
+        set best ""
+        set best_left $short
+        foreach master $::env(PIN_BALANCE_BUFFERS) {
+            insert_buffer -net [[$pin getNet] getName] -buffer_cell $master -location $location \
+                -buffer_name u_port${index}_clock_balance -net_name u_port${index}_clock_balance
+            estimate_parasitics -placement
+            set left [expr {$latest - [dict get [partition_pin_arrivals] $index]}]
+            take_out_buffer [net_driver_inst [$pin getNet]]
+            if {abs($left) < abs($best_left)} {
+                set best $master
+                set best_left $left
+            }
+        }
+        estimate_parasitics -placement
+        if {$best eq ""} {
+            break
+        }
+        insert_buffer -net [[$pin getNet] getName] -buffer_cell $best -location $location \
+            -buffer_name u_port${index}_clock_balance -net_name u_port${index}_clock_balance
+        estimate_parasitics -placement
+        lappend added $best
+    }
+    puts $balance_log [format "u_port%s/core_clk %.1f ps, now %.1f ps, %s" $index $arrival \
+                           [dict get [partition_pin_arrivals] $index] \
+                           [expr {[llength $added] ? "behind [join $added {, }]" : "nothing added"}]]
+}
+set after [partition_pin_arrivals]
+set spread [expr {[tcl::mathfunc::max {*}[dict values $after]] - [tcl::mathfunc::min {*}[dict values $after]]}]
+puts $balance_log [format "partition pins %.1f to %.1f ps, spread %.1f ps (window %s ps)" \
+                       [tcl::mathfunc::min {*}[dict values $after]] [tcl::mathfunc::max {*}[dict values $after]] \
+                       $spread $window]
+
+# the top's own core_clk sinks beside them, since a late top register moves
+# the skew across the levels as much as a late pin
+set sinks {}
+foreach sink [all_registers -clock core_clk -clock_pins] {
+    if {[string match u_port* [get_full_name $sink]]} {
+        continue
+    }
+    set arrival [get_property $sink arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+        lappend sinks $arrival
+    }
+}
+puts $balance_log [format "top core_clk sinks %d, %.1f to %.1f ps" [llength $sinks] \
+                       [tcl::mathfunc::min {*}$sinks] [tcl::mathfunc::max {*}$sinks]]
+close $balance_log
+if {$spread > $window} {
+    error "clock tree: partition core_clk pins end $spread ps apart, over the $window ps window"
+}
