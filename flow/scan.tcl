@@ -184,8 +184,36 @@ proc banks {flops} {
     return $result
 }
 
+# branches
+# Flops on one clock branch (the port or the regional gate that their clock
+# comes from) share its subtree, so each chain holds the flops of a single
+# branch. Every branch of a domain takes at least one chain, and each further
+# chain goes to the branch whose chains are then the longest.
+proc allot_chains {branch_flops count} {
+    if {[dict size $branch_flops] > $count} {
+        error "scan: [dict size $branch_flops] clock branches ([join [dict keys $branch_flops] {, }]) for $count chains"
+    }
+    set shares {}
+    foreach branch [dict keys $branch_flops] {
+        dict set shares $branch 1
+    }
+    for {set left [expr {$count - [dict size $branch_flops]}]} {$left > 0} {incr left -1} {
+        set longest ""
+        set most -1
+        dict for {branch flops} $branch_flops {
+            set length [expr {double([llength $flops]) / [dict get $shares $branch]}]
+            if {$length > $most} {
+                set longest $branch
+                set most $length
+            }
+        }
+        dict incr shares $longest
+    }
+    return $shares
+}
+
 # order
-# The flops of a domain are cut into one band a chain, of equal counts by
+# The flops of a branch are cut into one band a chain, of equal counts by
 # height, and each band is walked in four stripes, west to east and back, so
 # that every chain starts and ends near its pins on the west edge.
 # Where blocks leave a gap in height wider than SCAN_GROUP_GAP, the flops on
@@ -212,20 +240,11 @@ proc height_groups {band} {
     lappend groups $group
     return $groups
 }
-lassign [split $::env(SYNC_STAGES) :] first_stage second_stage
-set chains {}
-foreach entry $::env(SCAN_CHAINS) {
-    lassign [split $entry :] clock first last
-    set count [expr {$last - $first + 1}]
-    if {![dict exists $domain_flops $clock]} {
-        error "scan: no flops on $clock"
-    }
-    set flops [dict get $domain_flops $clock]
+
+proc walk_chains {flops count} {
     set placed [lsort -real -index 2 [banks $flops]]
     set total [llength $flops]
-    if {$total > $count * $::env(SCAN_MAX_LENGTH)} {
-        error "scan: $clock has $total flops, more than $count chains of $::env(SCAN_MAX_LENGTH)"
-    }
+
     # bands of equal flop counts, each bank whole in one band
     set bands {}
     set band {}
@@ -241,6 +260,8 @@ foreach entry $::env(SCAN_CHAINS) {
         incr filled [lindex $bank 3]
     }
     lappend bands $band
+
+    set orders {}
     for {set chain 0} {$chain < $count} {incr chain} {
         set band [lindex $bands $chain]
         set order {}
@@ -264,7 +285,41 @@ foreach entry $::env(SCAN_CHAINS) {
                 incr walked
             }
         }
-        dict set chains [expr {$first + $chain}] $order
+        lappend orders $order
+    }
+    return $orders
+}
+
+lassign [split $::env(SYNC_STAGES) :] first_stage second_stage
+set chains {}
+foreach entry $::env(SCAN_CHAINS) {
+    lassign [split $entry :] clock first last
+    set count [expr {$last - $first + 1}]
+    if {![dict exists $domain_flops $clock]} {
+        error "scan: no flops on $clock"
+    }
+    set flops [dict get $domain_flops $clock]
+    set total [llength $flops]
+    if {$total > $count * $::env(SCAN_MAX_LENGTH)} {
+        error "scan: $clock has $total flops, more than $count chains of $::env(SCAN_MAX_LENGTH)"
+    }
+    set branch_flops {}
+    foreach inst $flops {
+        set branch [lindex [spare_branch [pin_net $inst CLK]] 0]
+        if {$branch eq ""} {
+            error "scan: no clock branch found for [$inst getName]"
+        }
+        dict lappend branch_flops $branch $inst
+    }
+    set shares [allot_chains $branch_flops $count]
+    set index $first
+    foreach branch [lsort [dict keys $branch_flops]] {
+        set share [dict get $shares $branch]
+        puts "scan: $clock branch $branch, [llength [dict get $branch_flops $branch]] flops in $share chains"
+        foreach order [walk_chains [dict get $branch_flops $branch] $share] {
+            dict set chains $index $order
+            incr index
+        }
     }
 }
 

@@ -16,7 +16,26 @@ def arguments():
     parser.add_argument("--netlists", nargs="+", required=True,
                         help="the level's netlist first, then those of its blocks")
     parser.add_argument("--libs", nargs="+", required=True)
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="how the names of the spare flops begin")
     return parser.parse_args()
+
+
+def hop_ends(chain):
+    """The level's own flops at the two ends of each hop, None for a port or
+    a block, or None when the hops and the flops do not agree."""
+    own = [name for path, name in chain.flops if not path]
+    ends, last, taken = [], None, 0
+    for start, end, _, _ in chain.hops:
+        target = None
+        if end == "flop":
+            if taken == len(own):
+                return None
+            target = own[taken]
+            taken += 1
+        ends.append((last if start == "flop" else None, target))
+        last = target
+    return ends if taken == len(own) else None
 
 
 def main():
@@ -33,7 +52,8 @@ def main():
         if name != args.top:
             block_chains[name] = {chain.index: chain
                                   for chain in trace_chains(Design(modules[name], cells, modules))}
-    chains = sorted(trace_chains(Design(modules[args.top], cells, modules), block_chains),
+    design = Design(modules[args.top], cells, modules)
+    chains = sorted(trace_chains(design, block_chains),
                     key=lambda chain: chain.index)
 
     failures = [f"FAIL scan-hops {args.top}: chain {chain.index} not traced, {chain.error}"
@@ -44,21 +64,66 @@ def main():
     # hops by kind
     # Only the level's own hops are counted: a block's are in its own report.
     rows = {"flop to flop": [], "port or block": []}
+    spare_hops = {"with a spare": [], "without": []}
+    chained_spares = set()
     for chain in chains:
-        for start, end, buffers, inverters in chain.hops:
+        ends = hop_ends(chain)
+        if ends is None:
+            if not chain.error:
+                failures.append(f"FAIL scan-hops {args.top}: chain {chain.index}'s hops and flops "
+                                f"do not agree, so its hops cannot be split by spare flops")
+            ends = [(None, None)] * len(chain.hops)
+        for (start, end, buffers, inverters), names in zip(chain.hops, ends):
             kind = "flop to flop" if (start, end) == ("flop", "flop") else "port or block"
             rows[kind].append((buffers, inverters))
+            spares = [name for name in names if name and name.startswith(args.spare_prefix)]
+            chained_spares.update(spares)
+            if kind == "flop to flop":
+                spare_hops["with a spare" if spares else "without"].append((buffers, inverters))
     if not rows["flop to flop"]:
         failures.append(f"FAIL scan-hops {args.top}: no hop from flop to flop traced")
+
+    # Every spare flop of the level must be found on a chain, since the split
+    # would otherwise count its hops among those without one.
+    design_spares = {instance.name for instance in design.scan_flops()
+                     if instance.name.startswith(args.spare_prefix)}
+    if not design_spares:
+        failures.append(f"FAIL scan-hops {args.top}: no scan flop named {args.spare_prefix}*, "
+                        f"so the hops cannot be split by spare flops")
+    elif chained_spares != design_spares:
+        missing = sorted(design_spares - chained_spares)
+        failures.append(f"FAIL scan-hops {args.top}: {len(missing)} of {len(design_spares)} spare flops "
+                        f"on no traced chain, such as {missing[0] if missing else '?'}")
 
     print(f"Scan hops of {args.top} in {args.netlists[0]}, {len(chains)} chains")
     print()
     print("hops            count  buffered  buffers  inverters  most")
-    for kind, hops in rows.items():
+    table = [("flop to flop", rows["flop to flop"])]
+    table += [(f"  {kind}", hops) for kind, hops in spare_hops.items()]
+    table += [("port or block", rows["port or block"])]
+    for kind, hops in table:
         buffered = sum(1 for buffers, inverters in hops if buffers + inverters)
         most = max((buffers + inverters for buffers, inverters in hops), default=0)
         print(f"{kind:<14} {len(hops):6d} {buffered:9d} {sum(hop[0] for hop in hops):8d} "
               f"{sum(hop[1] for hop in hops):10d} {most:5d}")
+    print()
+
+    # longest chain of each level
+    # A level's length counts its own flops, a block's those of its own chains.
+    levels = [(args.top, [(chain.index, sum(1 for path, _ in chain.flops if not path))
+                          for chain in chains])]
+    for name, inner in block_chains.items():
+        levels.append((name, [(index, len(chain.flops)) for index, chain in inner.items()]))
+    print("level          chains  longest  chain")
+    longest = {}
+    for name, lengths in levels:
+        lengths = [item for item in lengths if item[1]]
+        if not lengths:
+            failures.append(f"FAIL scan-hops {args.top}: no chain of {name} holds a flop")
+            continue
+        index, length = max(lengths, key=lambda item: (item[1], -item[0]))
+        longest[name] = length
+        print(f"{name:<14} {len(lengths):6d} {length:8d} {index:6d}")
     print()
 
     for failure in failures:
@@ -66,8 +131,11 @@ def main():
     if failures:
         return 1
     hops = rows["flop to flop"]
+    spare = spare_hops["with a spare"]
     print(f"PASS scan-hops {args.top}: {sum(hop[0] for hop in hops)} buffers on "
-          f"{sum(1 for hop in hops if hop[0])} of {len(hops)} hops from flop to flop")
+          f"{sum(1 for hop in hops if hop[0])} of {len(hops)} hops from flop to flop, "
+          f"{sum(hop[0] for hop in spare)} on {sum(1 for hop in spare if hop[0])} of {len(spare)} "
+          f"hops that touch a spare flop; longest chain {longest[args.top]} flops")
     return 0
 
 
