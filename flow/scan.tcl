@@ -141,7 +141,43 @@ dict for {clock flops} $domain_flops {
     puts "scan: [llength $flops] flops on $clock"
 }
 
+# enable flops of the regional gates
+# Placement moves each to the sites east of its gate, so its chain takes it
+# there and not where the first placement left it, up to 300 um away. The
+# flop drives the gate's enable directly or through one inverter.
+set gate_prefix [string trimright $::env(REGIONAL_GATE_PATTERN) *]
+set later_centres {}
+foreach inst [$block getInsts] {
+    if {$gate_prefix eq "" || [string first $gate_prefix [$inst getName]] != 0
+            || [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+        continue
+    }
+    set net [pin_net $inst ENA]
+    for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        if {[is_scan_flop $driver]} {
+            set box [$inst getBBox]
+            dict set later_centres [$driver getName] \
+                [list [expr {[$box xMax] + [[$driver getMaster] getWidth] / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            break
+        }
+        set net [pin_net $driver A]
+    }
+}
+puts "scan: [dict size $later_centres] enable flops of regional gates taken beside their gates"
+
 proc centre {inst} {
+    if {[dict exists $::later_centres [$inst getName]]} {
+        return [dict get $::later_centres [$inst getName]]
+    }
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
