@@ -95,7 +95,7 @@ $(BUILD_DIR)/scan.odb $(BUILD_DIR)/scan.def &: $(BUILD_DIR)/scan.stamp
 
 # timing-driven placement and repair
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/scan.odb FORCE
-	@$(STAMP) $@ --files $< $(PLACE_TCL) flow/report.tcl $(LAYOUT_FILES) \
+	@$(STAMP) $@ --files $< $(PLACE_TCL) $(PLACE_FILES) flow/report.tcl $(LAYOUT_FILES) \
 	  --settings $(LAYOUT_SETTINGS) $(PLACE_SETTINGS) --text $(TOOL_VERSIONS)
 
 $(BUILD_DIR)/placed.odb $(BUILD_DIR)/placed.def $(BUILD_DIR)/placed.v &: $(BUILD_DIR)/place.stamp

@@ -50,6 +50,14 @@ read_constraints
 estimate_parasitics -placement
 report_corners cts_tree
 
+# a level's own limits for the repair
+if {[info exists ::env(EDGE_RULE_TCL)]} {
+    source $::env(EDGE_RULE_TCL)
+    sharpen_edges
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # setup at SS, hold at FF
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

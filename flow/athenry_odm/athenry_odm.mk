@@ -10,7 +10,8 @@ ifneq ($(LEVEL),odm_port)
 # The top's own back-end settings are taken out of the environment, so that
 # the partition builds exactly as it does alone.
 TOP_ONLY_SETTINGS = CTS_TREE_TCL SRAM_MASTER SRAM_CLOCK_PINS GATE_ARRIVAL_TARGET GATE_STAGE_DELAY \
-  PIN_BALANCE_WINDOW PIN_BALANCE_BUFFERS GDS_ALLOW_EMPTY PORT_INSERTION_REPORT SCAN_GROUP_GAP SRAM_LEF
+  PIN_BALANCE_WINDOW PIN_BALANCE_BUFFERS GDS_ALLOW_EMPTY PORT_INSERTION_REPORT SCAN_GROUP_GAP SRAM_LEF \
+  EDGE_RULE_TCL EDGE_SLEW_LIMIT EDGE_BUFFER_LIMIT
 
 $(PORT_BUILD_DIR)/views.txt: FORCE
 	env $(foreach name,$(TOP_ONLY_SETTINGS),-u $(name)) \
@@ -139,6 +140,16 @@ export PARTITION_MASTER = odm_port
 export PLACE_TCL = flow/athenry_odm/place.tcl
 export PLACE_DENSITY = 0.70
 export PLACE_WNS_TARGETS = core_clk -50 rx_clk0 -57 rx_clk1 -57 rx_clk2 -57 rx_clk3 -57
+# The ECO stage's repair buffers every top net whose plain slew on extracted
+# wires passes about 94 ps, for the router's edge rule. Placement and the
+# tree hold the estimated slew under a lower limit, which leaves room for
+# what extraction adds (the 90th percentile of extracted over estimated slew
+# was 1.2 on release 1.3's layout).
+export EDGE_RULE_TCL = flow/athenry_odm/edges.tcl
+export EDGE_SLEW_LIMIT = 80
+export EDGE_BUFFER_LIMIT = 94
+PLACE_FILES += $(EDGE_RULE_TCL)
+PLACE_SETTINGS += EDGE_RULE_TCL EDGE_SLEW_LIMIT EDGE_BUFFER_LIMIT
 
 # the top's own stage settings and geometry procedures in the stamps
 LAYOUT_FILES += flow/athenry_odm/geometry.tcl $(SRAM_LEF)
@@ -238,9 +249,9 @@ export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
   $(PORT_BUILD_DIR)/final.gds
 export GDS_ALLOW_EMPTY = fakeregfile_.*
 
-BACKEND_FILES += $(CTS_TREE_TCL)
+BACKEND_FILES += $(CTS_TREE_TCL) $(EDGE_RULE_TCL)
 CTS_SETTINGS += CTS_TREE_TCL SRAM_MASTER SRAM_CLOCK_PINS GATE_ARRIVAL_TARGET GATE_STAGE_DELAY \
-  PIN_BALANCE_WINDOW PIN_BALANCE_BUFFERS
+  PIN_BALANCE_WINDOW PIN_BALANCE_BUFFERS EDGE_RULE_TCL EDGE_SLEW_LIMIT EDGE_BUFFER_LIMIT
 BACKEND_FILES += $(PORT_INSERTION_REPORT)
 FINISH_SETTINGS += GDS_ALLOW_EMPTY
 

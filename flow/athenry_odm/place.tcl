@@ -33,7 +33,8 @@ buffer_ports -inputs -outputs
 # timing is repaired after it.
 global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
-repair_design
+source $::env(EDGE_RULE_TCL)
+sharpen_edges
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,0 +1,121 @@
+# edges of the top's data nets
+# On extracted wires the router's repair holds the top's nets to its own edge
+# rule for designs among hardened blocks (edges of 113.2 ps with switching
+# neighbours, which a plain slew of about 94 ps reaches), while the
+# libraries allow 320 ps. The estimates of placement apply that rule only to
+# the few nets that they lead into the blocks, so the placement and tree
+# stages set a slew limit of EDGE_SLEW_LIMIT of their own for every later
+# repair of the session. Drivers are sized up within their family first, and
+# repair_design then buffers the nets that no size brings under the limit.
+# The limit stays out of the constraints, so sign-off and the ECO stage keep
+# the libraries' limits.
+
+proc edge_drive {master} {
+    if {[regexp {^([A-Za-z0-9]+?)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> family drive flavour]} {
+        return [list $family $drive $flavour]
+    }
+    return {}
+}
+
+proc edge_dont_use {master} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc edge_net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {[string is double -strict $slew] && $slew > $worst && $slew < 1e6} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
+# signal nets with a pin over the session's slew limit
+proc edge_slow_nets {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -violators
+    }
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net eq ""} {
+            continue
+        }
+        set db_net [$block findNet [get_full_name $net]]
+        if {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"} {
+            dict set nets [get_full_name $net] 1
+        }
+    }
+    return [dict keys $nets]
+}
+
+# larger cells of the driver's family and threshold, smallest first
+proc edge_larger_masters {master} {
+    lassign [edge_drive $master] family drive flavour
+    set sizes [dict create]
+    foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$flavour] {
+        set name [get_name $lib_cell]
+        set other [edge_drive $name]
+        if {[lindex $other 0] eq $family && [lindex $other 1] > $drive && ![edge_dont_use $name]} {
+            dict set sizes $name [lindex $other 1]
+        }
+    }
+    return [dict keys [lsort -stride 2 -index 1 -integer $sizes]]
+}
+
+proc sharpen_edges {} {
+    set limit $::env(EDGE_SLEW_LIMIT)
+    set_max_transition $limit [current_design]
+    set sized 0
+    set left 0
+    foreach name [edge_slow_nets] {
+        set net [get_nets $name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        set cell [get_cells -quiet -of_objects $driver]
+        if {[llength $driver] != 1 || $cell eq ""} {
+            incr left
+            continue
+        }
+        set master [get_property $cell ref_name]
+        if {[edge_drive $master] eq ""} {
+            incr left
+            continue
+        }
+        set met 0
+        foreach candidate [edge_larger_masters $master] {
+            replace_cell $cell $candidate
+            if {[edge_net_slew $net] <= $limit} {
+                set met 1
+                break
+            }
+        }
+        if {$met} {
+            incr sized
+        } else {
+            replace_cell $cell $master
+            incr left
+        }
+    }
+    puts "edges: limit $limit ps, $sized drivers sized up, $left nets left to repair_design"
+
+    # repair_design buffers nets that meet a limit narrowly as well, for the
+    # wires that routing adds. The limit already leaves that room, so the
+    # buffers go by EDGE_BUFFER_LIMIT and the sized nets keep their drivers
+    # alone.
+    set_max_transition $::env(EDGE_BUFFER_LIMIT) [current_design]
+    repair_design
+    set_max_transition $limit [current_design]
+}
