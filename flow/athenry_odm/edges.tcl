@@ -76,22 +76,35 @@ proc edge_larger_masters {master} {
     return [dict keys [lsort -stride 2 -index 1 -integer $sizes]]
 }
 
+# Spare cells stand fixed in their clusters, so they keep their size.
+proc edge_sizable {cell} {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        return 0
+    }
+    return [expr {[$inst getPlacementStatus] eq "PLACED"}]
+}
+
 proc sharpen_edges {} {
     set limit $::env(EDGE_SLEW_LIMIT)
     set_max_transition $limit [current_design]
     set sized 0
-    set left 0
+    set left [dict create]
     foreach name [edge_slow_nets] {
         set net [get_nets $name]
         set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
         set cell [get_cells -quiet -of_objects $driver]
         if {[llength $driver] != 1 || $cell eq ""} {
-            incr left
+            dict incr left "no driving cell"
             continue
         }
         set master [get_property $cell ref_name]
         if {[edge_drive $master] eq ""} {
-            incr left
+            dict incr left "driven by [regsub {_ASAP7.*} $master {}]"
+            continue
+        }
+        if {![edge_sizable $cell]} {
+            dict incr left "fixed driver"
             continue
         }
         set met 0
@@ -106,10 +119,17 @@ proc sharpen_edges {} {
             incr sized
         } else {
             replace_cell $cell $master
-            incr left
+            dict incr left "[regsub {_ASAP7.*} $master {}], no size reaches"
         }
     }
-    puts "edges: limit $limit ps, $sized drivers sized up, $left nets left to repair_design"
+    set total 0
+    dict for {reason count} $left {
+        incr total $count
+    }
+    puts "edges: limit $limit ps, $sized drivers sized up, $total nets left to repair_design"
+    foreach {reason count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $left] 0 19] {
+        puts [format "edges: %6d %s" $count $reason]
+    }
 
     # repair_design buffers nets that meet a limit narrowly as well, for the
     # wires that routing adds. The limit already leaves that room, so the
