@@ -140,14 +140,15 @@ export PARTITION_MASTER = odm_port
 export PLACE_TCL = flow/athenry_odm/place.tcl
 export PLACE_DENSITY = 0.70
 export PLACE_WNS_TARGETS = core_clk -50 rx_clk0 -57 rx_clk1 -57 rx_clk2 -57 rx_clk3 -57
-# The ECO stage's repair buffers every top net whose plain slew on extracted
-# wires passes about 94 ps, for the router's edge rule. Placement and the
-# tree hold the estimated slew under a lower limit, which leaves room for
-# what extraction adds (the 90th percentile of extracted over estimated slew
-# was 1.2 on release 1.3's layout).
+# The ECO stage's repair buffers the top's nets for the router's edge rule
+# once their slew on extracted wires passes about 95 ps, which costs 56 ps on
+# each path through a buffer. Placement and the tree hold the estimated slew
+# under EDGE_SLEW_LIMIT by sizing drivers, and buffer the nets over
+# EDGE_BUFFER_LIMIT that no size reaches (run R28: 90 ps left 2 buffers to
+# the ECO stage, against 1,540).
 export EDGE_RULE_TCL = flow/athenry_odm/edges.tcl
-export EDGE_SLEW_LIMIT = 80
-export EDGE_BUFFER_LIMIT = 94
+export EDGE_SLEW_LIMIT = 90
+export EDGE_BUFFER_LIMIT = 105
 PLACE_FILES += $(EDGE_RULE_TCL)
 PLACE_SETTINGS += EDGE_RULE_TCL EDGE_SLEW_LIMIT EDGE_BUFFER_LIMIT
 

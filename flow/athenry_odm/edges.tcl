@@ -1,14 +1,13 @@
 # edges of the top's data nets
 # On extracted wires the router's repair holds the top's nets to its own edge
-# rule for designs among hardened blocks (edges of 113.2 ps with switching
-# neighbours, which a plain slew of about 94 ps reaches), while the
-# libraries allow 320 ps. The estimates of placement apply that rule only to
-# the few nets that they lead into the blocks, so the placement and tree
-# stages set a slew limit of EDGE_SLEW_LIMIT of their own for every later
-# repair of the session. Drivers are sized up within their family first, and
-# repair_design then buffers the nets that no size brings under the limit.
-# The limit stays out of the constraints, so sign-off and the ECO stage keep
-# the libraries' limits.
+# rule for designs among hardened blocks (113.2 ps with switching neighbours
+# in release 1.3, which plain slews of about 95 ps reach), while the
+# libraries allow 320 ps. On placement estimates the rule covers only the
+# few nets that run into the blocks, and the sizing for area in later
+# repairs weakens drivers up to the libraries' limit. The placement and tree
+# stages therefore set a slew limit of their own, EDGE_SLEW_LIMIT, for every
+# repair of the session. The limit stays out of the constraints, so the ECO
+# stage and sign-off keep the libraries' limits.
 
 proc edge_drive {master} {
     if {[regexp {^([A-Za-z0-9]+?)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> family drive flavour]} {
@@ -85,6 +84,7 @@ proc edge_sizable {cell} {
     return [expr {[$inst getPlacementStatus] eq "PLACED"}]
 }
 
+# drivers sized up within their family, then buffers where no size reaches
 proc sharpen_edges {} {
     set limit $::env(EDGE_SLEW_LIMIT)
     set_max_transition $limit [current_design]
@@ -131,10 +131,10 @@ proc sharpen_edges {} {
         puts [format "edges: %6d %s" $count $reason]
     }
 
-    # repair_design buffers nets that meet a limit narrowly as well, for the
-    # wires that routing adds. The limit already leaves that room, so the
-    # buffers go by EDGE_BUFFER_LIMIT and the sized nets keep their drivers
-    # alone.
+    # repair_design also buffers nets that meet a limit narrowly, for the
+    # wires that routing adds. EDGE_SLEW_LIMIT already leaves that room, so
+    # repair_design runs against the higher EDGE_BUFFER_LIMIT and leaves the
+    # sized nets alone.
     set_max_transition $::env(EDGE_BUFFER_LIMIT) [current_design]
     repair_design
     set_max_transition $limit [current_design]
