@@ -374,3 +374,13 @@ finding or a failing test, and names it in its commit.
      - \-
      - \-
      - \-
+   * - ``R28``
+     - ``athenry_odm``
+     - ``44e8b7a``
+     - ECO stage, from placement on R25's build: edge limits of 90 and 105 ps in placement and the tree left 2 edge buffers to the ECO stage (R25: 1,540)
+     - +89.5
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 70,483 cells, 44,217 um2
