@@ -64,8 +64,9 @@ ran again for the new text of ``flow/cts.tcl`` and wrote a byte-identical
 Trials
 ------
 
-T1 to T3 ran the full fix at three limits. T4 ran T2's placement with the
-tree stage's pass switched off, to see whether placement alone holds.
+T1, T2, T3 and T5 ran the full fix at four limits. T4 ran T2's placement
+with the tree stage's pass switched off, to see whether placement alone
+holds.
 
 .. list-table::
    :header-rows: 1
@@ -76,78 +77,91 @@ tree stage's pass switched off, to see whether placement alone holds.
      - T2
      - T3 (kept)
      - T4
+     - T5
    * - slew limit, buffer limit (ps)
      - \-
      - 80, 94
      - 85, 100
      - 90, 105
      - 85, 100, placement only
+     - 95, 110
    * - placement: drivers sized, buffers
      - 0, 1,719
      - 5,634, 5,376
      - 4,872, 4,858
      - 4,232, 4,539
      - as T2
+     - 3,538, 4,356
    * - ECO edge buffers
      - 1,540
      - 0
      - 0
      - 2
      - 1,585
+     - 0
    * - edge buffer delay mean, worst slack through one
      - 56.0, +54.5 ps
      - \-
      - \-
      - 60.9, +218.7 ps
      - 56.0, +60.1 ps
+     - \-
    * - ECO cells added, resized
      - 2,274, 1,072
      - 1,175, 241
      - 1,165, 191
      - 1,984, 317
      - 2,373, 1,185
+     - 1,337, 255
    * - setup SS ``core_clk``, before and after ECO
      - +73.0, +54.5 ps
      - +52.8, +52.8 ps
      - +26.6, +50.8 ps
      - +90.9, +89.5 ps
      - +94.0, +60.0 ps
+     - +20.5, +50.7 ps
    * - setup FF ``core_clk``, before and after ECO
      - +258.6, +258.6 ps
      - +251.0, +251.0 ps
      - +252.0, +254.9 ps
      - +265.9, +265.4 ps
      - +276.4, +276.4 ps
+     - +267.7, +263.2 ps
    * - hold SS ``core_clk``, before and after ECO
      - -0.8, +23.6 ps
      - +17.6, +27.6 ps
      - +5.6, +15.2 ps
      - -0.3, +21.9 ps
      - +11.9, +17.6 ps
+     - +7.5, +17.0 ps
    * - hold FF ``core_clk``, before and after ECO
      - -1.5, +10.0 ps
      - +1.0, +10.0 ps
      - +1.6, +10.0 ps
      - -0.8, +9.9 ps
      - +2.3, +10.0 ps
+     - +1.1, +9.9 ps
    * - cells and area after ECO
      - 72,038, 43,391 um2
      - 73,309, 44,514 um2
      - 72,430, 44,351 um2
      - 70,483, 44,217 um2
      - 71,793, 43,416 um2
+     - 73,628, 43,930 um2
    * - utilization after ECO, SLVT share
      - 74.3%, 3.4%
      - 76.2%, 1.8%
      - 75.9%, 1.6%
      - 75.7%, 3.2%
      - 74.3%, 3.8%
+     - 75.2%, 3.7%
    * - global route, gcell edges over adjusted capacity
      - 170 (174 tracks)
      - 541 (569)
      - 291 (301)
      - 331 (340)
      - 255 (271)
+     - 90 (90)
 
 Placement overflow was 0.0985 in every trial, since the change follows
 global placement. Every route ended with free tracks on all edges. The
@@ -166,9 +180,11 @@ down for area and the ECO stage buffered 1,976 nets again:
    T3 9_eco.log  [INFO RCX-0910] Routed: setup slack 90.902, total 0.000, hold slack -0.831, pins at or over limits 0.
    T3 9_eco.log  [INFO RSZ-9972] Found 4 net(s) into or over blocks that need sharper edges.
 
-T3's limits are kept, as the lightest that met the rule. Its setup after
+Every limit from 80 to 95 ps left at most 2 edge buffers. T3's limits are
+kept, 5 ps under the plain slew at which the rule acts on extracted wires,
+while T5 shows that 95 ps still met it with less area. T3's setup after
 the ECO stage rose by 35 ps over R25's, though setup after the route stage
-spread over 67 ps between the trials, so part of that is the spread of the
+varied by up to 74 ps between the trials, so part of that is the spread of the
 flow. The ECO stage now mends hold more than edges: its hold
 buffers rose from 733 to 1,976, since sharper edges make short paths
 faster.
@@ -178,7 +194,7 @@ Open points
 
 Sign-off, flat timing, the 1.1 GHz grade, power windows, equivalence and
 the project checks were not run on any trial. The bound that the tool
-derives moved from 113.201 ps in R25's route session to 71.263 ps in every
-trial's (``RSZ-9976``), while the ECO sessions counted no pins at or over
-limits. How the tool derives it was not found, so a later design may see a
+derives moved from 113.201 ps in R25's route session to 71.263 ps in those
+of T1, T3 and T4 (``RSZ-9976``; T2 and T5 warned of no pin), while the ECO
+sessions counted no pins at or over limits. How the tool derives it was not found, so a later design may see a
 lower bound.
