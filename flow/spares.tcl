@@ -265,12 +265,17 @@ proc spare_cluster {prefix branches x y} {
     return $net_low
 }
 
-# flops of a cluster: one on each branch with flops near its area, one on
-# the free branch, and at least two, the second on the busiest branch
+# flops of a cluster: one on each branch with flops near its area, and at
+# least two, the second on the busiest branch
+# A flop on the free branch runs in idle and loads the part of the tree that
+# never stops, so a cluster gets one only where that branch has flops within
+# the spare distance of its area, as the spread rule asks. Counted from the
+# cluster's own site instead, 12 of the top's 52 clusters lost theirs, and
+# 107 band cells then lay up to 30.4 um from a free-branch spare flop.
 proc spare_flop_branches {x0 y0 x1 y1} {
     set branches [spare_branches_near $x0 $y0 $x1 $y1]
-    if {$::env(SPARE_FREE_BRANCH) ni $branches} {
-        lappend branches $::env(SPARE_FREE_BRANCH)
+    if {![llength $branches]} {
+        set branches [list $::env(SPARE_FREE_BRANCH)]
     }
     while {[llength $branches] < $::spare_least_flops} {
         lappend branches [lindex $branches 0]
