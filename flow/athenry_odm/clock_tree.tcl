@@ -349,12 +349,15 @@ estimate_parasitics -placement
 
 # partition clock pins together
 # Each partition's earliest flop comes a fixed time after its core_clk pin,
-# so skew across the levels follows the spread of the four pins. Buffers of
-# several drives go in front of the earlier pins, behind their gates, one at
-# a time, each the one that leaves the pin nearest the latest, until every
-# pin is within half the window of the latest. A buffer at the gate itself
-# made the pin earlier, as it took the long wire off the gate. The stage
-# stops if the pins end further apart than the window.
+# so skew across the levels follows the spread of the four pins. Buffers go
+# in front of the pins, behind their gates. A buffer at the gate itself made
+# the pin earlier, as it took the long trunk wire off the gate. The smallest
+# step is one buffer of 11 to 19 ps, so the earlier pins cannot always be
+# brought to the latest alone. Each round therefore times every buffer of
+# the list in front of every pin, and takes for each pin none, one or two of
+# them, adding their delays, so that the four pins end nearest together,
+# with the fewest buffers and then the earliest pins. The stage stops if the
+# pins end further apart than the window.
 proc partition_pin_arrivals {} {
     set arrivals {}
     foreach index [lsort -integer [dict keys [instances_by_pattern {^u_port(\d+)$}]]] {
@@ -376,48 +379,103 @@ proc take_out_buffer {buffer} {
     odb::dbNet_destroy $output
 }
 
+proc put_buffer_in_front {index master} {
+    set pin [[[ord::get_db_block] findInst u_port$index] findITerm core_clk]
+    set box [$pin getBBox]
+    set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {[$box yMax] + [dbu 2.0]}]]]
+    insert_buffer -net [[$pin getNet] getName] -buffer_cell $master -location $location \
+        -buffer_name u_port${index}_clock_balance -net_name u_port${index}_clock_balance
+    estimate_parasitics -placement
+    return $pin
+}
+
+# spread first, then buffers, then the latest arrival
+proc score_before {score other} {
+    foreach value $score value_other $other {
+        if {$value < $value_other} {
+            return 1
+        }
+        if {$value > $value_other} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# each pin's choices: no buffer, one, or two, with their added delay
+proc pin_choices {index arrival} {
+    set single {}
+    foreach master $::env(PIN_BALANCE_BUFFERS) {
+        set pin [put_buffer_in_front $index $master]
+        dict set single $master [expr {[dict get [partition_pin_arrivals] $index] - $arrival}]
+        take_out_buffer [net_driver_inst [$pin getNet]]
+        estimate_parasitics -placement
+    }
+    set choices [list [list 0.0 {}]]
+    set masters [dict keys $single]
+    foreach first $masters {
+        lappend choices [list [dict get $single $first] [list $first]]
+        foreach second [lrange $masters [lsearch $masters $first] end] {
+            lappend choices [list [expr {[dict get $single $first] + [dict get $single $second]}] [list $first $second]]
+        }
+    }
+    return $choices
+}
+
 estimate_parasitics -placement
 set window $::env(PIN_BALANCE_WINDOW)
 set before [partition_pin_arrivals]
-set latest [tcl::mathfunc::max {*}[dict values $before]]
 set balance_log [open $::env(REPORT_DIR)/partition_pins.txt w]
-dict for {index arrival} $before {
-    set pin [[$block findInst u_port$index] findITerm core_clk]
-    set box [$pin getBBox]
-    set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {[$box yMax] + [dbu 2.0]}]]]
-    set added {}
-    while {[llength $added] < 16} {
-        set short [expr {$latest - [dict get [partition_pin_arrivals] $index]}]
-        if {$short <= $window / 2.0} {
-            break
-        }
-        set best ""
-        set best_left $short
-        foreach master $::env(PIN_BALANCE_BUFFERS) {
-            insert_buffer -net [[$pin getNet] getName] -buffer_cell $master -location $location \
-                -buffer_name u_port${index}_clock_balance -net_name u_port${index}_clock_balance
-            estimate_parasitics -placement
-            set left [expr {$latest - [dict get [partition_pin_arrivals] $index]}]
-            take_out_buffer [net_driver_inst [$pin getNet]]
-            if {abs($left) < abs($best_left)} {
-                set best $master
-                set best_left $left
+set added {}
+for {set round 1} {$round <= 3} {incr round} {
+    set arrivals [partition_pin_arrivals]
+    set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+    puts $balance_log [format "round %d: %s, spread %.1f ps" $round \
+                           [join [lmap {index arrival} $arrivals {format "u_port%s %.1f" $index $arrival}] {, }] $spread]
+    if {$spread <= $window / 2.0} {
+        break
+    }
+    set options {}
+    dict for {index arrival} $arrivals {
+        dict set options $index [pin_choices $index $arrival]
+    }
+    set best {}
+    set indices [dict keys $arrivals]
+    foreach c0 [dict get $options [lindex $indices 0]] {
+        foreach c1 [dict get $options [lindex $indices 1]] {
+            foreach c2 [dict get $options [lindex $indices 2]] {
+                foreach c3 [dict get $options [lindex $indices 3]] {
+                    set ends {}
+                    set count 0
+                    foreach index $indices choice [list $c0 $c1 $c2 $c3] {
+                        lappend ends [expr {[dict get $arrivals $index] + [lindex $choice 0]}]
+                        incr count [llength [lindex $choice 1]]
+                    }
+                    # spreads within half the window count alike
+                    set score [list [expr {round(max([tcl::mathfunc::max {*}$ends] - [tcl::mathfunc::min {*}$ends], $window / 2.0))}] \
+                                   $count [tcl::mathfunc::max {*}$ends]]
+                    if {![llength $best] || [score_before $score [lindex $best 0]]} {
+                        set best [list $score [list $c0 $c1 $c2 $c3]]
+                    }
+                }
             }
         }
-        estimate_parasitics -placement
-        if {$best eq ""} {
-            break
-        }
-        insert_buffer -net [[$pin getNet] getName] -buffer_cell $best -location $location \
-            -buffer_name u_port${index}_clock_balance -net_name u_port${index}_clock_balance
-        estimate_parasitics -placement
-        lappend added $best
     }
-    puts $balance_log [format "u_port%s/core_clk %.1f ps, now %.1f ps, %s" $index $arrival \
-                           [dict get [partition_pin_arrivals] $index] \
-                           [expr {[llength $added] ? "behind [join $added {, }]" : "nothing added"}]]
+    if {[lindex $best 0 1] == 0} {
+        break
+    }
+    foreach index $indices choice [lindex $best 1] {
+        foreach master [lindex $choice 1] {
+            put_buffer_in_front $index $master
+            dict lappend added $index $master
+        }
+    }
 }
 set after [partition_pin_arrivals]
+dict for {index arrival} $before {
+    puts $balance_log [format "u_port%s/core_clk %.1f ps, now %.1f ps, %s" $index $arrival [dict get $after $index] \
+                           [expr {[dict exists $added $index] ? "behind [join [dict get $added $index] {, }]" : "nothing added"}]]
+}
 set spread [expr {[tcl::mathfunc::max {*}[dict values $after]] - [tcl::mathfunc::min {*}[dict values $after]]}]
 puts $balance_log [format "partition pins %.1f to %.1f ps, spread %.1f ps (window %s ps)" \
                        [tcl::mathfunc::min {*}[dict values $after]] [tcl::mathfunc::max {*}[dict values $after]] \
