@@ -330,6 +330,67 @@ of a spare were recomputed.
        least two. The spare check measures the distance for each branch.
      - spare check's distances by branch, idle power window (run R25)
 
+Release 1.4
+-----------
+
+Release 1.4 puts spare pins on the partition, in its RTL, and recovers the
+clock, scan and buffer costs of release 1.3's spares, at both grades and in
+release 1.2's outlines. Its plan was read against the requirements, the
+records of runs R22 and R24 to R27 and the flow's spare check, clock report
+and tree stage, and the idle and skew goals were recomputed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Tie-low drivers on ``spare_out`` fail the spare check, which accepted
+       a partition's spare output only from a spare flop's QN and a
+       partition's spare input at the top only on a band cluster's low net,
+       and a tied output fails the structure check as a constant output.
+       Keeping the flop as driver is no way out, since it powers up at a
+       random value and the RTL drives the pin low.
+     - medium
+     - The spare check's pin rules change: each spare output is driven by a
+       tie-low cell alone within 5 um of its pin, with a spare flop of its
+       own beside the tie, and at the top each partition's spare input is
+       the only load of a tie-low cell within 5 um of the pin. Both
+       partition configurations allow ``spare_out`` as constant outputs,
+       with the reason.
+     - ``make spare-check-bad`` in CI (a spare output driven by its flop, a
+       partition spare input tied 40 um away, two on one tie), the spare
+       check and the structure check of both levels (run R28)
+   * - F2
+     - The idle goal of 7.15% left 0.012 mW for the tree that reaches the
+       52 free-branch spare flops, whose clock pins and wire are charged to
+       the tree, about 0.09 mW, so a trial without them would have read
+       that cost as a fault of the tree builder.
+     - medium
+     - The goal is 7.25% at 1.0 GHz and 7.45% at 1.1 GHz. A trial tree
+       without the free-branch spare flops splits the running tree's rise
+       between the spare sinks and the tree builder
+       (``make LEVEL=athenry_odm tree-without-free-spares``), and free-branch
+       spare flops stand only in clusters with free-branch flops within
+       25 um of the cluster.
+     - ``make running-tree`` and the trial tree (run R28), the idle power
+       windows of both grades
+   * - F3
+     - Pins within 12 ps do not give 50 ps across the levels, since the
+       latest ``core_clk`` sink is a top register about 158 ps after the
+       latest pin and each partition's earliest flop about 116 ps after its
+       pin. Pins at 190.7 and 202.7 ps give 53.0 ps.
+     - low
+     - The tree stage balances the four pins within 9 ps of the latest with
+       buffers in front of the earlier pins, stops with an error beyond
+       that, and reports the top's own ``core_clk`` sinks beside the pins.
+     - the tree stage's ``partition_pins.txt`` and the clock report (run
+       R28)
+
 Known weaknesses
 ----------------
 

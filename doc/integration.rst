@@ -972,11 +972,47 @@ layout and which keeps the base layers and the outline, the spares that the
 change uses named under ``except`` with the reason. That script and
 configuration are written with the first change that is asked for.
 
-The partition has no spare pins, so a fix inside a partition cannot take a
-new setting from the top's registers or report a new event to them. The
-flow can place four spare inputs beside ``conf_*`` and four spare outputs
-beside ``stat_*`` (``SPARE_INPUTS`` and ``SPARE_OUTPUTS``), but the top's
-sign-off cannot take them yet (run R24), and they are left out.
+Spare pins
+~~~~~~~~~~
+
+From release 1.4 each partition has four spare inputs and four spare
+outputs on its north edge, in its RTL like the scan ports. ``spare_in[3:0]``
+is read by nothing in the RTL, and ``spare_out[3:0]`` is driven low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Place on the north edge
+     - In the partition
+     - At the top
+     - Budget
+   * - ``spare_in[0:3]``
+     - 0.684 to 0.396 um, west of ``conf_*``
+     - the data input of a spare ``core_clk`` flop below the pin
+     - a tie-low cell of its own beside the pin
+     - that of ``conf_*``
+   * - ``spare_out[0:3]``
+     - 84.396 to 84.684 um, east of ``stat_*``
+     - a tie-low cell below the pin, with a spare ``core_clk`` flop beside it
+     - open
+     - that of ``stat_*``
+
+A fix inside a partition that needs a new setting from the top's registers
+cuts the top's tie of a spare input in metal and connects the input to a
+flop of the register map, or to a spare flop of the band, and uses the
+partition's flop behind the pin, whose data input is the pin. A fix that
+reports a new event drives the partition's spare flop beside a spare
+output's tie from the new logic, cuts the tie off the pin and connects the
+flop's output to it, and at the top connects the open output to a spare
+flop or to the register map. A spare flop cannot drive the pin in the base
+layers, because it powers up at a random value and the RTL drives the pin
+low. The pins are timed with the budgets of ``conf_*`` and ``stat_*``, so a
+fix that keeps within them keeps both levels' timing, and a fix that needs
+more must be timed at both levels. The spare check holds each spare output
+to a tie-low cell alone within 5 um of its pin with a spare flop of its own
+beside the tie, and each partition's spare input at the top to a tie-low
+cell that drives only it, within 5 um of the pin.
 
 Power
 -----

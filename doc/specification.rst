@@ -534,11 +534,11 @@ at most 12 um.
      - Partition's share
      - Outside at 1.0 GHz
      - Outside at 1.1 GHz
-   * - ``conf_*``, ``core_reset`` (inputs)
+   * - ``conf_*``, ``spare_in``, ``core_reset`` (inputs)
      - 300 ps
      - 670 ps
      - 579 ps
-   * - ``word_*``, ``stat_*`` (outputs)
+   * - ``word_*``, ``stat_*``, ``spare_out`` (outputs)
      - 150 ps
      - 820 ps
      - 729 ps
@@ -571,7 +571,13 @@ and 36.6 um2 of taps, which gives a square core of 84.78 um and a die of
 84.51 um and a die of 86.67 um, and release 1.0, with an enable multiplexer
 in front of each held flop, a core of 86.3 um and a die of 88.5 um. Line inputs and ``rx_clk``
 are on the south edge and ``core_clk``, ``word_``, ``conf_`` and ``stat_`` on
-the north edge, ``word_`` in the middle under its SRAM pair.
+the north edge, ``word_`` in the middle under its SRAM pair. From release
+1.4 the partition keeps this outline and the pins of release 1.2, placed
+from a list of that layout, since a changed netlist moves them under the pin
+placer, and the four ``spare_in`` pins stand west of ``conf_`` and the four
+``spare_out`` pins east of ``stat_``. The outline rule must not ask for more
+rows or sites than the kept outline has (release 1.4: 3,287.4 um2 of
+scan-mapped cells, a core of 84.62 um).
 
 The four partitions stand in a row along the south edge, ``u_port0`` at the
 west, on a pitch of 96.768 um, which leaves channels of 9.828 um. Blocks sit
@@ -608,10 +614,15 @@ Scan
 Scan flops are swapped in after the floorplan and stitched by location after
 the first global placement. A chain holds one clock domain and at most 500
 flops. Each synchronizer's first stage is followed by its own second stage,
-so that its output reaches no other flop and no chain ends on it. The flops behind
-one inferred gate are consecutive in their chain, and the banks are walked by
-location, so that few scan hops cross from one gate's subtree to another's
-and shift-mode hold at FF needs few buffers. The partition has
+so that its output reaches no other flop and no chain ends on it. From
+release 1.4 a chain also holds one clock branch, the port or regional gate
+behind its flops' clock, and the branches of a domain share its chains in
+proportion to their flops. Shift-mode hold at FF puts buffers on every hop
+between flops whose clock arrivals differ, so hops between subtrees are
+kept few. Inside a branch the flops behind one inferred gate are consecutive,
+and the banks are walked by location. Spare flops are stitched with the
+flops of their own branch, and the enable flops of the regional gates are
+ordered at their gates, where placement moves them. The partition has
 16 chains (12 on ``core_clk`` and 4 on ``rx_clk``) and the top 40 of its
 own (35 on ``core_clk``, one on ``reg_clk`` and one on each ``rx_clkN``), since
 the top holds about 15,000 flops. The scan ports stand in the RTL with

@@ -376,7 +376,7 @@ finding or a failing test, and names it in its commit.
      - \-
    * - ``R28``
      - ``athenry_odm``
-     - ``44e8b7a``
+     - ``db02c40``
      - ECO stage, from placement on R25's build: edge limits of 90 and 105 ps in placement and the tree left 2 edge buffers to the ECO stage (R25: 1,540)
      - +89.5
      - 0

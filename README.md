@@ -135,7 +135,8 @@ for its modes. The flow leaves it unset and so builds for 1100.
 | `make scan-test SCAN_STAGE=final`, `make xprop-test` | the buffers on each level's scan hops and the scan flush of the routed netlists; the four-state reset check |
 | `make LEVEL=odm_port equivalence` | the stitched netlist proved equal to the RTL |
 | `make check-targets` | the placed level held to its floorplan and scan targets |
-| `make spare-check`, `make spare-check-placed` | the spare cells of both routed levels, or of the placed partition, held to their count and share, their reach from every logic cell by function and clock branch, ties, open outputs, scan and any spare pins (`build/LEVEL/reports/spare_check.txt`) |
+| `make spare-check`, `make spare-check-placed` | the spare cells of both routed levels, or of the placed partition, held to their count and share, their reach from every logic cell by function and clock branch, ties, open outputs, scan, the partition's spare pins and the top's ties on them (`build/LEVEL/reports/spare_check.txt`) |
+| `make running-tree`, `make LEVEL=athenry_odm tree-without-free-spares` | the part of the top's `core_clk` tree that runs in idle, by master, with its sinks, switched capacitance and power at TT on placement estimates; and a trial tree stage of the placed top with the free-branch spare flops taken off the tree (reports, not checks) |
 | `make spare-cost` | the setup cost at SS of one spare of each function used in a fix, beside the path and 25 um away (`build/odm_port/reports/spare_cost.txt`) |
 | `make unit`, `make model-tests` | the unit tests and the reference model's tests |
 | `make clock-gate-models` | the simulation models of the kit's clock gates in `tb/cells`, written from its Liberty |
