@@ -356,7 +356,9 @@ estimate_parasitics -placement
 # brought to the latest alone. Each round therefore times every buffer of
 # the list in front of every pin, and takes for each pin none, one or two of
 # them, adding their delays, so that the four pins end nearest together,
-# with the fewest buffers and then the earliest pins. The stage stops if the
+# then earliest, since every ps that the latest pin gains moves the
+# partitions' flops away from the top's early registers, and then with the
+# fewest buffers. The stage stops if the
 # pins end further apart than the window.
 proc partition_pin_arrivals {} {
     set arrivals {}
@@ -389,7 +391,7 @@ proc put_buffer_in_front {index master} {
     return $pin
 }
 
-# spread first, then buffers, then the latest arrival
+# spread first, then the latest arrival, then buffers
 proc score_before {score other} {
     foreach value $score value_other $other {
         if {$value < $value_other} {
@@ -432,7 +434,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
     puts $balance_log [format "round %d: %s, spread %.1f ps" $round \
                            [join [lmap {index arrival} $arrivals {format "u_port%s %.1f" $index $arrival}] {, }] $spread]
-    if {$spread <= $window / 2.0} {
+    if {$spread <= $window - 2.0} {
         break
     }
     set options {}
@@ -451,9 +453,9 @@ for {set round 1} {$round <= 3} {incr round} {
                         lappend ends [expr {[dict get $arrivals $index] + [lindex $choice 0]}]
                         incr count [llength [lindex $choice 1]]
                     }
-                    # spreads within half the window count alike
-                    set score [list [expr {round(max([tcl::mathfunc::max {*}$ends] - [tcl::mathfunc::min {*}$ends], $window / 2.0))}] \
-                                   $count [tcl::mathfunc::max {*}$ends]]
+                    # spreads up to 2 ps inside the window count alike
+                    set score [list [expr {round(max([tcl::mathfunc::max {*}$ends] - [tcl::mathfunc::min {*}$ends], $window - 2.0))}] \
+                                   [expr {round([tcl::mathfunc::max {*}$ends])}] $count]
                     if {![llength $best] || [score_before $score [lindex $best 0]]} {
                         set best [list $score [list $c0 $c1 $c2 $c3]]
                     }
@@ -461,7 +463,7 @@ for {set round 1} {$round <= 3} {incr round} {
             }
         }
     }
-    if {[lindex $best 0 1] == 0} {
+    if {[lindex $best 0 2] == 0} {
         break
     }
     foreach index $indices choice [lindex $best 1] {
