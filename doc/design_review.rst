@@ -364,7 +364,7 @@ and tree stage, and the idle and skew goals were recomputed.
        with the reason.
      - ``make spare-check-bad`` in CI (a spare output driven by its flop, a
        partition spare input tied 40 um away, two on one tie), the spare
-       check and the structure check of both levels (run R28)
+       check and the structure check of both levels (runs R29 and R30)
    * - F2
      - The idle goal of 7.15% left 0.012 mW for the tree that reaches the
        52 free-branch spare flops, whose clock pins and wire are charged to
@@ -377,8 +377,8 @@ and tree stage, and the idle and skew goals were recomputed.
        (``make LEVEL=athenry_odm tree-without-free-spares``), and free-branch
        spare flops stand only in clusters with free-branch flops within
        25 um of the cluster.
-     - ``make running-tree`` and the trial tree (run R28), the idle power
-       windows of both grades
+     - ``make running-tree`` and the trial tree (run R29), the idle power
+       windows of both grades (run R30)
    * - F3
      - Pins within 12 ps do not give 50 ps across the levels, since the
        latest ``core_clk`` sink is a top register about 158 ps after the
@@ -388,8 +388,8 @@ and tree stage, and the idle and skew goals were recomputed.
      - The tree stage balances the four pins within 9 ps of the latest with
        buffers in front of the earlier pins, stops with an error beyond
        that, and reports the top's own ``core_clk`` sinks beside the pins.
-     - the tree stage's ``partition_pins.txt`` and the clock report (run
-       R28)
+     - the tree stage's ``partition_pins.txt`` and the clock report (runs
+       R29 and R30)
 
 Known weaknesses
 ----------------

@@ -384,3 +384,13 @@ finding or a failing test, and names it in its commit.
      - 0
      - 0
      - 70,483 cells, 44,217 um2
+   * - ``R29``
+     - both
+     - ``072c7bc`` to ``f05d9cc``
+     - development builds of release 1.4: spare ports (partition's and top's logic checks and gatesim pass on them), pin balance at the tree stage (58.0 and 69.6 ps across the levels on the flow's SPEF), trial trees without the free-branch spare flops (they cause the running tree's rise), scan chains by clock branch (top 1,296 hop buffers)
+     - +50.9 (top, ECO stage)
+     - 0
+     - \-
+     - 0
+     - 0
+     - \-
