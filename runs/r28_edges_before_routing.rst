@@ -12,17 +12,11 @@ was restarted from its placement stage on copies of R25's build
 Cause
 -----
 
-The placement stage's ``repair_design`` saw 22 such nets, the tree and
-route stages ran no ``repair_design``, and the ECO session on extracted
-wires saw 1,886:
-
-.. code-block:: text
-
-   5_place.log  [INFO RSZ-9972] Found 22 net(s) into or over blocks that need sharper edges.
-   8_cts.log    [INFO RSZ-0051] Resized 12350 instances: 927 up, 0 up match, 4508 down, 6915 VT
-   9_route.log  [WARNING RSZ-9976] Among hardened blocks, switching neighbours may throw wires with edges over 113.201. 2217 pin(s) have such: spare_band_19_flop3/SI has 233.522. A stronger driver or a buffer cures it.
-   9_eco.log    [INFO RCX-0910] Routed: setup slack 72.923, total 0.000, hold slack -1.480, pins at or over limits 4831.
-   9_eco.log    [INFO RSZ-9972] Found 1886 net(s) into or over blocks that need sharper edges.
+The placement stage's ``repair_design`` saw 22 such nets, the tree stage's
+repair sized 4,508 of 12,350 resized cells down for area, the route stage
+warned of 2,217 pins over the rule's 113.2 ps bound, and the ECO session on
+extracted wires counted 4,831 pins at or over limits and repaired 1,886
+nets (the log lines are in the tools README, under Messages).
 
 Despite its name, the rule does not follow the partitions. The partitions
 block M1 to M6, and only 8 signal segments of the routed top cross one.
@@ -170,15 +164,10 @@ stage, hold at least +50.4 ps at SS and +15.9 ps at FF. T3's placed top
 holds 63,205 cells (R25 60,235), 3.4% SLVT, with setup +44.2 ps against
 its -50 ps target.
 
-Without the tree stage's pass (T4), the tree's repair sized 12,738 cells
-down for area and the ECO stage buffered 1,976 nets again:
-
-.. code-block:: text
-
-   T4 8_cts.log  [INFO RSZ-0051] Resized 19679 instances: 931 up, 0 up match, 12738 down, 6010 VT
-   T4 9_eco.log  [INFO RSZ-9972] Found 1976 net(s) into or over blocks that need sharper edges.
-   T3 9_eco.log  [INFO RCX-0910] Routed: setup slack 90.902, total 0.000, hold slack -0.831, pins at or over limits 0.
-   T3 9_eco.log  [INFO RSZ-9972] Found 4 net(s) into or over blocks that need sharper edges.
+Without the tree stage's pass (T4), the tree's repair sized 12,738 of
+19,679 resized cells down for area and the ECO stage repaired 1,976 nets
+again. With it (T3) the ECO session counted no pins at or over limits and
+repaired 4 nets.
 
 Every limit from 80 to 95 ps left at most 2 edge buffers. T3's limits are
 kept, 5 ps under the plain slew at which the rule acts on extracted wires,
@@ -195,6 +184,6 @@ Open points
 Sign-off, flat timing, the 1.1 GHz grade, power windows, equivalence and
 the project checks were not run on any trial. The bound that the tool
 derives moved from 113.201 ps in R25's route session to 71.263 ps in those
-of T1, T3 and T4 (``RSZ-9976``; T2 and T5 warned of no pin), while the ECO
+of T1, T3 and T4 (T2 and T5 warned of no pin), while the ECO
 sessions counted no pins at or over limits. How the tool derives it was not found, so a later design may see a
 lower bound.
