@@ -126,13 +126,27 @@ proc client_arrival {words line} {
     }
     list -clock [dict get $words -clock] -reference_pin $best
 }
+# Where that register's clock comes later or earlier than the register
+# nearest the mean, each budget is widened by the difference on the side
+# that would fall short, so that it is also at least the specification's
+# counted from the mean arrival.
+proc client_offset {client_words mean_words} {
+    if {![dict exists $client_words -reference_pin] || ![dict exists $mean_words -reference_pin]} {
+        return 0.0
+    }
+    expr {[get_property [dict get $client_words -reference_pin] arrival_max_rise]
+          - [get_property [dict get $mean_words -reference_pin] arrival_max_rise]}
+}
 foreach line $lines {
     set client_reference [client_arrival $core_arrival $line]
+    set offset [client_offset $client_reference $core_arrival]
+    set later [expr {max(0.0, $offset)}]
+    set earlier [expr {max(0.0, -$offset)}]
     set client_outputs [get_ports [list cli_valid$line cli_data$line\[*\] cli_tag$line\[*\] cli_empty$line]]
-    set_output_delay {*}$client_reference -max 400 $client_outputs
-    set_output_delay {*}$client_reference -min 0 $client_outputs
-    set_input_delay {*}$client_reference -max 400 [get_ports cli_ready$line]
-    set_input_delay {*}$client_reference -min 0 [get_ports cli_ready$line]
+    set_output_delay {*}$client_reference -max [expr {400 + $earlier}] $client_outputs
+    set_output_delay {*}$client_reference -min [expr {-$later}] $client_outputs
+    set_input_delay {*}$client_reference -max [expr {400 + $later}] [get_ports cli_ready$line]
+    set_input_delay {*}$client_reference -min [expr {-$earlier}] [get_ports cli_ready$line]
 }
 
 # register port
