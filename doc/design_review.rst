@@ -397,33 +397,30 @@ Known weaknesses
 These cases were found by reasoning, by the testbench or by the sign-off
 command, and are not fixed.
 
-- The partition has no spare pins, so a metal-only fix inside a partition
-  can use no new setting from the top's registers and report no new event
-  to them. The flow can add them (``SPARE_INPUTS`` and ``SPARE_OUTPUTS`` of
-  the partition), and the partition's own timing, equivalence and layout
-  checks passed with them, but the top's sign-off stops in its gate-level
-  runs, which take each partition as its RTL:
-  ``%Error-PINNOTFOUND: ... Pin not found: 'spare_in'`` (run R24). Its
-  equivalence of the final netlist with the synthesized one also failed on
-  the 16 tied ``spare_in`` pins, which synthesis leaves open.
-- With the spare cells, idle power rose from 7.06% to 7.40% of full load at
-  1.0 GHz and from 7.25% to 7.60% at 1.1 GHz (run R25), more than the 0.1
-  point estimated for the spare flops on free branches. Traced in run R27:
-  the spare flops that run in idle draw 0.069 mW, close to the estimate,
-  and the part of the top's ``core_clk`` tree that runs in idle 0.206 mW
-  more, with 101 of its 149 buffers BUFx8 or BUFx16f against 38 of 178 in
-  release 1.2. How much of that the spare sinks cause, and how much the
-  tree builder's different clustering, is not separated.
-- ``core_clk`` skew across the levels rose from 46.8 to 72.4 ps against
-  the 100 ps limit (run R25). Traced in run R27: the tree builder put
-  partition 0's regional gate three buffers down the trunk with one buffer
-  behind it, so ``u_port0/core_clk`` arrives 27 to 31 ps before the other
-  three partitions' pins. The flow's gate moves restore the tree builder's
-  balance behind a moved gate and do not correct it. Balancing the four
-  partition pins after the gate moves is left to the next layout.
-- Spare flops of two to four clock branches sit in one cluster, so their
-  scan hops cross between subtrees: the top's hops took 3,825 buffers,
-  1,178 more than in release 1.2 (run R25).
+- Release 1.3, the released design, has no spare pins on the partition.
+  The head of the repository has them in the RTL (release 1.4), and the
+  top's gate-level runs, equivalence, structure and crossings pass on them
+  (runs R29 and R30).
+- Skew across the levels on ``core_clk`` is 64.0 ps against the 100 ps
+  limit and the 50 ps goal (run R30; 72.4 ps in release 1.3). The tree
+  stage brings the partition pins within 6.8 ps on placement estimates, and
+  they end 12.0 ps apart on sign-off's parasitics, but the top's own
+  regions spread to 54.5 ps: buffer regions 2 and 3 arrive 20 to 25 ps
+  before the rest, and the estimates read the long trunk nets slower than
+  extraction (run R29). A balance on extracted wires in the ECO stage is
+  the next attempt.
+- In run R30 port 2's client output registers came 5.5 ps after the
+  register nearest the mean, and the top failed the sign-off command's
+  port-budget check. The client budgets are now widened by that
+  difference, which no clean run has yet confirmed.
+- Idle power met its goal in run R30 (7.19% and 7.37% of full load), but
+  full load rose from 80.87 to 81.88 mW at 1.0 GHz and from 85.82 to
+  86.90 mW at 1.1 GHz, with the top's SLVT share at 13.5% against 3.7%,
+  after the placement and tree stages began to size drivers for the
+  router's edge rule (run R28). Free-branch spare flops still stand in 50
+  of the top's 52 clusters, as the spread rule asks, and the trial trees of
+  run R29 found them the whole cause of release 1.3's rise in the running
+  tree.
 - A tributary whose ODUflex frame slips without a restart keeps its old
   alignment for three failed checks. Words packed at the old alignment can
   reach block lock, which keeps its lock for up to 16 invalid headers in 64,
@@ -440,13 +437,13 @@ command, and are not fixed.
   whole buffer levels of 15 to 34 ps, so they land up to 18 ps after the
   partition's least line-side insertion (``rx_clk0`` in run R15). The top
   keeps 10 ps of hold at FF, and flat hold at FF is +13.7 ps on ``rx_clk``.
-- The ECO stage at the top puts in about 1,300 to 1,700 buffers on nets
-  into or over the partitions, for the router's own rule on edges that
-  switching neighbours in a hardened block may slow, which no sign-off limit
-  asks for. They cost about 56 ps each at SS on the paths through them, and
-  the stage keeps 50 ps of setup against them: in run R22, 1,319 of them,
-  none on a path with less than 52.3 ps of setup at 1.1 GHz in the stage's
-  own timing.
+- Up to release 1.3 the ECO stage at the top put in about 1,300 to 1,700
+  buffers for the router's own edge rule, which no sign-off limit asks
+  for, at about 56 ps each, and keeps 50 ps of setup against them. From
+  release 1.4 the placement and tree stages size drivers for the rule, and
+  the ECO stage added 15 (run R30). Its 50 ps margin stays until the flat
+  check shows on sign-off's parasitics and on the views SPEF that less is
+  safe.
 - Readings of the top's register-map paths at 1.1 GHz disagree, and the
   cause is not found. On run R20's layout the ECO stage read them at
   +16.4 ps or more in its session on the database, the layout tool's timer

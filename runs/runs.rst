@@ -394,3 +394,13 @@ finding or a failing test, and names it in its commit.
      - 0
      - 0
      - \-
+   * - ``R30``
+     - both
+     - ``f05d9cc``
+     - ``make signoff`` of release 1.4 from a clean checkout: SIGNOFF PASS for ``odm_port`` and ``odm_port_1100``; the top failed ``sdc`` at both grades (port 2's client budgets 5.5 ps off the mean arrival); every project check passed (skew across the levels 64.0 ps, idle 7.19% and 7.37%, top hop buffers 1,272, edge buffers 15)
+     - 1.0 GHz: +23.5 (SS), +170.1 (SS), flat +122.9; 1.1 GHz: +23.5, +79.1, flat +31.9
+     - 0
+     - +8.1 (FF), +10.1 (FF); flat +8.1
+     - 0
+     - 0
+     - 21,867 and 64,129 placed cells, 205 and 671 of them spares

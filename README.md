@@ -27,6 +27,22 @@ the stamps of the top's stages, so that its hand-off target runs no stage
 again after `make signoff`. Later commits add reports and records and
 change no layout.
 
+The head of the repository is release 1.4 in the making, and not released:
+the partition gains four spare inputs and four spare outputs in its RTL,
+placed beside `conf_*` and `stat_*` with their budgets and held by tie cells
+at both levels; the tree stage balances the four partition clock pins; scan
+chains follow the clock branches; and the top's placement and tree stages
+meet the router's edge rule before routing. Its first clean `make signoff`
+(run R30, commit `f05d9cc`) gave SIGNOFF PASS for both partition
+configurations and passed every project check, with the top's gate-level
+runs and equivalence passing on the spare pins, but the top failed the
+command's port-budget check on client port 2 at both grades, which commit
+`48589de` addresses. Scan hops (1,272 buffers at the top against 3,825) and
+edge buffers (15 against 1,540) met their goals, idle power came to 7.19%
+and 7.37% of full load, and skew across the levels to 64.0 ps (72.4 ps in
+release 1.3, goal 50 ps), while full load rose by 1.0 mW. Release 1.3
+stays the release and is built from its commit.
+
 Release 1.2, commit `3990e48` (runs R22 and R23), was the released design until release 1.3: the RTL
 frozen at commit `c2d8ec3`, one layout built for `core_clk` at 1.1 GHz
 (0.909 ns), signed off on the same databases at 1.0 GHz against the release
