@@ -198,5 +198,8 @@ top's SLVT share from 3.7% to 13.5% and its placed buffers up, and full
 load must come down before release 1.4 can replace release 1.3. Scan hops
 and edge buffers met their goals.
 
+.. image:: r30_athenry_odm_routed.png
+   :alt: Routed top of run R30 with its four partitions
+
 Power, IR drop and timing figures rest on the SRAM's abstract and typical
 model and are estimates.
