@@ -143,10 +143,10 @@ foreach line $lines {
     set later [expr {max(0.0, $offset)}]
     set earlier [expr {max(0.0, -$offset)}]
     set client_outputs [get_ports [list cli_valid$line cli_data$line\[*\] cli_tag$line\[*\] cli_empty$line]]
-    set_output_delay {*}$client_reference -max [expr {400 + $earlier}] $client_outputs
-    set_output_delay {*}$client_reference -min [expr {-$later}] $client_outputs
-    set_input_delay {*}$client_reference -max [expr {400 + $later}] [get_ports cli_ready$line]
-    set_input_delay {*}$client_reference -min [expr {-$earlier}] [get_ports cli_ready$line]
+    set_output_delay {*}$client_reference -max [expr {400 + $later}] $client_outputs
+    set_output_delay {*}$client_reference -min [expr {-$earlier}] $client_outputs
+    set_input_delay {*}$client_reference -max [expr {400 + $earlier}] [get_ports cli_ready$line]
+    set_input_delay {*}$client_reference -min [expr {-$later}] [get_ports cli_ready$line]
 }
 
 # register port
