@@ -12,6 +12,12 @@ proc repair_on_extracted_wires {hold_margin setup_margin extraction} {
     repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin -extract_args $extraction
 }
 
+# Even out the standing clock trees of a routed design. Each round reroutes
+# and extracts again, and is taken back where it loses.
+proc even_out_routed_clock_trees {max_skew extraction} {
+    repair_clock_tree -max_skew $max_skew -extract_args $extraction
+}
+
 # opens and dangling wires that the router left
 proc count_wiring_faults {} {
     return [check_wiring]
