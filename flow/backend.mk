@@ -34,7 +34,7 @@ route: $(BUILD_DIR)/routed.odb
 
 # repair at both corners on the extracted routed database, routing only the
 # nets that it touches, then fill; reports/eco_changes.txt lists what changed
-ECO_SETTINGS = RCX_RULES FILL_CELLS HOLD_MARGIN ECO_SETUP_MARGIN ROUTE_WNS_TARGETS
+ECO_SETTINGS = RCX_RULES FILL_CELLS HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_SKEW ROUTE_WNS_TARGETS
 
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/routed.odb FORCE
 	@$(STAMP) $@ --files $< flow/eco.tcl $(BACKEND_FILES) \

@@ -47,6 +47,19 @@ read_constraints
 report_corners eco_before
 lassign [layout_state] cells_before wires_before
 
+# clock trees on extracted wires
+# The tree stage judges the top's trees on placement estimates, which read
+# its long trunk nets slower than extraction does, so its regions and the
+# partition pins drift apart once routed. A level that sets ECO_CLOCK_SKEW
+# has its trees evened out here first, and the constraints are read again,
+# since the port budgets' reference registers move with the tree.
+if {$::env(ECO_CLOCK_SKEW) ne ""} {
+    even_out_routed_clock_trees $::env(ECO_CLOCK_SKEW) $extraction
+    extract_parasitics -for_timing {*}$extraction
+    read_constraints
+    report_corners eco_clock
+}
+
 # repair
 repair_on_extracted_wires $::env(HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $extraction
 lassign [layout_state] cells_after wires_after

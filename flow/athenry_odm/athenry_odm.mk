@@ -11,7 +11,7 @@ ifneq ($(LEVEL),odm_port)
 # the partition builds exactly as it does alone.
 TOP_ONLY_SETTINGS = CTS_TREE_TCL SRAM_MASTER SRAM_CLOCK_PINS GATE_ARRIVAL_TARGET GATE_STAGE_DELAY \
   PIN_BALANCE_WINDOW PIN_BALANCE_BUFFERS GDS_ALLOW_EMPTY PORT_INSERTION_REPORT SCAN_GROUP_GAP SRAM_LEF \
-  EDGE_RULE_TCL EDGE_SLEW_LIMIT EDGE_BUFFER_LIMIT
+  EDGE_RULE_TCL EDGE_SLEW_LIMIT EDGE_BUFFER_LIMIT ECO_CLOCK_SKEW
 
 $(PORT_BUILD_DIR)/views.txt: FORCE
 	env $(foreach name,$(TOP_ONLY_SETTINGS),-u $(name)) \
@@ -242,6 +242,12 @@ export ROUTE_WNS_TARGETS = core_clk 0 rx_clk0 0 rx_clk1 0 rx_clk2 0 rx_clk3 0
 # to 33 ps slower than this stage does on the database (runs R20 and R21),
 # so every round leaves 50 ps.
 export ECO_SETUP_MARGIN = 50
+# On the third development build's routed top this evened the trees from
+# 89.1 to 65.1 ps of core_clk skew as the router's timer counts it, the
+# partition pins from 17.4 to 6.2 ps apart and the top's own registers from
+# 57.8 to 40.7 ps (run R29). The aim is the tree stage's skew bound less
+# 20 ps.
+export ECO_CLOCK_SKEW = 40
 
 # finishing
 # The partitions' GDS joins the kit's cells. The SRAM macros have no layout.

@@ -140,6 +140,7 @@ export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_7
 export ROUTE_WNS_TARGETS = core_clk 0 rx_clk 0
 # no block lies inside the partition, so its ECO adds no edge buffers
 export ECO_SETUP_MARGIN = 0
+export ECO_CLOCK_SKEW =
 
 # finishing
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
