@@ -407,10 +407,12 @@ command, and are not fixed.
   they end 12.0 ps apart on sign-off's parasitics, but the top's own
   regions spread to 54.5 ps: buffer regions 2 and 3 arrive 20 to 25 ps
   before the rest, and the estimates read the long trunk nets slower than
-  extraction (run R29). A balance on extracted wires in the ECO stage is
-  the next attempt.
-- In run R30 port 2's client output registers came 5.5 ps after the
-  register nearest the mean, and the top failed the sign-off command's
+  extraction (run R29). The top's ECO stage now evens out its routed trees
+  on extracted wires before its repair, and a development build read
+  44.5 ps across the levels on the flow's SPEF (run R29). No clean run has
+  yet confirmed it.
+- In run R30 port 2's client output registers came 5.5 ps before the
+  mean arrival, and the top failed the sign-off command's
   port-budget check. The client budgets are now widened by that
   difference, which no clean run has yet confirmed.
 - Idle power met its goal in run R30 (7.19% and 7.37% of full load), but

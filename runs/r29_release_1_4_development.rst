@@ -88,10 +88,44 @@ On the third build the extra buffer in front of every pin moved the
 partitions' flops to 344.7 to 398.9 ps while the top's earliest register
 stayed at 329.4 ps, so the spread across the levels grew although the pins
 came closer. The stage now takes, among balances within 7 ps, the one with
-the earliest latest pin (251.7 to 258.4 ps at the tree stage); its figure
-on routed wires is that of the next ``make signoff``. A balance on
-extracted wires, in the ECO stage, is the next attempt if that misses the
-50 ps goal.
+the earliest latest pin (251.7 to 258.4 ps at the tree stage); run R30
+read it at 64.0 ps across the levels.
+
+After run R30 the third build's routed top (its ECO database) was read on
+extracted wires in a session of its own, and its trees were evened out by
+the layout tool's repair of routed clock trees (``even_out_routed_clock_trees``
+in ``tools/layout.tcl``, aiming at 40 ps), which reroutes and extracts each
+round and takes back a round that loses. It took 30 s and left no wiring
+fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted wires
+     - Partition pins
+     - The top's own ``core_clk`` sinks
+     - ``core_clk`` skew, the tool's count
+     - Hold at FF
+   * - before
+     - 234.1 to 251.5 ps (17.4)
+     - 329.4 to 387.2 ps (57.8)
+     - 89.1 ps
+     - +10.8 ps
+   * - after
+     - 249.4 to 255.6 ps (6.2)
+     - 354.5 to 395.2 ps (40.7)
+     - 65.1 ps
+     - +3.5 ps
+
+The ECO stage's repair that follows restores the 10 ps hold margin. The
+ECO stage of the top now evens out its trees this way before its repair
+(``ECO_CLOCK_SKEW``), the third attempt on the skew goal. A fourth
+development build, from the top's tree stage of commit ``46de441`` on, took
+the router's count of ``core_clk`` skew from 89.0 to 65.4 ps in the ECO
+stage, which then ended at +55.1 ps of setup at SS and +10.5 ps of hold at
+FF with 21 edge buffers, and the clock report on the flow's SPEF read
+44.5 ps across the levels, every ``core_clk`` region within 362.6 to
+407.1 ps. No sign-off ran on it.
 
 Idle power: the free-branch spare flops
 ---------------------------------------

@@ -49,15 +49,18 @@ port, the one whose clock arrives nearest the register nearest the mean
 (review finding D1). The sign-off command holds every port budget against
 the mean arrival itself. In this layout port 2's buffer region arrives
 early (334.3 to 363.7 ps against 354.9 to 388.8 ps for the other regions of
-the top), and its nearest client output register's clock came 5.5 ps after
-the register nearest the mean, so ``cli_ready2`` had 394.5 ps and the
-``cli_data2`` outputs a minimum of +5.5 ps against the mean. Releases 1.2
+the top), and its nearest client output register's clock came 5.5 ps
+before the mean, so ``cli_ready2`` had 394.5 ps and the ``cli_data2``
+outputs a minimum of +5.5 ps against the mean. Releases 1.2
 and 1.3 had a client register within a rounding of the mean on every port.
-Commit ``48589de`` widens each port's budgets by that difference on the
-side that would fall short (input maximum and output minimum for a later
-register, output maximum and input minimum for an earlier one), so that
-they are at least the specification's counted from either reference. A
-new ``make signoff`` must confirm it.
+Each port's budgets are now widened by that difference on the side that
+would fall short (input maximum and output minimum for an earlier
+register, output maximum and input minimum for a later one), so that they
+are at least the specification's counted from either reference. The first
+form of the change (commit ``48589de``) widened the other two sides and
+failed the same items on this build, a sign-off ``sdc`` run of 42 minutes;
+commit order after it gives the corrected form. A new ``make signoff``
+must confirm it.
 
 Goals of release 1.4
 --------------------
@@ -186,10 +189,12 @@ goal. The partition pins came within 12.0 ps on sign-off's parasitics
 the regional gates of buffer regions 2 and 3 lie nearer the root, and their
 registers arrive 20 to 25 ps before the rest of the top, while the tree
 stage judges them on placement estimates, which read the long trunk nets
-slower than extraction does (run R29). Two attempts of the three are spent
-(the first and third builds of run R29, and this run). A balance on
-extracted wires in the ECO stage, of the partition pins and the top's
-regions together, is the next.
+slower than extraction does (run R29). Two attempts are spent: one buffer in
+front of each earlier pin (run R29's first build, 58.0 ps on the flow's
+SPEF) and the balance in rounds of this run. The third, in
+commit order after this run, evens out the routed trees on extracted wires
+in the top's ECO stage, the partition pins and the top's regions together;
+a development build of it read 44.5 ps on the flow's SPEF (run R29).
 
 Idle power met its goal at both grades, with the running tree at 147
 buffers and 1.806 mW (R22 1.821 mW), but full load rose by 1.0 and 1.1 mW
