@@ -414,7 +414,8 @@ command, and are not fixed.
 - In run R30 port 2's client output registers came 5.5 ps before the
   mean arrival, and the top failed the sign-off command's
   port-budget check. The client budgets are now widened by that
-  difference, which no clean run has yet confirmed.
+  difference, and the check passed with them on R30's layout; no clean run
+  has yet confirmed it.
 - Idle power met its goal in run R30 (7.19% and 7.37% of full load), but
   full load rose from 80.87 to 81.88 mW at 1.0 GHz and from 85.82 to
   86.90 mW at 1.1 GHz, with the top's SLVT share at 13.5% against 3.7%,

@@ -58,9 +58,16 @@ would fall short (input maximum and output minimum for an earlier
 register, output maximum and input minimum for a later one), so that they
 are at least the specification's counted from either reference. The first
 form of the change (commit ``48589de``) widened the other two sides and
-failed the same items on this build, a sign-off ``sdc`` run of 42 minutes;
-commit order after it gives the corrected form. A new ``make signoff``
-must confirm it.
+failed the same items on this build, a sign-off ``sdc`` run of 42 minutes.
+The corrected form (commit ``7662482``) passed on this build:
+
+.. code-block:: text
+
+   signoff run signoff/athenry_odm.toml --only sdc
+   PASS  sdc          25 of 25 items passed, 2378 s
+
+Only that check ran with it; the layout and every other figure here are
+those of the constraints of ``f05d9cc``.
 
 Goals of release 1.4
 --------------------

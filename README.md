@@ -37,7 +37,7 @@ meet the router's edge rule before routing. Its first clean `make signoff`
 configurations and passed every project check, with the top's gate-level
 runs and equivalence passing on the spare pins, but the top failed the
 command's port-budget check on client port 2 at both grades, which commit
-`7662482` addresses. The top's ECO stage now also evens out its routed
+`7662482` addresses (the check passed with it on R30's layout). The top's ECO stage now also evens out its routed
 clock trees, which read 44.5 ps across the levels on a development build
 (run R29). Scan hops (1,272 buffers at the top against 3,825) and
 edge buffers (15 against 1,540) met their goals, idle power came to 7.19%
