@@ -34,10 +34,11 @@ route: $(BUILD_DIR)/routed.odb
 
 # repair at both corners on the extracted routed database, routing only the
 # nets that it touches, then fill; reports/eco_changes.txt lists what changed
-ECO_SETTINGS = RCX_RULES FILL_CELLS HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_SKEW ROUTE_WNS_TARGETS
+ECO_SETTINGS = RCX_RULES FILL_CELLS HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_SKEW ECO_THRESHOLD_GUARD \
+  EDGE_SLEW_LIMIT ROUTE_WNS_TARGETS
 
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/routed.odb FORCE
-	@$(STAMP) $@ --files $< flow/eco.tcl $(BACKEND_FILES) \
+	@$(STAMP) $@ --files $< flow/eco.tcl flow/thresholds.tcl $(BACKEND_FILES) \
 	  --settings $(BACKEND_SETTINGS) $(ECO_SETTINGS) --text $(TOOL_VERSIONS)
 
 $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.def &: $(BUILD_DIR)/eco.stamp

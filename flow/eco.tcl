@@ -60,6 +60,13 @@ if {$::env(ECO_CLOCK_SKEW) ne ""} {
     report_corners eco_clock
 }
 
+# thresholds
+if {$::env(ECO_THRESHOLD_GUARD) ne ""} {
+    source flow/thresholds.tcl
+    recover_thresholds $::env(ECO_SETUP_MARGIN) $::env(ECO_THRESHOLD_GUARD) \
+        $::env(EDGE_SLEW_LIMIT) $::env(REPORT_DIR)/eco_thresholds.txt
+}
+
 # repair
 repair_on_extracted_wires $::env(HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $extraction
 lassign [layout_state] cells_after wires_after

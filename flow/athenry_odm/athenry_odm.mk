@@ -248,6 +248,13 @@ export ECO_SETUP_MARGIN = 50
 # 57.8 to 40.7 ps (run R29). The aim is the tree stage's skew bound less
 # 20 ps.
 export ECO_CLOCK_SKEW = 40
+# The placement stage's first threshold swaps take whole cones to LVT and
+# SLVT while setup still fails by 180 ps, and nothing takes them back once it
+# is met. In run R30 that took the top's SLVT share from 3.7% to 13.5% and
+# the full-load power of its logic and registers up by 0.7 mW. Cells with
+# more setup slack than the margin and this guard go back to RVT before the
+# repair (run R31).
+export ECO_THRESHOLD_GUARD = 10
 
 # finishing
 # The partitions' GDS joins the kit's cells. The SRAM macros have no layout.

@@ -141,6 +141,7 @@ export ROUTE_WNS_TARGETS = core_clk 0 rx_clk 0
 # no block lies inside the partition, so its ECO adds no edge buffers
 export ECO_SETUP_MARGIN = 0
 export ECO_CLOCK_SKEW =
+export ECO_THRESHOLD_GUARD =
 
 # finishing
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
