@@ -90,7 +90,11 @@ if {$::env(HANDOFF_ROLE) eq "write"} {
         puts $stream "    $clock {$pin}"
     }
     puts $stream "}"
+    # The client budgets read clock arrivals as the constraints are read, so
+    # the clocks are propagated once the first reference is taken, as the
+    # sign-off procedure does.
     puts $stream "proc at_mean_arrival {clock} {"
+    puts $stream "    set_propagated_clock \[all_clocks\]"
     puts $stream "    list -clock \$clock -reference_pin \[get_pins \[dict get \$::mean_arrival_pins \$clock\]\]"
     puts $stream "}"
     if {[llength $client_pins]} {
