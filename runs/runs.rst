@@ -404,3 +404,13 @@ finding or a failing test, and names it in its commit.
      - 0
      - 0
      - 21,867 and 64,129 placed cells, 205 and 671 of them spares
+   * - ``R31``
+     - both
+     - ``20ab775``
+     - ``make signoff`` of release 1.4 from a clean checkout: SIGNOFF PASS in all four configurations, 16 of 16 project steps passed (skew across the levels 46.9 ps, idle 7.02% and 7.20%, full load 80.75 and 85.69 mW, top hop buffers 1,066, edge buffers 17, 14,661 top cells returned to RVT in the ECO stage); ``runs/signoff.csv`` renewed
+     - 1.0 GHz: +23.5 (SS), +134.0 (SS), flat +110.0; 1.1 GHz: +23.5, +56.5, flat +19.0
+     - 0
+     - +8.1 (FF), +10.6 (FF); flat +8.1
+     - 0
+     - 0
+     - 21,867 and 63,771 placed cells, 205 and 671 of them spares
