@@ -364,7 +364,7 @@ and tree stage, and the idle and skew goals were recomputed.
        with the reason.
      - ``make spare-check-bad`` in CI (a spare output driven by its flop, a
        partition spare input tied 40 um away, two on one tie), the spare
-       check and the structure check of both levels (runs R29 and R30)
+       check and the structure check of both levels (runs R29 to R31)
    * - F2
      - The idle goal of 7.15% left 0.012 mW for the tree that reaches the
        52 free-branch spare flops, whose clock pins and wire are charged to
@@ -378,7 +378,7 @@ and tree stage, and the idle and skew goals were recomputed.
        spare flops stand only in clusters with free-branch flops within
        25 um of the cluster.
      - ``make running-tree`` and the trial tree (run R29), the idle power
-       windows of both grades (run R30)
+       windows of both grades (runs R30 and R31: 7.02% and 7.20%)
    * - F3
      - Pins within 12 ps do not give 50 ps across the levels, since the
        latest ``core_clk`` sink is a top register about 158 ps after the
@@ -389,7 +389,7 @@ and tree stage, and the idle and skew goals were recomputed.
        buffers in front of the earlier pins, stops with an error beyond
        that, and reports the top's own ``core_clk`` sinks beside the pins.
      - the tree stage's ``partition_pins.txt`` and the clock report (runs
-       R29 and R30)
+       R29 to R31; 46.9 ps across the levels in R31)
 
 Known weaknesses
 ----------------
@@ -397,33 +397,26 @@ Known weaknesses
 These cases were found by reasoning, by the testbench or by the sign-off
 command, and are not fixed.
 
-- Release 1.3, the released design, has no spare pins on the partition.
-  The head of the repository has them in the RTL (release 1.4), and the
-  top's gate-level runs, equivalence, structure and crossings pass on them
-  (runs R29 and R30).
-- Skew across the levels on ``core_clk`` is 64.0 ps against the 100 ps
-  limit and the 50 ps goal (run R30; 72.4 ps in release 1.3). The tree
-  stage brings the partition pins within 6.8 ps on placement estimates, and
-  they end 12.0 ps apart on sign-off's parasitics, but the top's own
-  regions spread to 54.5 ps: buffer regions 2 and 3 arrive 20 to 25 ps
-  before the rest, and the estimates read the long trunk nets slower than
-  extraction (run R29). The top's ECO stage now evens out its routed trees
-  on extracted wires before its repair, and a development build read
-  44.5 ps across the levels on the flow's SPEF (run R29). No clean run has
-  yet confirmed it.
-- In run R30 port 2's client output registers came 5.5 ps before the
-  mean arrival, and the top failed the sign-off command's
-  port-budget check. The client budgets are now widened by that
-  difference, and the check passed with them on R30's layout; no clean run
-  has yet confirmed it.
-- Idle power met its goal in run R30 (7.19% and 7.37% of full load), but
-  full load rose from 80.87 to 81.88 mW at 1.0 GHz and from 85.82 to
-  86.90 mW at 1.1 GHz, with the top's SLVT share at 13.5% against 3.7%,
-  after the placement and tree stages began to size drivers for the
-  router's edge rule (run R28). Free-branch spare flops still stand in 50
-  of the top's 52 clusters, as the spread rule asks, and the trial trees of
-  run R29 found them the whole cause of release 1.3's rise in the running
-  tree.
+- Skew across the levels on ``core_clk`` is 46.9 ps, within the 50 ps goal
+  of release 1.4 with 3.1 ps to spare (run R31). The partition pins end
+  15.3 ps apart on sign-off's parasitics (6.8 ps at the tree stage), since
+  the ECO stage's evening of the routed trees moves them again, and a
+  later layout can miss the goal without the tree stage seeing it.
+- Full load of release 1.4 is 80.75 and 85.69 mW, 0.12 and 0.13 mW under
+  release 1.3's (run R31). The partitions draw 0.43 mW more than in release
+  1.3 at 1.0 GHz, mostly in their ``rx_clk`` trees (120 cells against 108),
+  and the top's ECO stage makes up for it by returning 14,661 cells with
+  spare setup slack to RVT. The placement stage's first setup repair still
+  takes whole cones to LVT and SLVT, and the partition keeps its
+  thresholds: tried there, the recovery's own guard stopped on an output
+  path that lost 31 ps without a swapped cell on it, for a cause not found.
+- The threshold recovery spends the top's setup slack down to the ECO
+  stage's 50 ps margin: flat setup at 1.1 GHz fell from +31.9 ps (run R30)
+  to +19.0 ps, and the inferred gates' enables at 1.1 GHz from +134.5 ps
+  (run R25) to +70.1 ps (run R31).
+- Free-branch spare flops still stand in 50 of the top's 52 clusters, as
+  the spread rule asks, and the trial trees of run R29 found them the whole
+  cause of release 1.3's rise in the running tree.
 - A tributary whose ODUflex frame slips without a restart keeps its old
   alignment for three failed checks. Words packed at the old alignment can
   reach block lock, which keeps its lock for up to 16 invalid headers in 64,
@@ -444,7 +437,7 @@ command, and are not fixed.
   buffers for the router's own edge rule, which no sign-off limit asks
   for, at about 56 ps each, and keeps 50 ps of setup against them. From
   release 1.4 the placement and tree stages size drivers for the rule, and
-  the ECO stage added 15 (run R30). Its 50 ps margin stays until the flat
+  the ECO stage added 15 and 17 (runs R30 and R31). Its 50 ps margin stays until the flat
   check shows on sign-off's parasitics and on the views SPEF that less is
   safe.
 - Readings of the top's register-map paths at 1.1 GHz disagree, and the

@@ -6,8 +6,58 @@ lines. It is handed over as the routed top ``athenry_odm`` with its four
 copies of the hardened partition ``odm_port``, and these notes give what chip
 integration must provide and what it can rely on. Ports, registers and reset
 behaviour are specified in the interface page. These notes describe release
-1.3, and every figure below is from run R25 at commit ``433a407`` unless it
-names another run or release.
+1.4. Its figures are from run R31 at commit ``20ab775`` where a section
+names that run or release; the sections that do not name it give release
+1.3's figures from run R25, which release 1.4 keeps unless the changes
+below say otherwise.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 gives each partition four spare inputs and four spare outputs,
+and recovers what release 1.3's spare cells had cost in clock skew, idle
+power, scan hop buffers and the ECO stage's edge buffers, on the same two
+grades of ``core_clk`` and in the same outlines (run R31). Integration sees
+the changes below against release 1.3.
+
+Pins and outline
+   The die, the partitions' outline and the top's pins are unchanged. Each
+   partition gains ``spare_in[3:0]`` west of ``conf_*`` and
+   ``spare_out[3:0]`` east of ``stat_*`` on its north edge, and its other
+   pins keep their places. The top ties each partition's ``spare_in`` low
+   and leaves its ``spare_out`` open. See Spare pins.
+
+Views
+   The Liberty views, LEF, netlists and SPEF hold the release 1.4 layouts.
+   The partition's views of earlier releases lack the spare pins and must
+   not be used with release 1.4.
+
+Clock tree
+   The tree stage balances the four partitions' ``core_clk`` pins within
+   9 ps with buffers in front of the earlier pins, and the top's ECO stage
+   evens out the routed trees on extracted wires. Insertion at SS reaches
+   411.2 ps on ``core_clk`` (360.4 ps in release 1.3), skew within each
+   partition domain is 34.7 ps on ``core_clk`` and 16.3 ps on ``rx_clk``,
+   and 46.9 ps on ``core_clk`` across both levels (72.4 ps). The regional
+   gates' clock pins are 3.9 to 120.7 ps after their clock pins.
+
+Scan
+   Each chain keeps to one clock branch, and the spare flops have branches
+   of their own, so the top's scan hops carry 1,066 hold buffers (3,825 in
+   release 1.3). Chains, their count and the longest (482 flops) are as
+   listed under Scan.
+
+Power
+   Standard-cell power at TT is 80.75 mW at full load and 5.67 mW idle at
+   1.0 GHz, and 85.69 mW and 6.17 mW at 1.1 GHz (estimates), against
+   80.87, 5.98, 85.82 and 6.52 mW in release 1.3. Idle is 7.02% and 7.20%
+   of full load. The top's ECO stage returns cells with setup slack beyond
+   its 50 ps margin to RVT, and the top's SLVT share is 4.5%.
+
+Timing
+   Setup at SS on ``core_clk`` is +23.5 ps in the partition, +134.0 and
+   +56.5 ps at the top, and +110.0 and +19.0 ps flat, at 1.0 and 1.1 GHz.
+   Hold at FF is +8.1, +10.6 and +8.1 ps.
 
 Changes in release 1.3
 ----------------------
@@ -632,9 +682,9 @@ Hold uncertainty is 8 ps on every clock.
 The block's clock trees start at its clock pins. The table gives the clock
 arrival after each pin as the late arrival at the clock pins of the
 registers of each region, measured at the flops and SRAM pins through every
-gate, the spare flops included (per-region clock report of run R25, on
+gate, the spare flops included (per-region clock report of run R31, on
 sign-off's parasitics). The last column is from the hand-off SDC written on
-run R25's build, the same at both grades.
+run R31's build, the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -644,21 +694,21 @@ run R25's build, the same at both grades.
      - Insertion at SS, least to greatest
      - Mean at the top's own registers, SS and FF
    * - ``core_clk``
-     - 31,310 (16 SRAM)
-     - 288.0 to 360.4 ps
-     - 310.8 ps, 190.7 ps
+     - 31,342 (16 SRAM)
+     - 364.2 to 411.2 ps
+     - 351.9 ps, 208.7 ps
    * - ``rx_clkN``
      - 1,436 each (1,395 in the partition)
-     - 148.7 to 170.1 ps
-     - 139.4 to 144.5 ps, 80.8 to 83.5 ps
+     - 152.0 to 171.4 ps
+     - 143.3 to 146.1 ps, 82.8 to 84.7 ps
    * - ``reg_clk``
      - 101
-     - 121.0 to 136.5 ps
-     - 118.5 ps, 71.9 ps
+     - 150.9 to 169.4 ps
+     - 150.5 ps, 87.8 ps
 
-Every insertion is within the 595 ps budget. Skew is 33.8 ps on ``core_clk``
-and 19.9 ps on ``rx_clk`` within each partition domain, against 80 ps, and
-72.4 ps on ``core_clk`` across both levels, against 100 ps.
+Every insertion is within the 595 ps budget. Skew is 34.7 ps on ``core_clk``
+and 16.3 ps on ``rx_clk`` within each partition domain, against 80 ps, and
+46.9 ps on ``core_clk`` across both levels, against 100 ps.
 
 Port budgets count from the mean clock arrival at the registers on each
 clock's tree, not from the clock pin. An input with a 515 ps budget may
@@ -686,17 +736,17 @@ A ``portN`` or ``bufferN`` gate opens within 4 ``core_clk`` cycles of the
 register write that enables it, and a ``lineN`` gate within 4 ``rx_clkN``
 cycles of the enable reaching its synchronizer. A unit test
 (``tests/unit/gate_open``) checks the opening of a gate in every cycle
-offset. The gate clock pins are 4.0 to 89.3 ps after their clock pin,
-against the 150 ps budget.
+offset. The gate clock pins are 3.9 to 120.7 ps after their clock pin,
+against the 150 ps budget (run R31).
 
 Below the regional gates, synthesis puts an integrated clock gate of the
 kit's ICG family, sized by the tree builder, in front of every bank of 3 to
 32 flops that share an enable. There are 743 such gates at the top and 151
 in each partition, with 20,534 flops behind them. Each gate's subtree is
 built first, and the region's tree then clocks the gate earlier by that
-subtree's delay (16.7 to 109.3 ps), so that the mean arrivals of the gated
-and the directly clocked flops of a region differ by at most 18.0 ps (the
-top's free ``core_clk`` registers) and by 4.1 ps or less elsewhere. The
+subtree's delay (15.8 to 105.4 ps), so that the mean arrivals of the gated
+and the directly clocked flops of a region differ by at most 3.6 ps (the
+partitions' line side, run R31). The
 synchronizers, the crossing FIFO's pointers, the clock control with the
 regional gates' enable flops, the line monitors, the reset synchronizers and
 the SRAM clock pins are never behind an inferred gate. In the shift mode
@@ -883,23 +933,25 @@ uses one stays in scan.
      - Worst reach, gates and flops
    * - partition
      - 16 (``core``)
-     - 192
-     - 20 ``core_clk``, 12 ``rx_clk``
-     - 1.29% (1.03% of sign-off's 18,562)
-     - 21.7 um, 21.1 um
+     - 205, the spare pins' ties and flops included
+     - 28 ``core_clk`` (8 of them at the spare pins), 12 ``rx_clk``
+     - 1.39% (1.11% of sign-off's 18,491)
+     - 21.9 um, 21.1 um
    * - top
      - 48 (``band``), 4 (``strip``)
-     - 655
-     - 52 ``core_clk``, 16 to 18 on each ``bufferN``, 12 ``reg_clk``, 1 on each
+     - 671, the ties of the partitions' spare inputs included
+     - 50 ``core_clk``, 16 to 18 on each ``bufferN``, 12 ``reg_clk``, 1 on each
        ``rx_clkN``
-     - 1.63% (1.32% of sign-off's 49,459)
-     - 22.3 um, 21.8 um
+     - 1.67% (1.35% of sign-off's 49,591)
+     - 22.4 um, 21.6 um
 
 The share counts logic cells without buffers, inverters and ties, and the
 reach is the worst Manhattan distance from a logic cell of the partition or
 of the band to the nearest spare of each gate function, and to the nearest
 spare flop of each clock branch that has registers within 25 um of the cell
-(spare check, run R25). Every cell is within the 25 um bound.
+(spare check, run R31). Every cell is within the 25 um bound. Free-branch
+spare flops stand only in the clusters that have free-branch flops within
+25 um of their grid cell, 50 of the top's 52.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -1022,11 +1074,11 @@ partitions' M6 straps from M7. The static IR drop limit of 3% per rail is
 split 1% to the partitions and 2% to the top, since their drops add. The
 chip's grid must feed the block's M7 straps every 21.6 um along each strap,
 where the chip's M8 straps are assumed to cross. On the top of releases 1.2
-and 1.3 these are 257 points on the 37 VDD straps and 252 on the 36 VSS straps,
+to 1.4 these are 257 points on the 37 VDD straps and 252 on the 36 VSS straps,
 written from the placed top (``make LEVEL=athenry_odm feed-points``).
 Releases 1.1 and 1.2 each moved the straps with the die, so the points of a
 release before 1.2 do not serve them. Each SRAM macro is assumed to draw 2.5 mW. The drop and power
-figures below are given at each grade of ``core_clk``.
+figures below are given at each grade of ``core_clk``, from run R31.
 
 .. list-table::
    :header-rows: 1
@@ -1037,20 +1089,20 @@ figures below are given at each grade of ``core_clk``.
      - 1.1 GHz
    * - IR drop, partition
      - 1%
-     - 0.097%
-     - 0.105%
+     - 0.088%
+     - 0.096%
    * - IR drop, top
      - 2%
-     - 1.008% on VDD, 0.994% on VSS (estimate)
-     - 1.058% on VDD, 1.044% on VSS (estimate)
+     - 1.008% on VDD, 0.995% on VSS (estimate)
+     - 1.059% on VDD, 1.046% on VSS (estimate)
    * - Standard-cell power, full load (TT)
      -
-     - 80.87 mW (estimate)
-     - 85.82 mW (estimate)
+     - 80.75 mW (estimate)
+     - 85.69 mW (estimate)
    * - Standard-cell power, idle (TT)
      - 15% of full load
-     - 5.98 mW, 7.40% of full load (estimate)
-     - 6.52 mW, 7.60% of full load (estimate)
+     - 5.67 mW, 7.02% of full load (estimate)
+     - 6.17 mW, 7.20% of full load (estimate)
 
 Full load is the testbench's workload with all four lines at one word every
 ``rx_clk`` cycle and every tributary provisioned; idle is a window with every
@@ -1101,9 +1153,10 @@ Hand-off set
 ------------
 
 ``make LEVEL=NAME handoff`` gathers each level's set in ``build/NAME/handoff``
-with a checksum file. The sets of release 1.3 were built from the build of
-``make signoff`` in run R25, at commit ``433a407``, and those of release 1.2
-in run R23 from that of run R22. One set serves both grades: only the
+with a checksum file. The sets of release 1.4 were built from the build of
+``make signoff`` in run R31 (run R32), those of release 1.3 from that of
+run R25, at commit ``433a407``, and those of release 1.2 in run R23 from
+that of run R22. One set serves both grades: only the
 constraints and the power windows come once for each grade.
 
 .. list-table::

@@ -516,7 +516,17 @@ arrival at the port registers, so insertion delay does not reduce them. The
 client ports of each port count from one of that port's own client output
 registers, the one whose clock arrives nearest the register nearest the mean
 of ``core_clk``. It sits on the port's ``buffer`` branch with the registers
-that ``cli_readyN`` reaches.
+that ``cli_readyN`` reaches. Where its clock comes earlier or later than
+that of the register nearest the mean, each client budget is widened by the
+difference on the side that would fall short, so that it is at least the
+specification's counted from either register.
+
+The four partitions are one hardened block, so skew across the levels
+follows their ``core_clk`` pins. The tree stage brings the four pins within
+9 ps of the latest with buffers in front of the earlier pins, and stops
+with an error if they end further apart. The top's ECO stage then evens out
+the routed trees on extracted wires, the pins and the top's own regions
+together.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
