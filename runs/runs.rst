@@ -6,10 +6,12 @@ with 5% derates and uncertainty, on estimated parasitics and ideal clocks
 until the clock tree is built, and on extracted parasitics with propagated
 clocks at sign-off. Hold, overflow and DRC are not measured before routing. Each run has its record beside this table.
 
-The RTL (``rtl/``) and the project's SRAM model (``models/``) are frozen at
-commit ``c2d8ec3``, the last that changed them, and coverage runs in CI from
-the freeze on. A later RTL change needs a reason from a report, a review
-finding or a failing test, and names it in its commit.
+The RTL (``rtl/``) and the project's SRAM model (``models/``) were frozen at
+commit ``c2d8ec3``, and coverage runs in CI from the freeze on. A later RTL
+change needs a reason from a report, a review finding or a failing test,
+and names it in its commit. The one since is commit ``072c7bc``, the
+partition's spare ports of release 1.4, with review finding E3 and run R24
+as its reason.
 
 .. list-table::
    :header-rows: 1
