@@ -4,12 +4,14 @@ Run R31: make signoff of release 1.4
 ``make signoff`` ran as one command on a clean checkout of commit
 ``20ab775`` with an empty ``build/``, in 125 minutes (7,481 s): the
 partition's two sign-off runs beside the top's layout, then the top's two
-runs side by side, then the project scripts. Beside the partition's pair
-ran the top's power windows and power split on a development build of the
-same commit (about 3 GB) and a CI trial on another clone (``.ci/run``, 23
-passed, 0 failed). Nothing ran beside the top's sign-off pair but the
-picture of the routed top, drawn from the development build, whose final
-DEF is byte for byte the same as this run's. No process was ended.
+runs side by side, then the project scripts. Beside its layout stages and
+the partition's pair ran the end of a development build of the same flow
+(the top's ECO stage to its views), that build's power windows and power
+split, each session under 3 GB, and a CI trial on another clone
+(``.ci/run`` on commit ``20ab775``, 23 passed, 0 failed). Nothing heavy ran
+beside the top's sign-off pair. The picture of the routed top was drawn
+from the development build, whose final DEF is byte for byte the same as
+this run's. No process was ended.
 
 Every configuration passed, and every project check:
 
@@ -56,7 +58,7 @@ internal power rose with the top's LVT and SLVT cells (6,061 and 2,450 in
 R25, 11,382 and 8,627 in R30), and 0.43 mW the partitions, mostly their
 ``rx_clk`` trees (120 cells each against 108 in R25 and 131 in R22). The
 top's threshold mix is set at placement: the first setup repair, which may
-only swap thresholds, met a worst slack of -179 ps by swapping 20,624
+only swap thresholds, faced a worst slack of -179 ps and swapped 20,636
 cells, and the later repairs, which size for slack and area together, ended
 above their targets without taking any back. In R25 the same step left
 -32.6 ps and the sizing step that followed took 1,295 cells down.
@@ -82,8 +84,8 @@ that follows keeps the margin as before.
      endpoints under the margin 2 before, 2 after; worst setup slack 44.9 ps before, 44.4 ps after
 
 Two forms of the script were tried first on a development build: the
-repair command's own power recovery changed
-no cell on the routed top, and the first form of this script, without the
+repair command's own power recovery changed no
+cell on the routed top, and the first form of this script, without the
 load and capture-clock rules, read 80.72 and 85.65 mW. Tried on the
 partition's routed database with a 20 ps margin, the guard stopped the
 script at -17.8 ps after the swaps against +13.6 ps before, on an output
