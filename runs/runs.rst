@@ -416,3 +416,13 @@ as its reason.
      - 0
      - 0
      - 21,867 and 63,771 placed cells, 205 and 671 of them spares
+   * - ``R32``
+     - both
+     - ``20ab775`` (hand-off with ``06e2529``)
+     - ``signoff run --release`` on R31's build: SIGNOFF PASS in all four configurations, record 21 of 21 each; hand-off sets of both levels built, no layout stage run again
+     - as R31
+     - 0
+     - as R31
+     - 0
+     - 0
+     - as R31

@@ -12,38 +12,34 @@ regional clock gates stop every region of a port whose line is down or that
 has nothing provisioned. Both levels carry spare cells in their base layers,
 so that a fault found after tape-out can be fixed in metal alone.
 
-![Routed top level with its four partitions, run R25](runs/athenry_odm_routed.png)
+![Routed top level with its four partitions, run R31](runs/athenry_odm_routed.png)
 
-Release 1.3, commit `433a407` (runs R25 and R26), is the released design:
-release 1.2's layout with spare cells, 16 clusters in each partition and 52
-at the top, 192 and 655 cells, on the same RTL, grades, outlines and pins.
+Release 1.4, commit `20ab775` (runs R31 and R32), is the released design.
+Each partition has four spare inputs and four spare outputs in its RTL,
+placed beside `conf_*` and `stat_*` with their budgets and held by tie
+cells at both levels, so that a metal-only fix inside a partition can take
+a new setting from the top and report a new event to it. The release also
+recovers what release 1.3's spare cells had cost: the tree stage balances
+the four partition clock pins and the top's ECO stage evens out its routed
+trees (46.9 ps of skew across the levels, against 72.4 ps), scan chains
+follow the clock branches (1,066 hop buffers at the top, against 3,825),
+the top's placement and tree stages meet the router's edge rule before
+routing (17 ECO edge buffers, against 1,540), and the ECO stage returns
+cells with spare setup slack to RVT (idle 7.02% and 7.20% of full load,
+full load 80.75 and 85.69 mW, against 7.40%, 7.60%, 80.87 and 85.82 mW).
 One `make signoff` from a clean checkout of that commit gave SIGNOFF PASS
-in all four configurations and passed every project check at both grades,
-the spare check included (run R25). The hand-off sets of both levels were
-built from that run's build, and `signoff run --release` passed on it in
-all four configurations (run R26). The partition has no spare pins: the
-top's sign-off cannot take them (run R24). Commit `7b41b02` changes only
-the stamps of the top's stages, so that its hand-off target runs no stage
-again after `make signoff`. Later commits add reports and records and
-change no layout.
+in all four configurations and passed every project check at both grades
+(run R31). `signoff run --release` then passed in all four
+configurations on that run's build, and the hand-off sets of both levels
+were built from it (run R32), with commit `06e2529`, which changes only the
+script that writes the hand-off SDC. The top's pins, both outlines and both
+grades are those of release 1.3.
 
-The head of the repository is release 1.4 in the making, and not released:
-the partition gains four spare inputs and four spare outputs in its RTL,
-placed beside `conf_*` and `stat_*` with their budgets and held by tie cells
-at both levels; the tree stage balances the four partition clock pins; scan
-chains follow the clock branches; and the top's placement and tree stages
-meet the router's edge rule before routing. Its first clean `make signoff`
-(run R30, commit `f05d9cc`) gave SIGNOFF PASS for both partition
-configurations and passed every project check, with the top's gate-level
-runs and equivalence passing on the spare pins, but the top failed the
-command's port-budget check on client port 2 at both grades, which commit
-`7662482` addresses (the check passed with it on R30's layout). The top's ECO stage now also evens out its routed
-clock trees, which read 44.5 ps across the levels on a development build
-(run R29). Scan hops (1,272 buffers at the top against 3,825) and
-edge buffers (15 against 1,540) met their goals, idle power came to 7.19%
-and 7.37% of full load, and skew across the levels to 64.0 ps (72.4 ps in
-release 1.3, goal 50 ps), while full load rose by 1.0 mW. Release 1.3
-stays the release and is built from its commit.
+Release 1.3, commit `433a407` (runs R25 and R26), was the released design
+until release 1.4: release 1.2's layout with spare cells, 16 clusters in
+each partition and 52 at the top, on the same RTL, grades, outlines and
+pins, and no spare pins on the partition (run R24). It stays buildable from
+its commit.
 
 Release 1.2, commit `3990e48` (runs R22 and R23), was the released design until release 1.3: the RTL
 frozen at commit `c2d8ec3`, one layout built for `core_clk` at 1.1 GHz
@@ -66,34 +62,36 @@ R12 and R13), had no inferred gates. Both stay buildable from their commits.
 
 ## Targets and results
 
-Release 1.3, every figure from run R25 at commit `433a407`. Where one
-figure serves both grades, it stands in both columns. Release 1.2's figures
-are in run R22's record, and both sets side by side in run R25's.
+Release 1.4, every figure from run R31 at commit `20ab775`. Where one
+figure serves both grades, it stands in both columns. Release 1.3's and
+1.2's figures are in runs R25 and R22, and all three side by side in run
+R31's record.
 
 | Target | Specification | 1.0 GHz | 1.1 GHz |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV | 30 ps uncertainty, 1.0 ns or 0.909 ns | partition +25.1 ps; top +146.0 ps; flat +128.9 ps | partition +25.1 ps; top +65.1 ps; flat +37.9 ps |
-| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +195.6 ps worst (`rx_clk3`) | as at 1.0 GHz |
-| Hold at SS and FF | 8 ps uncertainty | partition +8.0 ps; top +10.4 ps; flat +8.3 ps (`core_clk`, FF) and +10.7 ps (`rx_clk`, FF) | as at 1.0 GHz |
-| Clock gate enables | setup and hold of every gate at SS and FF | 1,347 inferred gates: +225.5 ps setup, +18.3 ps hold; regional gates +483.9 ps and +114.0 ps | inferred +134.5 ps and +18.3 ps; regional +392.9 ps and +114.0 ps |
-| Insertion delay | 595 ps port to flop or SRAM, spare flops included | 360.4 ps worst | as at 1.0 GHz |
-| Regional gates | clock pins within 150 ps of their source | 4.0 to 89.3 ps | as at 1.0 GHz |
-| Skew | 80 ps in a partition domain, 100 ps on `core_clk` across levels | 33.8 ps (`core_clk`), 19.9 ps (`rx_clk`); 72.4 ps across levels | as at 1.0 GHz |
+| `core_clk` setup at SS, 5% OCV | 30 ps uncertainty, 1.0 ns or 0.909 ns | partition +23.5 ps; top +134.0 ps; flat +110.0 ps | partition +23.5 ps; top +56.5 ps; flat +19.0 ps |
+| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +160.8 ps worst (`rx_clk3`) | as at 1.0 GHz |
+| Hold at SS and FF | 8 ps uncertainty | partition +8.1 ps; top +10.6 ps; flat +8.1 ps (`core_clk`, FF) and +11.2 ps (`rx_clk`, FF) | as at 1.0 GHz |
+| Clock gate enables | setup and hold of every gate at SS and FF | 1,347 inferred gates: +161.1 ps setup, +22.1 ps hold; regional gates +448.3 ps and +115.2 ps | inferred +70.1 ps and +22.1 ps; regional +357.3 ps and +115.2 ps |
+| Insertion delay | 595 ps port to flop or SRAM, spare flops included | 411.2 ps worst | as at 1.0 GHz |
+| Regional gates | clock pins within 150 ps of their source | 3.9 to 120.7 ps | as at 1.0 GHz |
+| Skew | 80 ps in a partition domain, 100 ps on `core_clk` across levels | 34.7 ps (`core_clk`), 16.3 ps (`rx_clk`); 46.9 ps across levels | as at 1.0 GHz |
 | Throughput | 100% of mapped client blocks | 100.00% (testbench `workload`) | as at 1.0 GHz |
-| Full-load power | reported against release 1.1's 80.05 mW, same workload at TT | 80.87 mW (estimate) | 85.82 mW (estimate) |
-| Idle power | standard cells at most 15% of full load | 5.98 mW: 7.40% (estimate) | 6.52 mW: 7.60% (estimate) |
-| SLVT share | at most 28% of cells | partition 5.5%, top 3.7% | as at 1.0 GHz |
-| Partition utilization | 52% | 50.9% | as at 1.0 GHz |
+| Full-load power | reported against release 1.3's 80.87 and 85.82 mW, same workload at TT | 80.75 mW (estimate) | 85.69 mW (estimate) |
+| Idle power | standard cells at most 15% of full load | 5.67 mW: 7.02% (estimate) | 6.17 mW: 7.20% (estimate) |
+| SLVT share | at most 28% of cells | partition 5.2%, top 4.5% | as at 1.0 GHz |
+| Partition utilization | 52% | 51.1% | as at 1.0 GHz |
 | Top channels | at most 12 um | 9.936 um widest | as at 1.0 GHz |
-| Outline | partition at most 7,900 um2, top at most 65,200 um2 | 7,558.6 um2 (86.940 x 86.940 um); 60,780.4 um2 (391.500 x 155.250 um), pins as in release 1.2 | as at 1.0 GHz |
+| Outline | partition at most 7,900 um2, top at most 65,200 um2 | 7,558.6 um2 (86.940 x 86.940 um); 60,780.4 um2 (391.500 x 155.250 um), top pins as in release 1.2, partition pins as in release 1.2 and eight spare pins | as at 1.0 GHz |
 | Routing layers | M1 to M6 partition, M1 to M7 top | within them, no router marker at either level | as at 1.0 GHz |
-| Static IR drop | 1% partition, 2% top, 2.5 mW a SRAM | partition 0.097%; top 1.008% (estimate) | partition 0.105%; top 1.058% (estimate) |
+| Static IR drop | 1% partition, 2% top, 2.5 mW a SRAM | partition 0.088%; top 1.008% (estimate) | partition 0.096%; top 1.059% (estimate) |
 | DRC, LVS | clean | clean at both levels | as at 1.0 GHz |
 | Mutants caught | 85% of all, 70% in control logic | partition 28 of 30 (control 85%), top 27 of 30 (control 90%) | as at 1.0 GHz |
 | Coverage | 90% of lines and branches | partition 98.6% and 99.1%; top 98.8% and 98.4% | as at 1.0 GHz |
-| Cells | partition below 20,781, top at most 52,000 of its own | 18,562 partition; 49,459 top (logic cells, buffers and ties aside, spares apart) | as at 1.0 GHz |
-| Spare cells | about 1% to 2% of the logic cells, every logic cell within 25 um of a spare of each function and clock branch | partition 192 (16 clusters), top 655 (52 clusters); 1.29% and 1.63%; gates within 21.7 um and flops within 21.1 um in the partition, 22.3 um and 21.8 um in the band | as at 1.0 GHz |
-| Placed cells of the block | first estimated at 110,000 | 153,145 (four partitions of 21,894 and the top's 65,569, spares included) | as at 1.0 GHz |
+| Cells | partition below 20,781, top at most 52,000 of its own | 18,491 partition; 49,591 top (logic cells, buffers and ties aside, spares apart) | as at 1.0 GHz |
+| Spare cells | about 1% to 2% of the logic cells, every logic cell within 25 um of a spare of each function and clock branch | partition 205 (16 clusters), top 671 (52 clusters); 1.39% and 1.67%; gates within 21.9 um and flops within 21.1 um in the partition, 22.4 um and 21.6 um in the band | as at 1.0 GHz |
+| Spare pins | four inputs and four outputs on each partition | `spare_in[3:0]` tied low at the top beside each pin, `spare_out[3:0]` driven by tie cells, each with a spare flop beside it | as at 1.0 GHz |
+| Placed cells of the block | first estimated at 110,000 | 151,239 (four partitions of 21,867 and the top's 63,771, spares included) | as at 1.0 GHz |
 
 The power, IR drop, SRAM read and SRAM hold figures rest on the macro's
 typical-only timing view and its assumed 2.5 mW, and are estimates. Known
@@ -112,7 +110,9 @@ built with the first change that is asked for as an ECO, and none has been
 asked for yet, so `eco/` does not exist. Since release 1.3 such a change can
 be made in metal alone, on the spare cells of both levels; the integration
 notes give their names, their reach, what using one costs on each path
-class at both grades, and the steps of such a change.
+class at both grades, and the steps of such a change. From release 1.4
+such a change can also carry a new setting into a partition and a new
+event out of it, on the partition's spare pins.
 
 ## Building and testing
 
