@@ -87,9 +87,10 @@ export IO_VER_LAYER = M5
 # SRAMs upright with their pin edges facing (R0 and MY)
 export MACRO_HALO = $(BLOCK_HALO)
 export MACRO_ORIENTATIONS = odm_port:N fakeregfile_128x64:N,FN
-# The pins stand where release 1.2 put them, since chip integration's
-# abstract of the block holds them.
+# The pins stand where release 1.2 put them, in that release's outline,
+# since chip integration's abstract of the block holds both.
 export PIN_PLACES = flow/athenry_odm/pins_release_1_2.txt
+export ABSTRACT_DIE = 391.500 155.250
 export IO_NORTH = cli_*
 export IO_SOUTH = line_* rx_clk0 rx_clk1 rx_clk2 rx_clk3
 export IO_WEST = core_clk core_rst_n reg_clk reg_rst_n rx_rst_n* cfg_* scan_*
@@ -157,7 +158,7 @@ LAYOUT_FILES += flow/athenry_odm/geometry.tcl $(SRAM_LEF)
 $(BUILD_DIR)/floorplan.stamp: $(SRAM_LEF)
 FLOORPLAN_SETTINGS += FLOORPLAN_TCL BLOCK_HALO SOUTH_STRIP CHANNEL_TARGET CHANNEL_LIMIT \
   BAND_BELOW BAND_ABOVE ROW_USE_LIMIT HOLD_BUFFERS_PER_INPUT HOLD_BUFFER_CELL \
-  SRAM_EDGE_DENSITY
+  SRAM_EDGE_DENSITY ABSTRACT_DIE
 PDN_SETTINGS += BLOCK_HALO
 PLACE_SETTINGS += PLACE_TCL
 SCAN_SETTINGS += SCAN_GROUP_GAP

@@ -123,6 +123,29 @@ while 1 {
 set die_x1 [expr {$core_x1 + $margin}]
 set die_y1 [expr {$core_y1 + $margin}]
 
+# abstract outline
+# Chip integration's abstract fixes the die, so the band takes the rows that
+# the abstract leaves, and its row use is reported against the sizing rule.
+# A width other than the abstract's stops the floorplan.
+if {$::env(ABSTRACT_DIE) ne ""} {
+    lassign $::env(ABSTRACT_DIE) abstract_x1 abstract_y1
+    set abstract_x1 [dbu $abstract_x1]
+    set abstract_y1 [dbu $abstract_y1]
+    if {$abstract_x1 != $die_x1} {
+        error "floorplan: die width [microns $die_x1] um, the abstract's [microns $abstract_x1] um"
+    }
+    set sized_y1 $die_y1
+    set core_y1 [expr {$abstract_y1 - $margin}]
+    if {($core_y1 - $core_y0) % $row_height != 0 || $core_y1 < $sram_y + $sram_height + [dbu $::env(BAND_ABOVE)]} {
+        error "floorplan: the abstract's height [microns $abstract_y1] um leaves no whole band over the SRAMs"
+    }
+    set row_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $band_y0) - $sram_count * $sram_keepout}]
+    set row_use [expr {$needed_area / $row_area}]
+    set die_y1 $abstract_y1
+    puts $report [format "abstract die %.3f x %.3f um; the sizing rule alone gives %.3f um high" \
+        [microns $die_x1] [microns $die_y1] [microns $sized_y1]]
+}
+
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 [microns $die_x1] [microns $die_y1]] \
     -core_area [list [microns $core_x0] [microns $core_y0] [microns $core_x1] [microns $core_y1]]
@@ -140,8 +163,8 @@ puts $report [format "south strip %.3f um, band %.3f um: %.3f um under the SRAMs
     [microns [expr {$sram_y - $port_top}]] [microns [expr {$core_y1 - $sram_y - $sram_height}]]]
 puts $report [format "SRAM pins: %d driven inputs and %d outputs, %.3f um of each pin edge, a gap of %.3f um" \
     $sram_inputs $sram_outputs [microns $edge_depth] [microns $sram_gap]]
-puts $report [format "top cells %.0f um2 scan-mapped (flops %.0f), %.0f um2 with hold buffers and tree, band rows %.0f um2, %.1f%% used" \
-    [area_microns $cell_area] [area_microns $flop_cell_area] [area_microns $needed_area] [area_microns $row_area] [expr {100 * $row_use}]]
+puts $report [format "top cells %.0f um2 scan-mapped (flops %.0f), %.0f um2 with hold buffers and tree, band rows %.0f um2, %.1f%% used (sizing rule %s%%)" \
+    [area_microns $cell_area] [area_microns $flop_cell_area] [area_microns $needed_area] [area_microns $row_area] [expr {100 * $row_use}] $::env(ROW_USE_LIMIT)]
 
 # partitions
 dict for {index inst} $ports {
@@ -246,6 +269,15 @@ if {$::env(PIN_PLACES) ne ""} {
         lappend placed_ports $name
     }
     close $stream
+
+    # A listed pin off the die's edge cannot be reached from the chip.
+    foreach bterm [$block getBTerms] {
+        set box [$bterm getBBox]
+        if {[$box xMin] != 0 && [$box yMin] != 0 && [$box xMax] != $die_x1 && [$box yMax] != $die_y1} {
+            error [format "pins: %s at (%.3f %.3f) is off the die's %.3f x %.3f um edge" [$bterm getName] \
+                [microns [$box xMin]] [microns [$box yMin]] [microns $die_x1] [microns $die_y1]]
+        }
+    }
     foreach bterm [$block getBTerms] {
         if {![$bterm isSpecial] && [$bterm getName] ni $placed_ports} {
             error "pins: [$bterm getName] is not in $::env(PIN_PLACES)"
