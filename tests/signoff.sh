@@ -35,17 +35,24 @@ joined() {
   echo "=== $name: $((SECONDS - $3)) s"
 }
 
-# The release configuration and the 1.1 GHz grade's judge the same layout,
-# side by side on a pinned number of cores each.
+# The release configuration and the 1.1 GHz grade's judge the same layout on
+# a pinned number of cores each, side by side for the partition. The top's
+# two runs go one after the other, since side by side they outgrow the
+# machine's memory (run R34).
 both_grades() {
   local level=$1
   local cores=$2
+  local order=$3
   local pids=()
   local status=0
   local name
   for name in "$level" "${level}_1100"; do
     signoff run "signoff/$name.toml" --out "build/signoff/$name" --record -j "$cores" > "build/signoff_$name.log" 2>&1 &
-    pids+=($!)
+    if [ "$order" = sequential ]; then
+      wait $! || status=1
+    else
+      pids+=($!)
+    fi
   done
   for pid in "${pids[@]}"; do
     wait "$pid" || status=1
@@ -58,7 +65,7 @@ step backend-odm_port make LEVEL=odm_port backend
 
 # The partition's sign-off runs on four cores a grade while the top is laid
 # out on six.
-both_grades odm_port 4 > build/signoff_odm_port_both.log 2>&1 &
+both_grades odm_port 4 parallel > build/signoff_odm_port_both.log 2>&1 &
 partition_pid=$!
 partition_start=$SECONDS
 
@@ -69,7 +76,7 @@ step backend-athenry_odm make LEVEL=athenry_odm backend
 
 joined signoff-odm_port $partition_pid $partition_start build/signoff_odm_port_both.log
 
-step signoff-athenry_odm both_grades athenry_odm 7
+step signoff-athenry_odm both_grades athenry_odm 14 sequential
 
 step scan make scan-test SCAN_STAGE=final
 step flat-timing make flat-timing
