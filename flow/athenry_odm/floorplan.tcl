@@ -163,7 +163,7 @@ puts $report [format "south strip %.3f um, band %.3f um: %.3f um under the SRAMs
     [microns [expr {$sram_y - $port_top}]] [microns [expr {$core_y1 - $sram_y - $sram_height}]]]
 puts $report [format "SRAM pins: %d driven inputs and %d outputs, %.3f um of each pin edge, a gap of %.3f um" \
     $sram_inputs $sram_outputs [microns $edge_depth] [microns $sram_gap]]
-puts $report [format "top cells %.0f um2 scan-mapped (flops %.0f), %.0f um2 with hold buffers and tree, band rows %.0f um2, %.1f%% used (sizing rule %s%%)" \
+puts $report [format "top cells %.0f um2 scan-mapped (flops %.0f), %.0f um2 with hold buffers and tree, band rows %.0f um2, %.2f%% used (sizing rule %s%%)" \
     [area_microns $cell_area] [area_microns $flop_cell_area] [area_microns $needed_area] [area_microns $row_area] [expr {100 * $row_use}] $::env(ROW_USE_LIMIT)]
 
 # partitions
