@@ -39,9 +39,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # setup repair, threshold swaps first, then sizing, then every move
+# Every move runs only while a path still fails. With none failing, that pass
+# resized the whole top for margin and then buffered 4,786 nets to win the
+# slack back, which only costs power (run R36).
 repair_timing -setup -sequence vt_swap
 repair_timing -setup -sequence {vt_swap size}
-repair_timing -setup
+if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
