@@ -6,13 +6,15 @@ BACKEND_SETTINGS = $(LAYOUT_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER \
 CTS_SETTINGS = CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFERS HOLD_MARGIN CTS_WNS_TARGETS \
   CLOCK_GATE_PATTERN REGIONAL_GATE_PATTERN
 
-# clock tree, then repair against the port budgets that follow it
+# clock tree, then repair against the port budgets that follow it; a level
+# may give the stage a script of its own
+CTS_TCL ?= flow/cts.tcl
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/placed.odb FORCE
-	@$(STAMP) $@ --files $< flow/cts.tcl $(BACKEND_FILES) \
+	@$(STAMP) $@ --files $< $(CTS_TCL) $(BACKEND_FILES) \
 	  --settings $(BACKEND_SETTINGS) $(CTS_SETTINGS) --text $(TOOL_VERSIONS)
 
 $(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.def &: $(BUILD_DIR)/cts.stamp
-	STAGE_INPUT=$(BUILD_DIR)/placed.odb $(call layout,8_cts,flow/cts.tcl)
+	STAGE_INPUT=$(BUILD_DIR)/placed.odb $(call layout,8_cts,$(CTS_TCL))
 	cat $(REPORT_DIR)/cts_corners.txt
 
 .PHONY: cts

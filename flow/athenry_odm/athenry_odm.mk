@@ -204,6 +204,7 @@ ifeq ($(LEVEL),athenry_odm)
 # leaf nets of their own region's register tree, since the tree builder would
 # otherwise give them a macro tree of their own, clocked well ahead of the
 # registers.
+CTS_TCL = flow/athenry_odm/cts.tcl
 export CTS_TREE_TCL = flow/athenry_odm/clock_tree.tcl
 export SRAM_MASTER = fakeregfile_128x64
 export SRAM_CLOCK_PINS = rclk wclk
@@ -218,10 +219,9 @@ export REGIONAL_GATE_PATTERN = u_gate_*
 # before. The target leaves 40 ps of the 150 ps budget to routing.
 export GATE_ARRIVAL_TARGET = 110
 export GATE_STAGE_DELAY = 20
-# The latest core_clk sink is a top register about 158 ps after the latest
-# partition pin, and each partition's earliest flop about 116 ps after its
-# pin, so 50 ps across the levels needs every pin within 9 ps of the latest.
-# Buffers from x2 to x8 give steps of a few ps to about 20 ps on the trunk.
+# Skew across the levels follows the four partition pins, which must end
+# within 9 ps of the latest (specification, section Clocks). A buffer
+# from x2 to x8 in front of a pin adds about 22 to 66 ps (run R37).
 export PIN_BALANCE_WINDOW = 9
 export PIN_BALANCE_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
   BUFx8_ASAP7_75t_L

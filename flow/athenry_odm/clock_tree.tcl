@@ -355,11 +355,13 @@ estimate_parasitics -placement
 # step is one buffer of 11 to 19 ps, so the earlier pins cannot always be
 # brought to the latest alone. Each round therefore times every buffer of
 # the list in front of every pin, and takes for each pin none, one or two of
-# them, adding their delays, so that the four pins end nearest together,
+# them, adding their delays, so that the four pins end within the window,
 # then earliest, since every ps that the latest pin gains moves the
 # partitions' flops away from the top's early registers, and then with the
-# fewest buffers. The stage stops if the
-# pins end further apart than the window.
+# fewest buffers. Every spread inside the window counts alike: asking for 2 ps
+# less than the window, with steps of 22 ps and more, put a buffer in front of
+# every pin and made all four 23 to 66 ps later (run R37). The stage stops if
+# the pins end further apart than the window.
 proc partition_pin_arrivals {} {
     set arrivals {}
     foreach index [lsort -integer [dict keys [instances_by_pattern {^u_port(\d+)$}]]] {
@@ -434,7 +436,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
     puts $balance_log [format "round %d: %s, spread %.1f ps" $round \
                            [join [lmap {index arrival} $arrivals {format "u_port%s %.1f" $index $arrival}] {, }] $spread]
-    if {$spread <= $window - 2.0} {
+    if {$spread <= $window} {
         break
     }
     set options {}
@@ -453,8 +455,7 @@ for {set round 1} {$round <= 3} {incr round} {
                         lappend ends [expr {[dict get $arrivals $index] + [lindex $choice 0]}]
                         incr count [llength [lindex $choice 1]]
                     }
-                    # spreads up to 2 ps inside the window count alike
-                    set score [list [expr {round(max([tcl::mathfunc::max {*}$ends] - [tcl::mathfunc::min {*}$ends], $window - 2.0))}] \
+                    set score [list [expr {round(max([tcl::mathfunc::max {*}$ends] - [tcl::mathfunc::min {*}$ends], $window))}] \
                                    [expr {round([tcl::mathfunc::max {*}$ends])}] $count]
                     if {![llength $best] || [score_before $score [lindex $best 0]]} {
                         set best [list $score [list $c0 $c1 $c2 $c3]]
