@@ -459,3 +459,33 @@ design review findings G1 to G3 and the unit benches that fail on release
      - 0
      - 0
      - as R34
+   * - ``R36``
+     - ``athenry_odm``
+     - ``9c73f70``
+     - ``make signoff`` on a copy of R34's build with the top's die held at the abstract's 391.500 x 155.250 um and every listed pin checked on its edge (the floorplan stops on R34's outline); stopped after routing, because the placement's last repair pass buffered 4,917 nets with every path met
+     - route +10.6
+     - 0
+     - \-
+     - \-
+     - 0
+     - 72,941 cells after routing
+   * - ``R37``
+     - ``athenry_odm``
+     - ``526d180``
+     - the same, with that pass run only while a path fails (placed top 63,334 cells); stopped after the tree stage, because the tree stage's repair buffered 4,731 nets with every path met and the pin balance put a buffer in front of all four partition pins
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 63,334 placed cells
+   * - ``R38``
+     - both
+     - ``4cec3bb``
+     - ``make signoff`` on the same copy of R34's build, the top redone from its tree stage (top setup repaired only while a path fails, pins balanced inside the whole window): SIGNOFF PASS for ``odm_port``, ``odm_port_1100`` and ``athenry_odm``; ``athenry_odm_1100`` failed one gate-level test alone, past its 20 minutes with a release run and a CI trial beside it; the other 15 steps passed (skew across the levels 64.0 ps, idle 7.22% and 7.40%, full load 82.92 and 88.11 mW, top hop buffers 1,140); build lost with the machine
+     - 1.0 GHz: +14.0 (SS), +145.2 (SS), flat +119.9; 1.1 GHz: +14.0, +54.2, flat +28.9
+     - 0
+     - +9.4 (FF), +11.8 (FF); flat +9.4
+     - 0
+     - 0
+     - 21,981 and 62,360 placed cells, 205 and 671 of them spares
