@@ -64,8 +64,9 @@ The top's layout
 
 The ECO stage's evening of the routed trees read 89.5 ps across its
 sinks after its round and took the round back, so the partition pins kept
-the tree stage's balance. The final top has 68,829 cells, 62,360 of them
-placed by the placement stage, and 2.0% of them are SLVT.
+the tree stage's balance. The ECO stage ends with 68,829 cells in the
+flow's count, which takes in 6,457 taps and the 12 macros and partitions:
+62,360 logic, buffer and spare cells, 2.0% of them SLVT.
 
 Figures against R34
 -------------------
@@ -105,9 +106,9 @@ Figures against R34
      - 970
      - 1,140
      - goal 2,647
-   * - top cells after placement and at the end; SLVT share
-     - 62,032 and 67,829; 2.2%
-     - 62,360 and 68,829; 2.0%
+   * - top cells at the end, taps and blocks left out; SLVT share
+     - 62,032; 2.2%
+     - 62,360; 2.0%
      - 28%
 
 In the clock report the top's own ``core_clk`` sinks arrive at 305.9 to

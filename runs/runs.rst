@@ -489,3 +489,13 @@ design review findings G1 to G3 and the unit benches that fail on release
      - 0
      - 0
      - 21,981 and 62,360 placed cells, 205 and 671 of them spares
+   * - ``R39``
+     - both
+     - ``034eb96``
+     - ``make signoff`` of release 1.5 from a clean checkout: SIGNOFF PASS in all four configurations, 16 of 16 project steps passed, every figure as R38's (skew across the levels 64.0 ps, idle 7.22% and 7.40%, full load 82.92 and 88.11 mW, hop buffers 240 and 1,140, no edge buffer); ``runs/signoff.csv`` renewed; then on its build ``signoff run --release`` of both partition configurations (SIGNOFF PASS, 28 passed each) and the hand-off sets of both levels
+     - 1.0 GHz: +14.0 (SS), +145.2 (SS), flat +119.9; 1.1 GHz: +14.0, +54.2, flat +28.9
+     - 0
+     - +9.4 (FF), +11.8 (FF); flat +9.4
+     - 0
+     - 0
+     - 21,981 and 62,360 placed cells, 205 and 671 of them spares

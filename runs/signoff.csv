@@ -5,38 +5,38 @@ athenry_odm,bench_full_start_ns,33191.5
 athenry_odm,bench_idle_end_ns,55913.3
 athenry_odm,bench_idle_start_ns,52913.3
 athenry_odm,bench_throughput_pct,100
-athenry_odm,cell_area_um2,11260.6
-athenry_odm,core_area_um2,58541.6
-athenry_odm,die_area_um2,60886.1
+athenry_odm,cell_area_um2,11285.4
+athenry_odm,core_area_um2,58437.1
+athenry_odm,die_area_um2,60780.4
 athenry_odm,excepted_endpoints,440
 athenry_odm,exceptions,12
-athenry_odm,hold_slack_ns,0.005115
+athenry_odm,hold_slack_ns,0.011755
 athenry_odm,max_delays_ns,0.8
 athenry_odm,period_ns,1
-athenry_odm,power_mw,74.5568
-athenry_odm,setup_slack_ns,0.144226
+athenry_odm,power_mw,75.532
+athenry_odm,setup_slack_ns,0.145172
 athenry_odm,synth_cells,49775
 athenry_odm,timed_endpoints,69406
-athenry_odm,wire_length_um,446061
+athenry_odm,wire_length_um,450270
 athenry_odm_1100,bench_cycles,56143
 athenry_odm_1100,bench_full_end_ns,41801.2
 athenry_odm_1100,bench_full_start_ns,33191.5
 athenry_odm_1100,bench_idle_end_ns,55913.3
 athenry_odm_1100,bench_idle_start_ns,52913.3
 athenry_odm_1100,bench_throughput_pct,100
-athenry_odm_1100,cell_area_um2,11260.6
-athenry_odm_1100,core_area_um2,58541.6
-athenry_odm_1100,die_area_um2,60886.1
+athenry_odm_1100,cell_area_um2,11285.4
+athenry_odm_1100,core_area_um2,58437.1
+athenry_odm_1100,die_area_um2,60780.4
 athenry_odm_1100,excepted_endpoints,440
 athenry_odm_1100,exceptions,12
-athenry_odm_1100,hold_slack_ns,0.005115
+athenry_odm_1100,hold_slack_ns,0.011755
 athenry_odm_1100,max_delays_ns,0.709
 athenry_odm_1100,period_ns,0.909
-athenry_odm_1100,power_mw,78.8971
-athenry_odm_1100,setup_slack_ns,0.053226
+athenry_odm_1100,power_mw,78.7228
+athenry_odm_1100,setup_slack_ns,0.054172
 athenry_odm_1100,synth_cells,49775
 athenry_odm_1100,timed_endpoints,69406
-athenry_odm_1100,wire_length_um,446061
+athenry_odm_1100,wire_length_um,450270
 odm_port,bench_cycles,56143
 odm_port,bench_full_end_ns,41801.2
 odm_port,bench_full_start_ns,33191.5
