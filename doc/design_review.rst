@@ -397,7 +397,7 @@ Faults of release 1.4 at the ports
 Three faults of release 1.4 were shown at the top-level ports after its
 release, each with its input and the port figures. The fixes change the RTL
 of the register bridge, the GMP decoder and the line monitors' reset, and
-the layout was built again (run R34).
+the layout was built again (run R39).
 
 .. list-table::
    :header-rows: 1
@@ -458,26 +458,29 @@ Known weaknesses
 These cases were found by reasoning, by the testbench or by the sign-off
 command, and are not fixed.
 
-- Release 1.5's layout puts the top's north-edge pins (``cli_*``) 0.27 um
-  inside the die's north edge (run R34). The top's cells with their
-  allowances grew past 55% of the band's rows by the bridge's few new
-  flops, so the floorplan's rule added one row to the band, while the pins
-  keep their release 1.2 places, which the floorplan takes as fixed
-  coordinates. No check of run R34 failed on it.
-  Release 1.5 is not handed over until its pins are on the edge again.
-- Release 1.5's layout misses four goals of release 1.4 that run R31 met:
-  ``core_clk`` skew across the levels 88.1 ps (goal 50 ps; the top's
-  ``buffer0`` and ``buffer3`` registers early at 317.5 ps, ``u_port3``'s
-  core side 14 ps after the other partitions'), full load 82.95 and
-  88.14 mW (goal not above 80.87 and 85.82 mW), idle 7.42% and 7.61% of
-  full load (goals 7.25% and 7.45%) and 240 hold buffers on the partition's
-  scan hops (goal 179). None was traced to its cause (run R34).
+- Release 1.5's layout misses three goals of release 1.4 that run R31
+  met (run R39). ``core_clk`` skew across the levels is 64.0 ps (goal
+  50 ps; 88.1 ps in run R34). The tree stage's pin balance now adds
+  buffers only in front of the two early pins, but those two partitions
+  arrive about 15 ps after the other two on sign-off's parasitics (the top's
+  own sinks at 305.9 to 343.9 ps, ``u_port0`` and ``u_port1`` at 345.5 to
+  369.9 ps, ``u_port2`` and ``u_port3`` at 328.1 to 355.4 ps), since a
+  buffer in front of a pin costs more once routed than the tree stage's
+  estimate, and the ECO stage's evening of the routed trees took back its
+  one round. Full load is 82.92 and 88.11 mW (goal not above release
+  1.3's 80.87 and 85.82 mW; release 1.4 80.75 and 85.69 mW). At 1.0 GHz
+  1.97 mW of the 2.17 mW rise over release 1.4 is at the top, which has
+  fewer cells and fewer SLVT cells than in release 1.4; the rise was not
+  traced further.
+  The partition's scan hops carry 240 hold buffers (goal 179, 166 in
+  release 1.4), not traced to their chains.
 
-- Skew across the levels on ``core_clk`` is 46.9 ps, within the 50 ps goal
-  of release 1.4 with 3.1 ps to spare (run R31). The partition pins end
-  15.3 ps apart on sign-off's parasitics (6.8 ps at the tree stage), since
-  the ECO stage's evening of the routed trees moves them again, and a
-  later layout can miss the goal without the tree stage seeing it.
+- Skew across the levels on ``core_clk`` was 46.9 ps in release 1.4,
+  within the 50 ps goal with 3.1 ps to spare (run R31). The partition pins
+  end 15.3 ps apart on sign-off's parasitics (6.8 ps at the tree stage),
+  since the ECO stage's evening of the routed trees moves them again, and
+  a later layout can miss the goal without the tree stage seeing it, as
+  release 1.5's did.
 - Full load of release 1.4 is 80.75 and 85.69 mW, 0.12 and 0.13 mW under
   release 1.3's (run R31). The partitions draw 0.43 mW more than in release
   1.3 at 1.0 GHz, mostly in their ``rx_clk`` trees (120 cells against 108),

@@ -6,13 +6,13 @@ lines. It is handed over as the routed top ``athenry_odm`` with its four
 copies of the hardened partition ``odm_port``, and these notes give what chip
 integration must provide and what it can rely on. Ports, registers and reset
 behaviour are specified in the interface page. These notes describe release
-1.4, the released layout, and release 1.5, whose RTL mends three faults of
-release 1.4 and whose layout is signed off but not yet handed over (see
-Changes in release 1.5). Figures are from run R31 at commit ``20ab775``
-where a section names that run or release; the sections that do not name
-it give release 1.3's figures from run R25, which release 1.4 keeps unless
-the changes below say otherwise. Release 1.5's figures are given under its
-changes and in the record of run R34.
+1.5, whose RTL mends three faults of release 1.4 and whose layout is
+signed off and handed over (see Changes in release 1.5). Figures are from
+run R31 at commit ``20ab775`` where a section names that run or release
+1.4; the sections that do not name it give release 1.3's figures from run
+R25, which releases 1.4 and 1.5 keep unless the changes below say
+otherwise. Release 1.5's figures are given under its changes and in the
+record of run R39.
 
 Changes in release 1.5
 ----------------------
@@ -20,8 +20,10 @@ Changes in release 1.5
 Release 1.5 mends three faults of release 1.4 that could be shown at the
 top-level ports (Design review, section Faults of release 1.4 at the
 ports). The RTL changes in the register bridge, the GMP decoder and the
-reset of the line monitors, and both levels were laid out again from it by
-the release 1.4 flow, on the same two grades and partition outline (run R34).
+reset of the line monitors, and both levels were laid out again from it on
+the same two grades, outlines and pins: the partition by the release 1.4
+flow, the top by that flow with its die held at the abstract's outline and
+with its placement and tree stage changed (run R39).
 Integration sees the changes below against release 1.4.
 
 Register port
@@ -47,29 +49,25 @@ Line reset
    monitors.
 
 Pins and outline
-   The partition's outline and pins are unchanged. The top's band grew by
-   one row (57.78 um, since the top's cells with their allowances now fill
-   54.7% of its rows), so the die is 391.500 x 155.520 um (60,886.1 um2)
-   against 391.500 x 155.250 um. The floorplan placed every top pin at its
-   release 1.2 place, so the west- and south-edge pins are where they were,
-   and the north-edge pins (``cli_*``) stand 0.27 um inside the new north
-   edge. A block abstract with pins inside its outline cannot be reached
-   by the chip's router, so release 1.5's layout is not handed over until
-   those pins are on the edge again.
+   Both outlines and every pin are those of release 1.4. The top's cells
+   with their allowances now fill 55.03% of the band's rows, and the die
+   stays 391.500 x 155.250 um, which the floorplan takes from the abstract
+   (specification, section Floorplan).
 
 Layout figures
-   From run R34 (the top at 1.1 GHz from run R35), against release 1.4's
-   run R31: setup at SS +14.0 ps in the partition, +144.2 ps at the top at
-   1.0 GHz, and +119.9 and +28.9 ps flat at 1.0 and 1.1 GHz; hold at FF
-   +9.4, +5.1 and +8.7 ps flat. Insertion reaches 405.6 ps, the regional
-   gates' clock pins are 4.0 to 103.3 ps after their source, and skew
-   within each partition domain is 24.2 ps (``core_clk``) and 11.7 ps
-   (``rx_clk``). Every limit is met, but four goals of release 1.4 are
-   missed: ``core_clk`` skew across the levels is 88.1 ps (46.9 ps), full
-   load 82.95 and 88.14 mW (80.75 and 85.69 mW), idle 6.16 and 6.71 mW,
-   7.42% and 7.61% of full load (7.02% and 7.20%), and the partition's
-   scan hops carry 240 buffers (166). IR drop is 0.102% in the partition
-   and 1.011% at the top at 1.0 GHz (estimates).
+   From run R39, against release 1.4's run R31: setup at SS +14.0 ps in
+   the partition, +145.2 and +54.2 ps at the top at 1.0 and 1.1 GHz, and
+   +119.9 and +28.9 ps flat; hold at FF +9.4 ps in the partition, +11.8 ps
+   at the top and +9.4 ps flat. Insertion reaches 369.9 ps, the regional
+   gates' clock pins are 3.9 to 74.5 ps after their source, and skew within
+   each partition domain is 24.2 ps (``core_clk``) and 11.7 ps
+   (``rx_clk``). Every limit is met. Idle is 5.99 and 6.52 mW, 7.22% and
+   7.40% of full load, within the goals of release 1.4 (7.25% and 7.45%).
+   Three of its goals are missed: ``core_clk`` skew across the levels is
+   64.0 ps (46.9 ps in release 1.4, goal 50 ps), full load 82.92 and
+   88.11 mW (80.75 and 85.69 mW, goal not above 80.87 and 85.82 mW), and
+   the partition's scan hops carry 240 buffers (166, goal 179). IR drop is
+   0.102% in the partition and 1.010% at the top at 1.0 GHz (estimates).
 
 Changes in release 1.4
 ----------------------
@@ -263,9 +261,8 @@ Scan
 Outline and pins
 ----------------
 
-The top is 391.500 x 155.520 um (155.250 um high in releases 1.2 to 1.4)
-and routes on M1 to M7. The partitions are
-86.940 x 86.940 um each and route on M1 to M6. Every signal pin of the top
+The top is 391.500 x 155.250 um and routes on M1 to M7. The partitions
+are 86.940 x 86.940 um each and route on M1 to M6. Every signal pin of the top
 is 24 nm wide. Pins on the west edge are on M4 and those on the south and
 north edges on M5, all on the routing grid. Positions run from the south
 west corner, along the edge. The table is written by ``flow/pin_table.py``

@@ -633,19 +633,21 @@ partition's ``word_`` pins and 12.96 um above them, which leaves room under
 the macros for the word registers, and at least 6.48 um of rows over the
 macros. The two pin edges face each other across a gap of 7.5 um, which
 leaves room for about five hold buffers on each of the 82 driven macro
-inputs. The band would grow until the top's scan-mapped cells, with the same
-allowances, fill no more than 55% of the band's own rows. In release 1.2 the
-top synthesized to 49,245 cells for the 1.1 GHz grade, which filled 42% of
-the rows of the smallest band, so the band was set by the macros and their
-margins at 57.51 um from the partitions' north edge to the core's, up to
-release 1.4. In release 1.5 the top's scan-mapped cells with their
-allowances come to 10,367 um2, which fill 54.7% of the rows of a band of
-57.78 um, one row more. The eight ``core_clk`` gates and
-their enable flops form a column by the ``core_clk`` pin on the west edge,
-beside the register block, and the west pins stay on the band's part of that
-edge. This gives a die of 391.500 x 155.520 um (60,886.1 um2), against
-391.500 x 155.250 um in releases 1.2 to 1.4, 391.230 x 154.980 um in release
-1.1 and 398.1 x 162.0 um in release 1.0.
+inputs. A new outline is sized by letting the band grow until the top's
+scan-mapped cells, with the same allowances, fill no more than 55% of the
+band's own rows. In release 1.2 the top synthesized to 49,245 cells for the
+1.1 GHz grade, which filled 42% of the rows of the smallest band, so the
+band was set by the macros and their margins at 57.51 um from the
+partitions' north edge to the core's. The outline of that release is held
+since then, because chip integration's abstract holds it with the pins, so
+the floorplan takes the die from the abstract and reports the band's row
+use against the rule. In release 1.5 the top's scan-mapped cells with
+their allowances come to 10,367 um2 and fill 55.03% of the band's rows.
+The eight ``core_clk`` gates and their enable flops form a column by the
+``core_clk`` pin on the west edge, beside the register block, and the west
+pins stay on the band's part of that edge. This gives a die of 391.500 x
+155.250 um (60,780.4 um2) since release 1.2, against 391.230 x 154.980 um
+in release 1.1 and 398.1 x 162.0 um in release 1.0.
 
 The partitions route on M1 to M6 with their supply pins on M6 straps, and the
 top routes on M1 to M7 and joins the partitions' M6 straps from M7. The static

@@ -12,30 +12,30 @@ regional clock gates stop every region of a port whose line is down or that
 has nothing provisioned. Both levels carry spare cells in their base layers,
 so that a fault found after tape-out can be fixed in metal alone.
 
-![Routed top level with its four partitions, run R34](runs/athenry_odm_routed.png)
+![Routed top level with its four partitions, run R39](runs/athenry_odm_routed.png)
 
-Release 1.5, commit `8684669` (runs R34 and R35), mends three faults of
-release 1.4 that could be shown at the ports: a register access across a
-core reset (an acknowledged write could be lost, `cfg_ack` could fall while
-`cfg_req` was 1, and the read data could change at the edge that took it),
-the layout of CnD in the JC bytes (now that of ITU-T G.709, so a standard
-mapper no longer raises `CRC_ERROR_COUNT`), and framing after a line reset
-(the line locked a frame late and a line down was counted). The RTL of the
-register bridge, the GMP decoder and the line monitors' reset changed, and
-both levels were laid out again from it by the release 1.4 flow, on the
-same grades and partition outline. Every level passes sign-off at both
-grades on that layout: one `make signoff` from a clean checkout gave SIGNOFF
-PASS for both partition configurations and the top at 1.0 GHz and passed
-every project check (run R34), and the top at 1.1 GHz, whose run there the
-out-of-memory killer ended, passed when run again alone on the same build
-(run R35). Release 1.5 is not yet handed over, for one fault of its layout:
-the top's band grew by one row, so the die is 391.500 x 155.520 um, and the
-floorplan put the north-edge pins (`cli_*`) at their release 1.2 places,
-0.27 um inside the new north edge. Until a layout with those pins on the
-edge is signed off, release 1.4 stays the released layout, with the faults
-that the design review lists against it.
+Release 1.5, commit `034eb96` (runs R34 to R39), is the released design.
+It mends three faults of release 1.4 that could be shown at the ports: a
+register access across a core reset (an acknowledged write could be lost,
+`cfg_ack` could fall while `cfg_req` was 1, and the read data could change
+at the edge that took it), the layout of CnD in the JC bytes (now that of
+ITU-T G.709, so a standard mapper no longer raises `CRC_ERROR_COUNT`), and
+framing after a line reset (the line locked a frame late and a line down
+was counted). The RTL of the register bridge, the GMP decoder and the line
+monitors' reset changed, and both levels were laid out again from it on
+the same grades, outlines and pins: the partition by the release 1.4 flow,
+the top by that flow with its die held at the outline of chip
+integration's abstract, so that every pin stands on the die's edge, and
+with its placement and tree stage repairing setup only while a path fails.
+One `make signoff` from a clean checkout of that commit gave SIGNOFF PASS
+in all four configurations and passed every project check at both grades
+(run R39). The hand-off sets of both levels were built from that run's
+build, and `signoff run --release` passed there for both partition
+configurations (28 passed each, record included). The top's release runs
+have not run on this layout.
 
-Release 1.4, commit `20ab775` (runs R31 and R32), is the released layout.
+Release 1.4, commit `20ab775` (runs R31 and R32), was the released design
+until release 1.5.
 Each partition has four spare inputs and four spare outputs in its RTL,
 placed beside `conf_*` and `stat_*` with their budgets and held by tie
 cells at both levels, so that a metal-only fix inside a partition can take
@@ -54,7 +54,8 @@ in all four configurations and passed every project check at both grades
 configurations on that run's build, and the hand-off sets of both levels
 were built from it (run R32), with commit `06e2529`, which changes only the
 script that writes the hand-off SDC. The top's pins, both outlines and both
-grades are those of release 1.3.
+grades are those of release 1.3. It keeps the three faults that release
+1.5 mends.
 
 Release 1.3, commit `433a407` (runs R25 and R26), was the released design
 until release 1.4: release 1.2's layout with spare cells, 16 clusters in
@@ -83,43 +84,42 @@ R12 and R13), had no inferred gates. Both stay buildable from their commits.
 
 ## Targets and results
 
-Release 1.5, every figure from run R34 at commit `8684669`, except the
-top's own sign-off at 1.1 GHz, which ran again alone on R34's build (run
-R35). Where one figure serves both grades, it stands in both columns.
-Release 1.4's figures are in run R31, and both side by side in run R34's
+Release 1.5, every figure from run R39 at commit `034eb96`. Where one
+figure serves both grades, it stands in both columns. Release 1.4's
+figures are in run R31, and R31, R34 and R39 side by side in run R39's
 record.
 
 | Target | Specification | 1.0 GHz | 1.1 GHz |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV | 30 ps uncertainty, 1.0 ns or 0.909 ns | partition +14.0 ps; top +144.2 ps; flat +119.9 ps | partition +14.0 ps; top +53.2 ps (run R35); flat +28.9 ps |
-| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +294.3 ps worst (`rx_clk3`) | as at 1.0 GHz |
-| Hold at SS and FF | 8 ps uncertainty | partition +9.4 ps; top +5.1 ps; flat +8.7 ps (`core_clk`, FF) and +11.7 ps (`rx_clk`, FF) | as at 1.0 GHz |
-| Clock gate enables | setup and hold of every gate at SS and FF | 1,347 inferred gates: +184.7 ps setup, +35.1 ps hold; regional gates +454.1 ps and +110.6 ps | inferred +93.7 ps and +35.1 ps; regional +363.1 ps and +110.6 ps |
-| Insertion delay | 595 ps port to flop or SRAM, spare flops included | 405.6 ps worst | as at 1.0 GHz |
-| Regional gates | clock pins within 150 ps of their source | 4.0 to 103.3 ps | as at 1.0 GHz |
-| Skew | 80 ps in a partition domain, 100 ps on `core_clk` across levels | 24.2 ps (`core_clk`), 11.7 ps (`rx_clk`); 88.1 ps across levels | as at 1.0 GHz |
+| `core_clk` setup at SS, 5% OCV | 30 ps uncertainty, 1.0 ns or 0.909 ns | partition +14.0 ps; top +145.2 ps; flat +119.9 ps | partition +14.0 ps; top +54.2 ps; flat +28.9 ps |
+| `rx_clk` setup at SS, 5% OCV | 873.5 MHz, 35 ps uncertainty | met at both levels; flat +304.2 ps worst (`rx_clk3`) | as at 1.0 GHz |
+| Hold at SS and FF | 8 ps uncertainty | partition +9.4 ps; top +11.8 ps; flat +9.4 ps (`core_clk`, FF) and +8.9 ps (`rx_clk`, FF) | as at 1.0 GHz |
+| Clock gate enables | setup and hold of every gate at SS and FF | 1,347 inferred gates: +184.7 ps setup, +34.4 ps hold; regional gates +474.1 ps and +117.7 ps | inferred +93.7 ps and +34.4 ps; regional +383.1 ps and +117.7 ps |
+| Insertion delay | 595 ps port to flop or SRAM, spare flops included | 369.9 ps worst | as at 1.0 GHz |
+| Regional gates | clock pins within 150 ps of their source | 3.9 to 74.5 ps | as at 1.0 GHz |
+| Skew | 80 ps in a partition domain, 100 ps on `core_clk` across levels | 24.2 ps (`core_clk`), 11.7 ps (`rx_clk`); 64.0 ps across levels | as at 1.0 GHz |
 | Throughput | 100% of mapped client blocks | 100.00% (testbench `workload`) | as at 1.0 GHz |
-| Full-load power | reported against release 1.3's 80.87 and 85.82 mW, same workload at TT | 82.95 mW (estimate) | 88.14 mW (estimate) |
-| Idle power | standard cells at most 15% of full load | 6.16 mW: 7.42% (estimate) | 6.71 mW: 7.61% (estimate) |
-| SLVT share | at most 28% of cells | partition 5.6%, top 2.2% | as at 1.0 GHz |
+| Full-load power | reported against release 1.3's 80.87 and 85.82 mW, same workload at TT | 82.92 mW (estimate) | 88.11 mW (estimate) |
+| Idle power | standard cells at most 15% of full load | 5.99 mW: 7.22% (estimate) | 6.52 mW: 7.40% (estimate) |
+| SLVT share | at most 28% of cells | partition 5.6%, top 2.0% | as at 1.0 GHz |
 | Partition utilization | 52% | 51.2% | as at 1.0 GHz |
 | Top channels | at most 12 um | 9.936 um widest | as at 1.0 GHz |
-| Outline | partition at most 7,900 um2, top at most 65,200 um2 | 7,558.6 um2 (86.940 x 86.940 um); 60,886.1 um2 (391.500 x 155.520 um), top pins at their release 1.2 places, so the north-edge pins stand 0.27 um inside the north edge (open); partition pins as in release 1.4 | as at 1.0 GHz |
+| Outline | partition at most 7,900 um2, top at most 65,200 um2 | 7,558.6 um2 (86.940 x 86.940 um); 60,780.4 um2 (391.500 x 155.250 um); every pin as in release 1.4 | as at 1.0 GHz |
 | Routing layers | M1 to M6 partition, M1 to M7 top | within them, no router marker at either level | as at 1.0 GHz |
-| Static IR drop | 1% partition, 2% top, 2.5 mW a SRAM | partition 0.102%; top 1.011% (estimate) | partition 0.111%; top 1.061% (estimate, run R35) |
+| Static IR drop | 1% partition, 2% top, 2.5 mW a SRAM | partition 0.102%; top 1.010% (estimate) | partition 0.111%; top 1.061% (estimate) |
 | DRC, LVS | clean | clean at both levels | as at 1.0 GHz |
 | Mutants caught | 85% of all, 70% in control logic | partition 28 of 30 (control 85%), top 28 of 30 (control 85%) | as at 1.0 GHz |
 | Coverage | 90% of lines and branches | partition 98.6% and 99.1%; top 98.9% and 98.3% | as at 1.0 GHz |
 | Cells | partition below 20,781, top at most 52,000 of its own | 18,406 partition; 49,687 top (the sign-off command's logic cells) | as at 1.0 GHz |
-| Spare cells | about 1% to 2% of the logic cells, every logic cell within 25 um of a spare of each function and clock branch | partition 205 (16 clusters), top 671 (52 clusters); 1.39% and 1.66%; gates within 21.7 um and flops within 21.1 um in the partition, 22.4 um and 21.7 um in the band | as at 1.0 GHz |
+| Spare cells | about 1% to 2% of the logic cells, every logic cell within 25 um of a spare of each function and clock branch | partition 205 (16 clusters), top 671 (52 clusters); 1.39% and 1.66%; gates within 21.7 um and flops within 21.1 um in the partition, 22.4 um and 21.6 um in the band | as at 1.0 GHz |
 | Spare pins | four inputs and four outputs on each partition | `spare_in[3:0]` tied low at the top beside each pin, `spare_out[3:0]` driven by tie cells, each with a spare flop beside it | as at 1.0 GHz |
-| Placed cells of the block | first estimated at 110,000 | 149,956 (four partitions of 21,981 and the top's 62,032, spares included) | as at 1.0 GHz |
+| Placed cells of the block | first estimated at 110,000 | 150,284 (four partitions of 21,981 and the top's 62,360, spares included) | as at 1.0 GHz |
 
-Release 1.5 misses four goals that release 1.4 had met, though every
-limit above is met: skew across the levels is 88.1 ps (goal 50 ps), idle
-7.42% and 7.61% of full load (goals 7.25% and 7.45%), full load 82.95 and
-88.14 mW (goal not above 80.87 and 85.82 mW) and the partition's scan hop
-buffers 240 (goal 179). Run R34's record gives what is known of each.
+Release 1.5 misses three goals that release 1.4 had met, though every
+limit above is met: skew across the levels is 64.0 ps (goal 50 ps), full
+load 82.92 and 88.11 mW (goal not above 80.87 and 85.82 mW) and the
+partition's scan hops carry 240 buffers (goal 179). Run R39's record gives
+what is known of each.
 
 The power, IR drop, SRAM read and SRAM hold figures rest on the macro's
 typical-only timing view and its assumed 2.5 mW, and are estimates. Known
@@ -136,7 +136,7 @@ script on the frozen database, and a sign-off configuration of its own with
 the same limits, a `[frozen]` table and its own targets. That structure is
 built with the first change that is asked for as an ECO. The three fixes of
 release 1.5 touch the RTL of both levels and were made by a new layout run
-from the changed RTL (run R34), which one command rebuilds, not as an ECO on
+from the changed RTL (run R39), which one command rebuilds, not as an ECO on
 release 1.4's databases, so no ECO script or patch was written and `eco/`
 does not exist. Since release 1.3 such a change can
 be made in metal alone, on the spare cells of both levels; the integration
@@ -156,9 +156,9 @@ checks, the bad-input cases of the project's own checks, the top's synthesis
 and the sign-off command's early checks of all four configurations.
 
 `make signoff` builds both levels to GDS and their views, runs the sign-off
-command on each in both configurations, the two grades of a level side by
-side, and then the project's own checks on the routed databases, at both
-grades where the core period matters:
+command on each in both configurations, the partition's two grades side by
+side and the top's one after the other, and then the project's own checks
+on the routed databases, at both grades where the core period matters:
 the scan flush of every chain, the four-state reset check, flat timing across
 the hierarchy, the per-region clock report, the idle and full-load power
 windows, the SLVT share, the partition's utilization with the top's
