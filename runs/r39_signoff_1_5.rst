@@ -154,8 +154,13 @@ What was not run
 
 ``signoff run --release`` ran on this build for both partition
 configurations on four cores each, after ``make signoff``: SIGNOFF PASS,
-28 passed each, record 21 of 21. The top's release runs did not run: a
-top run on 14 cores takes about 70 minutes, and two of them side by side
-do not fit in the machine's memory (run R34). The hand-off sets of both
+28 passed each, record 21 of 21. The top's release runs were not
+completed: a top run takes about 70 minutes on 14 cores, and two of them
+side by side do not fit in the machine's memory (run R34). The release run
+at 1.0 GHz was started on seven cores beside the partition's and a CI trial,
+and was ended by its own process group after 89 minutes, unfinished. Every
+check that had reported by then passed or did not apply; the gate-level
+tests, DRC, mutants, goals and the record had not reported. The release
+run at 1.1 GHz was not started. The hand-off sets of both
 levels were built from this build (``make LEVEL=odm_port handoff`` and
 ``make LEVEL=athenry_odm handoff``, 12 minutes together).

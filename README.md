@@ -32,7 +32,7 @@ in all four configurations and passed every project check at both grades
 (run R39). The hand-off sets of both levels were built from that run's
 build, and `signoff run --release` passed there for both partition
 configurations (28 passed each, record included). The top's release runs
-have not run on this layout.
+have not been completed on this layout.
 
 Release 1.4, commit `20ab775` (runs R31 and R32), was the released design
 until release 1.5.
