@@ -546,8 +546,8 @@ falls, and ``cli_validN`` is 0 from the third ``core_clk`` edge of
 clock gate, the boundary flop and the two-stage reset pipeline inside the
 partition, which is 7 cycles, plus one cycle of margin for the asynchronous
 pin. No port accepts a transfer while the logic behind it is in reset:
-``cli_validN`` is 0 during ``core_rst_n``, ``cfg_ack`` does not rise during it
-(as below), words on a line in reset are dropped, and an access that starts in
+``cli_validN`` is 0 during ``core_rst_n``, ``cfg_ack`` rises during it only
+as given below, words on a line in reset are dropped, and an access that starts in
 the first cycle after a reset ends is served normally: a register access after
 ``core_rst_n`` or ``reg_rst_n`` is answered, and after ``rx_rst_nN`` the line
 is framed again from its next frame alignment signal.
@@ -607,5 +607,6 @@ enable reaching its synchronizer. After
 every opening of a ``lineN`` gate, the line side is held in reset for its first
 8 cycles, and the core side treats the line going down as a line reset. A
 port whose partition still showed frame lock therefore counts one lock loss at
-each such opening, also after ``core_rst_n``.
+each such opening. A core reset clears the line monitors, so the partition
+shows no frame lock after it, and the next opening counts none.
 ``cli_validN`` is 0 while ``bufferN`` is closed.
