@@ -38,6 +38,41 @@ def hop_ends(chain):
     return ends if taken == len(own) else None
 
 
+def clock_branch(design, instance):
+    """The flop's leaf clock net, and the clock gate or source above it."""
+    leaf = design.pin_net(instance, "CLK")
+    net = leaf
+    for _ in range(256):
+        if net in design.inputs or net not in design.driver:
+            return leaf, net, False
+        driver, pin = design.driver[net]
+        cell = design.cells.get(driver.master)
+        if cell is None:
+            return leaf, f"{driver.name}/{pin}", False
+        if cell.clock_gate:
+            return leaf, driver.name, True
+        if not cell.follower:
+            return leaf, driver.name, False
+        net = design.pin_net(driver, cell.follower[0])
+    return leaf, None, False
+
+
+def clock_relation(design, first, second):
+    leaf_a, branch_a, gated_a = clock_branch(design, first)
+    leaf_b, branch_b, gated_b = clock_branch(design, second)
+    if leaf_a == leaf_b:
+        return "one leaf net, behind a gate" if gated_a else "one leaf net, free"
+    if branch_a == branch_b:
+        return "one gate, two leaf nets" if gated_a else "one free tree, two leaf nets"
+    if gated_a and gated_b:
+        return "two gates"
+    return "free tree and gate" if gated_a or gated_b else "two free trees"
+
+
+RELATIONS = ["one leaf net, free", "one leaf net, behind a gate", "one free tree, two leaf nets",
+             "one gate, two leaf nets", "free tree and gate", "two gates", "two free trees"]
+
+
 def main():
     args = arguments()
     cells = read_liberty(args.libs)
@@ -65,6 +100,8 @@ def main():
     # Only the level's own hops are counted: a block's are in its own report.
     rows = {"flop to flop": [], "port or block": []}
     spare_hops = {"with a spare": [], "without": []}
+    relations = {relation: [] for relation in RELATIONS}
+    own_flops = {instance.name: instance for instance in design.module.instances}
     chained_spares = set()
     for chain in chains:
         ends = hop_ends(chain)
@@ -80,6 +117,9 @@ def main():
             chained_spares.update(spares)
             if kind == "flop to flop":
                 spare_hops["with a spare" if spares else "without"].append((buffers, inverters))
+                if all(names):
+                    relation = clock_relation(design, own_flops[names[0]], own_flops[names[1]])
+                    relations[relation].append((buffers, inverters))
     if not rows["flop to flop"]:
         failures.append(f"FAIL scan-hops {args.top}: no hop from flop to flop traced")
 
@@ -106,6 +146,14 @@ def main():
         most = max((buffers + inverters for buffers, inverters in hops), default=0)
         print(f"{kind:<14} {len(hops):6d} {buffered:9d} {sum(hop[0] for hop in hops):8d} "
               f"{sum(hop[1] for hop in hops):10d} {most:5d}")
+    print()
+
+    # flop to flop hops by the clock nets of their two flops
+    print("clocks of the two flops           count  buffered  buffers  inverters")
+    for relation, hops in relations.items():
+        buffered = sum(1 for buffers, inverters in hops if buffers + inverters)
+        print(f"{relation:<32} {len(hops):6d} {buffered:9d} {sum(hop[0] for hop in hops):8d} "
+              f"{sum(hop[1] for hop in hops):10d}")
     print()
 
     # longest chain of each level
