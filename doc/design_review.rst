@@ -473,7 +473,10 @@ command, and are not fixed.
   fewer cells and fewer SLVT cells than in release 1.4; the rise was not
   traced further.
   The partition's scan hops carry 240 hold buffers (goal 179, 166 in
-  release 1.4), not traced to their chains.
+  release 1.4). Every added buffer is on a hop that touches the free
+  clock trees, which the tree builder clustered into fewer leaves than in
+  release 1.4 (78 against 92 on ``core_clk``) though the partition's RTL
+  changed by six flops (run R40).
 
 - Skew across the levels on ``core_clk`` was 46.9 ps in release 1.4,
   within the 50 ps goal with 3.1 ps to spare (run R31). The partition pins

@@ -499,3 +499,13 @@ design review findings G1 to G3 and the unit benches that fail on release
      - 0
      - 0
      - 21,981 and 62,360 placed cells, 205 and 671 of them spares
+   * - ``R40``
+     - ``athenry_odm``
+     - ``034eb96``
+     - on R39's build: ``signoff run --release`` of ``athenry_odm`` and ``athenry_odm_1100``, one after the other on 14 cores: SIGNOFF PASS, 30 passed each, record 21 of 21; release 1.4's partition laid out again (166 scan hop buffers, as R31) to trace release 1.5's 240
+     - as R39
+     - 0
+     - as R39
+     - 0
+     - 0
+     - as R39

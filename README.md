@@ -30,9 +30,9 @@ with its placement and tree stage repairing setup only while a path fails.
 One `make signoff` from a clean checkout of that commit gave SIGNOFF PASS
 in all four configurations and passed every project check at both grades
 (run R39). The hand-off sets of both levels were built from that run's
-build, and `signoff run --release` passed there for both partition
-configurations (28 passed each, record included). The top's release runs
-have not been completed on this layout.
+build, and `signoff run --release` passed there in all four configurations
+(28 passed each for the partition, 30 for the top, record included; runs
+R39 and R40).
 
 Release 1.4, commit `20ab775` (runs R31 and R32), was the released design
 until release 1.5.
@@ -118,8 +118,8 @@ record.
 Release 1.5 misses three goals that release 1.4 had met, though every
 limit above is met: skew across the levels is 64.0 ps (goal 50 ps), full
 load 82.92 and 88.11 mW (goal not above 80.87 and 85.82 mW) and the
-partition's scan hops carry 240 buffers (goal 179). Run R39's record gives
-what is known of each.
+partition's scan hops carry 240 buffers (goal 179). The records of runs R39
+and R40 give what is known of each.
 
 The power, IR drop, SRAM read and SRAM hold figures rest on the macro's
 typical-only timing view and its assumed 2.5 mW, and are estimates. Known
