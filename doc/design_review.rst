@@ -469,9 +469,12 @@ command, and are not fixed.
   estimate, and the ECO stage's evening of the routed trees took back its
   one round. Full load is 82.92 and 88.11 mW (goal not above release
   1.3's 80.87 and 85.82 mW; release 1.4 80.75 and 85.69 mW). At 1.0 GHz
-  1.97 mW of the 2.17 mW rise over release 1.4 is at the top, which has
-  fewer cells and fewer SLVT cells than in release 1.4; the rise was not
-  traced further.
+  1.97 mW of the 2.17 mW rise over release 1.4 is at the top, 1.54 mW of
+  it in the top's flops. Four paths from the core reset's synchronizer
+  through the reset net's buffers to port 0's clock control failed after
+  the placement stage's threshold swaps, and its sizing pass, which then
+  sizes every cell of the top, took 15,466 cells up, with about 5,600
+  flops from x1 to x2 or x4 (run R40).
   The partition's scan hops carry 240 hold buffers (goal 179, 166 in
   release 1.4). Every added buffer is on a hop that touches the free
   clock trees, which the tree builder clustered into fewer leaves than in

@@ -70,3 +70,68 @@ margin. The arrival spread
 inside each leaf was not measured, so this last step is reasoning, not a
 measurement. Chains are stitched by branch and then by location before the
 tree is built, so no stitch order can follow the free tree's leaves.
+
+Full load at the top
+--------------------
+
+Release 1.5's full load at 1.0 GHz is 82.92 mW, 2.17 mW above release
+1.4's 80.75 mW, and run R39 had placed 1.97 mW of it at the top. Release
+1.4's top was laid out again from the same checkout of commit ``20ab775``
+(``make top``, ``make LEVEL=athenry_odm backend``), and its power windows
+repeated run R31's figures exactly (80.75 and 85.69 mW, idle 7.02% and
+7.20%). ``make power-split-grade POWER_GRADE=1000`` on that build gives
+the top's split beside run R39's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, full window at 1.0 GHz
+     - Release 1.4 (mW)
+     - Release 1.5 (mW)
+   * - registers (15,188 and 15,198 cells)
+     - 13.69
+     - 15.22
+   * - other logic
+     - 12.36
+     - 12.56
+   * - ``core_clk`` tree and gates
+     - 6.04
+     - 6.19
+   * - ``rx_clkN`` and ``reg_clk`` trees
+     - 0.24
+     - 0.33
+   * - spares
+     - 0.15
+     - 0.15
+   * - top
+     - 32.48
+     - 34.45
+
+The registers take 1.54 mW of the 1.97 mW, almost all of it as internal
+power (11.91 against 13.39 mW), with the same number of flops. The final
+netlists hold them at other drive strengths:
+
+.. code-block:: text
+
+   scan flops of the top    x1      x2     x3     x4
+   release 1.4          13,555   1,480     98    190
+   release 1.5           7,988   3,864     34  3,447
+
+The flops were sized in the top's placement stage. Its setup repair runs
+threshold swaps, then sizing, then every move. In release 1.4 the swaps
+met every path, and the sizing pass resized 2,187 cells, 765 of them up.
+In release 1.5 four paths to ``u_clock_control0.port_hold`` still failed
+after the swaps, by up to 182 ps, and the sizing pass, which sizes every
+cell of the top together whenever an end fails, resized 19,613 cells,
+15,466 of them up (the placement log's lines are in the tools' notes).
+
+The four paths run from the core reset's synchronizer
+(``u_core_reset_sync``) through about 25 buffers of the reset net's repair
+tree to the hold counter of port 0's clock control. The placement stage's
+report shows them met after the sizing pass (+44.0 ps on
+``port_hold[2]``). The placed netlist already holds about the final
+layout's counts of each flop size (3,819 at x2 and 3,440 at x4), so the
+later stages kept the larger flops. The mend belongs in the placement stage: a reset net whose
+buffer tree reaches the clock control early, or a sizing pass held to the
+cells of failing paths. Neither was tried here, since each calls for a new
+layout of the top and a new ``make signoff``.

@@ -502,7 +502,7 @@ design review findings G1 to G3 and the unit benches that fail on release
    * - ``R40``
      - ``athenry_odm``
      - ``034eb96``
-     - on R39's build: ``signoff run --release`` of ``athenry_odm`` and ``athenry_odm_1100``, one after the other on 14 cores: SIGNOFF PASS, 30 passed each, record 21 of 21; release 1.4's partition laid out again (166 scan hop buffers, as R31) to trace release 1.5's 240
+     - on R39's build: ``signoff run --release`` of ``athenry_odm`` and ``athenry_odm_1100``, one after the other on 14 cores: SIGNOFF PASS, 30 passed each, record 21 of 21; release 1.4's levels laid out again from ``20ab775`` (166 partition hop buffers and 80.75 and 85.69 mW, as R31) to trace release 1.5's 240 hop buffers and the top's 1.97 mW rise
      - as R39
      - 0
      - as R39
