@@ -474,7 +474,9 @@ command, and are not fixed.
   through the reset net's buffers to port 0's clock control failed after
   the placement stage's threshold swaps, and its sizing pass, which then
   sizes every cell of the top, took 15,466 cells up, with about 5,600
-  flops from x1 to x2 or x4 (run R40).
+  flops from x1 to x2 or x4 (run R40). The reset net reaches that clock
+  control through 24 buffers, against 6 in release 1.4, and holding the
+  sizing pass to failing paths did not mend the paths (run R41).
   The partition's scan hops carry 240 hold buffers (goal 179, 166 in
   release 1.4). Every added buffer is on a hop that touches the free
   clock trees, which the tree builder clustered into fewer leaves than in

@@ -126,12 +126,14 @@ cell of the top together whenever an end fails, resized 19,613 cells,
 15,466 of them up (the placement log's lines are in the tools' notes).
 
 The four paths run from the core reset's synchronizer
-(``u_core_reset_sync``) through about 25 buffers of the reset net's repair
-tree to the hold counter of port 0's clock control. The placement stage's
-report shows them met after the sizing pass (+44.0 ps on
-``port_hold[2]``). The placed netlist already holds about the final
-layout's counts of each flop size (3,819 at x2 and 3,440 at x4), so the
-later stages kept the larger flops. The mend belongs in the placement stage: a reset net whose
-buffer tree reaches the clock control early, or a sizing pass held to the
-cells of failing paths. Neither was tried here, since each calls for a new
-layout of the top and a new ``make signoff``.
+(``u_core_reset_sync``) through the reset net's repair buffers to the hold
+counter of port 0's clock control. Timed on each placed database with the
+flow's settings (``make run`` with a ``report_checks`` from the
+synchronizer to ``u_clock_control0.port_hold[3]``), the path runs through
+6 buffers and arrives at 431.9 ps in release 1.4, and through 24 buffers
+and arrives at 815.3 ps in release 1.5, after the sizing pass. Why the
+reset net's buffering grew on that branch was not traced. The placed
+netlist already holds about the final layout's counts of each flop size
+(3,819 at x2 and 3,440 at x4), so the later stages kept the larger flops.
+Run R41 held the sizing pass to the cells of failing paths, which did not
+mend the path.

@@ -509,3 +509,13 @@ design review findings G1 to G3 and the unit benches that fail on release
      - 0
      - 0
      - as R39
+   * - ``R41``
+     - ``athenry_odm``
+     - ``bb57136`` and the top placement's sizing pass held to failing paths (not committed)
+     - trial on a copy of R39's build, placement judged, ended in the tree stage: the four reset paths to port 0's clock control still failed after the sizing pass, and the pass with every move resized 35,477 cells and inserted 4,613 buffers; no flow change made
+     - place +55.0
+     - 0
+     - \-
+     - \-
+     - \-
+     - 68,160 placed cells
